@@ -1,0 +1,28 @@
+kind = "block"
+kit = "asap7"
+cells = 80000                   # ceiling: twice the partition's estimate of 40,000 cells
+
+[limits]
+ir_drop_pct = 1.0                # the partition's share of the 3% per rail; the top keeps 2%
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# MACRO POWER FOR STATIC IR DROP (ESTIMATES)
+[power]
+macro_mw.fakeram7_64x256 = 1.8
+macro_mw.fakeregfile_128x64 = 2.6
+
+# CLOCKS
+[[timing.clock]]
+name = "core_clk"
+modes = ["func", "mbist"]
+period_ns = 0.952                # 1.05 GHz
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0                 # scan shift at 100 MHz
+uncertainty_ns = [0.008, 0.030]

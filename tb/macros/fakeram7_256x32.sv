@@ -1,0 +1,31 @@
+// Behavioural model of the 256 x 32 single-port macro.
+module fakeram7_256x32 (
+  output logic [31:0] rd_out,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic [31:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [31:0] mem [0:255];
+  logic [31:0] read_word;
+  string my_name;
+
+  initial my_name = $sformatf("%m");
+
+  always_comb begin
+    read_word = mem[addr_in];
+    if (hnb_fault_pkg::hit(my_name))
+      read_word[hnb_fault_pkg::fault_bit] = hnb_fault_pkg::fault_value;
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= read_word;
+    end
+  end
+
+endmodule

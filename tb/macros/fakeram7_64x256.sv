@@ -1,0 +1,31 @@
+// Behavioural model of the 64 x 256 single-port macro.
+module fakeram7_64x256 (
+  output logic [255:0] rd_out,
+  input  logic [5:0]   addr_in,
+  input  logic         we_in,
+  input  logic [255:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [255:0] mem [0:63];
+  logic [255:0] read_word;
+  string my_name;
+
+  initial my_name = $sformatf("%m");
+
+  always_comb begin
+    read_word = mem[addr_in];
+    if (hnb_fault_pkg::hit(my_name))
+      read_word[hnb_fault_pkg::fault_bit] = hnb_fault_pkg::fault_value;
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= read_word;
+    end
+  end
+
+endmodule
