@@ -1,0 +1,16 @@
+# Hanover-BIN build
+
+BUILD ?= build
+export BUILD
+
+.PHONY: all test lint model flow signoff clean
+all: test
+
+include tools/tools.mk
+-include tb/tb.mk
+-include model/model.mk
+-include flow/flow.mk
+-include checks/checks.mk
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,116 @@
+Partition links
+===============
+
+The top and its two hardened partitions meet only at registered pins. Every
+partition input is registered within a few microns of its pin, and every
+partition output comes straight from a register, so no path runs through a
+partition from pin to pin and no ready signal crosses a partition edge. Each
+stream between levels is a credit link: valid and data go one way, and one
+credit pulse per freed receiving entry comes back.
+
+Reset
+-----
+
+The top samples ``core_rst_n`` in three register stages (the pin register by
+the south edge, then two stages towards the partitions) and drives the third
+stage to the ``core_rst_n`` pin of every partition. A partition registers it
+once more and resets its logic from that register (it may duplicate that
+register for fan-out, at the same depth). The top's own logic resets from a
+fourth stage, so every register on ``core_clk`` is reset four cycles after the
+pin.
+
+Descriptor broadcast
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Register
+   * - 0
+     - Split output register (``desc_valid``, ``desc_data``)
+   * - 1
+     - T1, beside the split's east edge
+   * - 2
+     - T2, one copy beside each slice's west pins
+   * - 3
+     - Slice input register
+
+Every slice sees a descriptor exactly three cycles after the split's output
+register. A slice pulses ``desc_credit`` from a register when it pops an entry
+of its 12-entry input queue. The top counts the credits of each slice and,
+once all four have returned one, pulses the split's ``desc_credit`` from a
+register, taking one from each count. The split starts with 12 credits and
+sends a descriptor only while it holds one. The loop (counter, split output,
+T1, T2, slice input, pop, slice credit, top credit, top join, split credit
+input) is 10 cycles, and the queue holds the loop plus two.
+
+Configuration
+-------------
+
+``cfg_split_tiles``, ``cfg_list_base``, ``cfg_tail_base`` and ``cfg_epoch``
+come from the register file through one top register beside the partition and
+the partition's input register. They are static during a frame, except
+``cfg_epoch``, which toggles at every frame start. A partition treats a change
+of its registered ``cfg_epoch`` as the frame start.
+
+- The split comes out of reset between frames. It accepts patches from the
+  frame start until it has accepted a patch with the end-of-frame bit, and
+  after that patch's descriptors it sends the end-of-frame descriptor (bit
+  178 set, every minimum field 131071, every maximum field -131072, other
+  fields zero).
+- A slice starts its 256-cycle tail initialisation at the frame start, and
+  holds its input queue until it has finished.
+
+Block allocator
+---------------
+
+The allocator grants one block a cycle, round-robin over the slices that hold
+a credit. Each slice has an 8-entry grant queue, and the top starts with 8
+credits for each. A grant (``alloc_valid``, ``alloc_addr``, ``alloc_empty``,
+``alloc_epoch``) carries the frame epoch in force when it was made, and
+``alloc_empty`` when the pool is exhausted (no block). A grant passes one top
+register beside the slice and the slice's input register, the same depth as
+``cfg_epoch``. The slice pulses ``alloc_credit`` from a register when an entry
+leaves its grant queue, whether it goes to a lane or is dropped. A grant whose
+epoch differs from the slice's current epoch is dropped. Lanes drop their spare
+addresses when they process the end-of-frame descriptor.
+
+Flush stream
+------------
+
+Each slice sends 256-bit beats (``flush_addr`` holds address bits 31:5,
+``flush_strb`` whole 8-byte entries) through one top register beside its east
+pins into an 8-entry queue per slice at the top. The slice starts with 8
+credits, and the top pulses ``flush_credit`` from a register when it pops an
+entry. A burst is one beat, or two beats of one 64-byte block sent one after
+the other, starting at the block's first byte; ``flush_last`` marks its last
+beat. After its lanes have written every cached block and every tail table of
+the frame, the slice sends one marker with ``flush_eof`` set and no strobes,
+which also takes a credit. The top writes nothing for it, and counts the frame
+as drained on a slice once its marker leaves the queue.
+
+Status
+------
+
+The slices report ``stat_appends`` and ``stat_drops`` (entries this cycle) and
+the split ``stat_split`` (one split pass) from registers. The top adds them
+into the counters. ``stat_idle`` is high when a partition holds no work.
+
+MBIST
+-----
+
+The controller drives ``bist_en``, ``bist_we``, ``bist_re``, ``bist_addr`` and
+``bist_wdata`` (data written, or data expected on a read) through one top
+register beside each partition and the partition's input register. A
+partition may add register stages inside, since each wrapper compares its own
+read data one cycle after its read. ``bist_clear`` clears the sticky fail bits,
+which return to the top from registers. The controller waits 16 cycles after
+the last read before it takes the fail bits.
+
+Scan
+----
+
+Partitions have their scan ports in the RTL, with ``scan_out`` tied low there.
+The flow stitches the chains after placement. ``scan_en`` also drives the test
+enable of every clock gate.
