@@ -8,7 +8,7 @@ all: test
 
 include tools/tools.mk
 -include tb/tb.mk
--include model/model.mk
+-include model/protocol/protocol.mk
 -include flow/flow.mk
 -include checks/checks.mk
 

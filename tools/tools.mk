@@ -1,0 +1,2 @@
+# Tool commands
+SIM ?= verilator
