@@ -1,2 +1,6 @@
 # Tool commands
-SIM ?= verilator
+SYNTH   ?= gatesyn
+PNR     ?= laypnr
+SIM4    ?= poppy
+EQCHECK ?= eqcheck
+SIM     ?= verilator
