@@ -1,0 +1,225 @@
+// AXI4 write master: burst arbiter over the slices' flush queues, AW, W and B channels.
+module hnb_top_axi_master
+  import hnb_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic                                scan_en,
+  input  logic                                frame_start,
+
+  // FLUSH QUEUES
+  input  logic [SLICES-1:0]                   head_ready,
+  input  logic [SLICES-1:0]                   head_eof,
+  input  logic [SLICES-1:0]                   head_two,
+  input  logic [SLICES-1:0][BEAT_ADDR_W-1:0]  head_addr,
+  output logic [SLICES-1:0]                   commit,
+  input  logic [SLICES-1:0][BEAT_W-1:0]       beat_data,
+  input  logic [SLICES-1:0][31:0]             beat_strb,
+  output logic [SLICES-1:0]                   pop,
+
+  // AXI4 WRITE
+  output logic                                axi_awvalid,
+  input  logic                                axi_awready,
+  output logic [1:0]                          axi_awid,
+  output logic [31:0]                         axi_awaddr,
+  output logic [7:0]                          axi_awlen,
+  output logic [2:0]                          axi_awsize,
+  output logic [1:0]                          axi_awburst,
+  output logic                                axi_wvalid,
+  input  logic                                axi_wready,
+  output logic [255:0]                        axi_wdata,
+  output logic [31:0]                         axi_wstrb,
+  output logic                                axi_wlast,
+  input  logic                                axi_bvalid,
+  output logic                                axi_bready,
+  input  logic [1:0]                          axi_bresp,
+
+  // STATUS
+  output logic                                axi_error,      // error response this cycle
+  output logic                                flush_done      // every marker taken, every response back
+);
+
+  localparam int MAX_OUTSTANDING = 32;
+  localparam int ORDER_DEPTH = 4;
+  localparam int AW_W = 2 + BEAT_ADDR_W + 1;
+  localparam int W_W = BEAT_W + 32 + 1;
+
+  logic [1:0]             last_winner;
+  logic [SLICES-1:0]      rotated;
+  logic [SLICES-1:0]      winner;
+  logic [1:0]             winner_index;
+  logic                   any_ready;
+  logic                   can_commit;
+  logic                   commit_any;
+  logic                   commit_burst;
+  logic                   aw_in_ready;
+  logic [BEAT_ADDR_W-1:0] aw_addr;
+  logic                   aw_two;
+  logic [5:0]             outstanding;
+  logic                   aw_fire;
+  logic                   b_fire;
+
+  logic [3:0]             order [ORDER_DEPTH];   // slice, two beats, marker
+  logic [1:0]             order_write;
+  logic [1:0]             order_read;
+  logic [2:0]             order_count;
+  logic [1:0]             order_slice;
+  logic                   order_two;
+  logic                   order_eof;
+  logic                   second_beat;
+  logic [2:0]             aw_ahead;               // addresses accepted, data not started
+  logic                   w_in_ready;
+  logic                   w_move;
+  logic                   w_last;
+  logic                   w_first;
+  logic [SLICES-1:0]      drained;
+
+  // ROUND-ROBIN BURST ARBITER
+  always_comb begin
+    rotated = '0;
+    for (int k = 0; k < SLICES; k++)
+      rotated[k] = head_ready[2'(last_winner + 2'(k) + 2'd1)];
+  end
+
+  always_comb begin
+    winner_index = last_winner;
+    any_ready = 1'b0;
+    for (int k = SLICES - 1; k >= 0; k--) begin
+      if (rotated[k]) begin
+        winner_index = 2'(last_winner + 2'(k) + 2'd1);
+        any_ready = 1'b1;
+      end
+    end
+  end
+
+  assign can_commit = aw_in_ready & (order_count < 3'(ORDER_DEPTH)) & (outstanding < 6'(MAX_OUTSTANDING));
+  assign commit_any = can_commit & any_ready;
+  assign commit_burst = commit_any & ~head_eof[winner_index];
+
+  always_comb begin
+    winner = '0;
+    winner[winner_index] = 1'b1;
+  end
+
+  assign commit = commit_any ? winner : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      last_winner <= 2'd3;
+    else if (commit_any)
+      last_winner <= winner_index;
+  end
+
+  // ADDRESS CHANNEL
+  hnb_top_skid #(.WIDTH(AW_W)) u_aw (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .scan_en  (scan_en),
+    .in_valid (commit_burst),
+    .in_ready (aw_in_ready),
+    .in_data  ({winner_index, head_addr[winner_index], head_two[winner_index]}),
+    .out_valid(axi_awvalid),
+    .out_ready(axi_awready),
+    .out_data ({axi_awid, aw_addr, aw_two})
+  );
+
+  assign axi_awaddr = {aw_addr, 5'd0};
+  assign axi_awlen = {7'd0, aw_two};
+  assign axi_awsize = 3'd5;
+  assign axi_awburst = 2'b01;
+
+  // BURST ORDER FOR THE DATA CHANNEL
+  for (genvar i = 0; i < ORDER_DEPTH; i++) begin : g_order
+    hnb_top_dreg #(.WIDTH(4)) u_entry (
+      .clk    (clk),
+      .scan_en(scan_en),
+      .load   (commit_any && order_write == 2'(i)),
+      .d      ({winner_index, head_two[winner_index], head_eof[winner_index]}),
+      .q      (order[i])
+    );
+  end
+
+  assign {order_slice, order_two, order_eof} = order[order_read];
+
+  // DATA CHANNEL
+  // A burst's first beat waits until its address has been accepted.
+  assign w_first = ~second_beat & ~order_eof;
+  assign w_move = (order_count != 3'd0) & w_in_ready & (~w_first | (aw_ahead != 3'd0));
+  assign w_last = order_eof | (second_beat == order_two);
+
+  always_comb begin
+    pop = '0;
+    pop[order_slice] = w_move;
+  end
+
+  hnb_top_skid #(.WIDTH(W_W)) u_w (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .scan_en  (scan_en),
+    .in_valid (w_move & ~order_eof),
+    .in_ready (w_in_ready),
+    .in_data  ({beat_data[order_slice], beat_strb[order_slice], w_last}),
+    .out_valid(axi_wvalid),
+    .out_ready(axi_wready),
+    .out_data ({axi_wdata, axi_wstrb, axi_wlast})
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_write <= '0;
+      order_read <= '0;
+      order_count <= '0;
+      second_beat <= 1'b0;
+      aw_ahead <= '0;
+    end else begin
+      if (commit_any)
+        order_write <= order_write + 2'd1;
+      if (w_move && w_last)
+        order_read <= order_read + 2'd1;
+      order_count <= order_count + {2'd0, commit_any} - {2'd0, w_move & w_last};
+      if (w_move)
+        second_beat <= ~w_last;
+      aw_ahead <= aw_ahead + {2'd0, aw_fire} - {2'd0, w_move & w_first};
+    end
+  end
+
+  // RESPONSES AND OUTSTANDING BURSTS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      axi_bready <= 1'b0;
+      aw_fire <= 1'b0;
+      b_fire <= 1'b0;
+      axi_error <= 1'b0;
+      outstanding <= '0;
+    end else begin
+      axi_bready <= 1'b1;
+      aw_fire <= axi_awvalid & axi_awready;
+      b_fire <= axi_bvalid & axi_bready;
+      axi_error <= axi_bvalid & axi_bready & (axi_bresp != 2'b00);
+      outstanding <= outstanding + {5'd0, commit_burst} - {5'd0, b_fire};
+    end
+  end
+
+  // FRAME DRAIN
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drained <= '0;
+      flush_done <= 1'b0;
+    end else begin
+      if (frame_start)
+        drained <= '0;
+      else if (w_move && order_eof)
+        drained[order_slice] <= 1'b1;
+      flush_done <= ~frame_start & (&drained) & (outstanding == 6'd0);
+    end
+  end
+
+  // CHECKS
+  a_outstanding: assert property (@(posedge clk) disable iff (!rst_n) outstanding <= 6'(MAX_OUTSTANDING))
+    else $error("more than 32 bursts outstanding");
+  a_order_fifo: assert property (@(posedge clk) disable iff (!rst_n) order_count <= 3'(ORDER_DEPTH))
+    else $error("burst order queue overflow");
+  a_no_stray_response: assert property (@(posedge clk) disable iff (!rst_n) b_fire |-> (outstanding != 6'd0))
+    else $error("write response without an outstanding burst");
+
+endmodule

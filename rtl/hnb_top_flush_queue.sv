@@ -1,0 +1,94 @@
+// Eight-entry flush queue of one slice, with separate burst commit and beat pop pointers.
+module hnb_top_flush_queue
+  import hnb_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+
+  // FROM THE FLUSH PORT
+  input  logic                   in_valid,
+  input  logic [BEAT_ADDR_W-1:0] in_addr,
+  input  logic [BEAT_W-1:0]      in_data,
+  input  logic [31:0]            in_strb,
+  input  logic                   in_last,
+  input  logic                   in_eof,
+
+  // BURST COMMIT
+  output logic                   head_ready,     // a whole burst or the marker waits
+  output logic                   head_eof,
+  output logic                   head_two,       // two-beat burst
+  output logic [BEAT_ADDR_W-1:0] head_addr,
+  input  logic                   commit,
+
+  // BEAT POP
+  output logic [BEAT_W-1:0]      beat_data,
+  output logic [31:0]            beat_strb,
+  input  logic                   pop,
+
+  output logic                   flush_credit
+);
+
+  localparam int DEPTH = FLUSH_CREDITS;
+  localparam int META_W = BEAT_ADDR_W + 2;
+  localparam int LOAD_W = BEAT_W + 32;
+
+  logic [META_W-1:0] meta [DEPTH];
+  logic [LOAD_W-1:0] payload [DEPTH];
+  logic [2:0]        write_ptr;
+  logic [2:0]        commit_ptr;
+  logic [2:0]        read_ptr;
+  logic [3:0]        used;                      // written, not yet popped
+  logic [3:0]        pending;                   // written, not yet committed
+  logic              head_last;
+  logic [3:0]        commit_size;
+
+  // STORAGE
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    hnb_top_dreg #(.WIDTH(META_W + LOAD_W)) u_entry (
+      .clk    (clk),
+      .scan_en(scan_en),
+      .load   (in_valid && write_ptr == 3'(i)),
+      .d      ({in_addr, in_last, in_eof, in_data, in_strb}),
+      .q      ({meta[i], payload[i]})
+    );
+  end
+
+  // HEAD OF THE UNCOMMITTED PART
+  assign {head_addr, head_last, head_eof} = meta[commit_ptr];
+  assign head_two = ~head_last & ~head_eof;
+  assign head_ready = (pending != 4'd0) & (~head_two | (pending >= 4'd2));
+  assign commit_size = commit ? (head_two ? 4'd2 : 4'd1) : 4'd0;
+
+  assign {beat_data, beat_strb} = payload[read_ptr];
+
+  // POINTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+      commit_ptr <= '0;
+      read_ptr <= '0;
+      used <= '0;
+      pending <= '0;
+      flush_credit <= 1'b0;
+    end else begin
+      if (in_valid)
+        write_ptr <= write_ptr + 3'd1;
+      commit_ptr <= commit_ptr + commit_size[2:0];
+      if (pop)
+        read_ptr <= read_ptr + 3'd1;
+      used <= used + {3'd0, in_valid} - {3'd0, pop};
+      pending <= pending + {3'd0, in_valid} - commit_size;
+      flush_credit <= pop;
+    end
+  end
+
+  // CHECKS
+  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n) in_valid |-> (used < 4'(DEPTH)))
+    else $error("flush queue overflow");
+  a_commit_ready: assert property (@(posedge clk) disable iff (!rst_n) commit |-> head_ready)
+    else $error("flush queue committed an incomplete burst");
+  a_pop_committed: assert property (@(posedge clk) disable iff (!rst_n) pop |-> (used > pending))
+    else $error("flush queue popped an uncommitted beat");
+
+endmodule
