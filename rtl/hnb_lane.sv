@@ -1,0 +1,1054 @@
+// Bin lane: walks its tiles of each bound and builds their lists in a block cache.
+module hnb_lane
+  import hnb_pkg::*;
+  import hnb_slice_pkg::*;
+#(
+  parameter int LANES = 8,
+  parameter int LANE = 0,
+  localparam int TAILS = 8 / LANES                // tail macros, 256 tiles each
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+  input  logic [1:0]              phase,
+  input  logic [BLOCK_ADDR_W-1:0] list_base,
+  input  logic [BLOCK_ADDR_W-1:0] tail_base,
+  input  logic                    frame_start,
+
+  // DESCRIPTORS
+  input  logic                    desc_push,
+  input  slice_desc_t             desc,
+  output logic                    desc_room,
+
+  // SPARE BLOCKS
+  input  logic                    spare_push,
+  input  logic [BLOCK_ADDR_W-1:0] spare_addr,
+  input  logic                    spare_empty,
+  output logic                    spare_need,
+
+  // BLOCK BURSTS
+  output logic                    block_ready,
+  output logic [BLOCK_ADDR_W-1:0] block_addr,
+  output logic                    block_low,
+  output logic                    block_high,
+  output logic [2*BEAT_W-1:0]     block_data,
+  output logic [7:0]              block_strb,
+  input  logic                    block_taken,
+
+  // STATUS
+  output logic                    in_init,
+  output logic                    done,
+  output logic                    idle,
+  output logic                    append,
+  output logic                    drop,
+
+  // MBIST
+  input  logic                    bist_en,
+  input  logic                    bist_we,
+  input  logic                    bist_re,
+  input  logic [7:0]              bist_addr,
+  input  logic                    bist_wdata,
+  input  logic                    bist_clear,
+  output logic [TAILS:0]          bist_fail       // cache in bit 0, tail macros above
+);
+
+  localparam int SLOTS = 16;
+  localparam int SLOT_W = 4;
+  localparam int HALF = LANES / 2;                // lanes in one slice row
+  localparam int LM_W = $clog2(HALF);
+  localparam int CX_W = 6 - LM_W;                 // lane-local columns
+  localparam int TILE_W = CX_W + 4;
+  localparam int LM = LANE % HALF;
+  localparam int LN = LANE / HALF;
+
+  localparam logic [1:0] FREE = 2'd0;
+  localparam logic [1:0] FILL = 2'd1;
+  localparam logic [1:0] FULL = 2'd2;
+  localparam logic [1:0] READ = 2'd3;
+
+  typedef enum logic [2:0] {
+    S_IDLE,
+    S_INIT,
+    S_RUN,
+    S_DRAIN,
+    S_FLUSH,
+    S_SETTLE,
+    S_TABLE,
+    S_DONE
+  } lane_state_t;
+
+  typedef struct packed {
+    logic                      eof;
+    logic                      empty;
+    logic [CX_W-1:0]           cx0;
+    logic [CX_W-1:0]           cx1;
+    logic [3:0]                cy0;
+    logic [3:0]                cy1;
+    logic signed [RANGE_W-1:0] s_low;
+    logic signed [RANGE_W-1:0] s_high;
+    logic signed [RANGE_W-1:0] d_low;
+    logic signed [RANGE_W-1:0] d_high;
+    logic [PAYLOAD_W-1:0]      payload;
+  } lane_desc_t;
+
+  function automatic logic [SLOTS-1:0] first_one(input logic [SLOTS-1:0] value);
+    return value & (~value + 1'b1);
+  endfunction
+
+  function automatic logic [SLOT_W-1:0] encode(input logic [SLOTS-1:0] onehot);
+    logic [SLOT_W-1:0] index;
+    index = '0;
+    for (int k = 0; k < SLOTS; k++)
+      if (onehot[k])
+        index = index | SLOT_W'(k);
+    return index;
+  endfunction
+
+  lane_state_t state;
+  logic        clear;
+
+  assign clear = !rst_n || frame_start;
+
+  // BIST REGISTERS
+  logic       bist_en_q;
+  logic       bist_we_q;
+  logic       bist_re_q;
+  logic       bist_clear_q;
+  logic [7:0] bist_addr_q;
+  logic       bist_wdata_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bist_en_q <= 1'b0;
+      bist_we_q <= 1'b0;
+      bist_re_q <= 1'b0;
+      bist_clear_q <= 1'b0;
+    end else begin
+      bist_en_q <= bist_en;
+      bist_we_q <= bist_we;
+      bist_re_q <= bist_re;
+      bist_clear_q <= bist_clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bist_addr_q <= bist_addr;
+    bist_wdata_q <= bist_wdata;
+  end
+
+  // DESCRIPTOR QUEUE
+  lane_desc_t         incoming;
+  logic [6:0]         cx1_diff;
+  logic [5:0]         cy1_diff;
+  logic [CX_W:0]      cx0_wide;
+  logic [CX_W:0]      cx1_wide;
+  logic [4:0]         cy0_wide;
+  logic [4:0]         cy1_wide;
+
+  // Round the slice range inward to the columns and rows of this lane.
+  assign cx1_diff = 7'(desc.lx1) - 7'(LM);
+  assign cy1_diff = 6'(desc.ly1) - 6'(LN);
+  assign cx0_wide = (CX_W + 1)'((8'(desc.lx0) + 8'(HALF - 1 - LM)) >> LM_W);
+  assign cx1_wide = (CX_W + 1)'(cx1_diff >> LM_W);
+  assign cy0_wide = 5'((7'(desc.ly0) + 7'(1 - LN)) >> 1);
+  assign cy1_wide = 5'(cy1_diff >> 1);
+
+  always_comb begin
+    incoming.eof = desc.eof;
+    incoming.empty = desc.empty | cx1_diff[6] | cy1_diff[5] | (cx0_wide > cx1_wide) | (cy0_wide > cy1_wide);
+    incoming.cx0 = cx0_wide[CX_W-1:0];
+    incoming.cx1 = cx1_wide[CX_W-1:0];
+    incoming.cy0 = cy0_wide[3:0];
+    incoming.cy1 = cy1_wide[3:0];
+    incoming.s_low = desc.s_low;
+    incoming.s_high = desc.s_high;
+    incoming.d_low = desc.d_low;
+    incoming.d_high = desc.d_high;
+    incoming.payload = desc.payload;
+  end
+
+  lane_desc_t queue [2];
+  logic       queue_write;
+  logic       queue_read;
+  logic [1:0] queue_count;
+  logic       queue_pop;
+  lane_desc_t head;
+  logic       head_valid;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      queue_write <= 1'b0;
+      queue_read <= 1'b0;
+      queue_count <= 2'd0;
+    end else begin
+      if (desc_push)
+        queue_write <= !queue_write;
+      if (queue_pop)
+        queue_read <= !queue_read;
+      queue_count <= queue_count + {1'b0, desc_push} - {1'b0, queue_pop};
+    end
+  end
+
+  for (genvar e = 0; e < 2; e++) begin : g_queue
+    logic load;
+    logic entry_clk;
+
+    assign load = desc_push && queue_write == 1'(e);
+
+    lane_desc_t stored;
+
+    hnb_cg u_cg (.clk(clk), .enable(load), .test_enable(scan_en), .gated_clk(entry_clk));
+
+    always_ff @(posedge entry_clk)
+      stored <= incoming;
+
+    assign queue[e] = stored;
+  end
+
+  assign head = queue[queue_read];
+  assign head_valid = queue_count != 2'd0;
+  assign desc_room = queue_count != 2'd2;
+
+  // TILE WALK
+  logic                      walk_started;
+  logic [CX_W-1:0]           walk_cx;
+  logic [3:0]                walk_cy;
+  logic [CX_W-1:0]           cur_cx;
+  logic [3:0]                cur_cy;
+  logic [6:0]                tx;
+  logic [5:0]                ty;
+  logic signed [RANGE_W-1:0] s_tile;
+  logic signed [RANGE_W-1:0] d_tile;
+  logic                      tile_hit;
+  logic                      row_end;
+  logic                      last_tile;
+  logic                      run;
+  logic                      walk_step;
+  logic                      walk_clk;
+  logic                      l_free;
+
+  assign run = state == S_RUN;
+  assign cur_cx = walk_started ? walk_cx : head.cx0;
+  assign cur_cy = walk_started ? walk_cy : head.cy0;
+  assign tx = {cur_cx, LM_W'(LM), phase[0]};
+  assign ty = {cur_cy, 1'(LN), phase[1]};
+  assign s_tile = RANGE_W'({1'b0, tx}) + RANGE_W'({1'b0, ty});
+  assign d_tile = RANGE_W'({1'b0, tx}) - RANGE_W'({1'b0, ty});
+
+  // Tiles outside the box are never visited, so the x and y overlaps hold by construction.
+  assign tile_hit = !head.empty && s_tile >= head.s_low && s_tile <= head.s_high &&
+                    d_tile >= head.d_low && d_tile <= head.d_high;
+  assign row_end = cur_cx == head.cx1;
+  assign last_tile = head.empty || (row_end && cur_cy == head.cy1);
+  assign walk_step = run && head_valid && !head.eof && (l_free || !tile_hit);
+  assign queue_pop = (walk_step && last_tile) || (run && head_valid && head.eof);
+
+  always_ff @(posedge clk) begin
+    if (clear)
+      walk_started <= 1'b0;
+    else if (walk_step)
+      walk_started <= !last_tile;
+  end
+
+  hnb_cg u_cg_walk (.clk(clk), .enable(walk_step && !last_tile), .test_enable(scan_en), .gated_clk(walk_clk));
+
+  always_ff @(posedge walk_clk) begin
+    walk_cx <= row_end ? head.cx0 : cur_cx + 1'b1;
+    walk_cy <= row_end ? cur_cy + 1'b1 : cur_cy;
+  end
+
+  // TAG STORE
+  logic [1:0]              tag_state   [SLOTS];
+  logic [TILE_W-1:0]       tag_tile    [SLOTS];
+  logic [BLOCK_ADDR_W-1:0] tag_addr    [SLOTS];
+  logic [2:0]              tag_install [SLOTS];
+  logic [3:0]              tag_count   [SLOTS];
+  logic                    tag_closed  [SLOTS];
+  logic [SLOTS-1:0]        free_slots;
+  logic [SLOTS-1:0]        fill_slots;
+  logic [SLOTS-1:0]        full_slots;
+  logic [SLOTS-1:0]        read_slots;
+  logic [SLOTS-1:0]        free_first;
+  logic                    free_any;
+
+  for (genvar k = 0; k < SLOTS; k++) begin : g_state_vectors
+    assign free_slots[k] = tag_state[k] == FREE;
+    assign fill_slots[k] = tag_state[k] == FILL;
+    assign full_slots[k] = tag_state[k] == FULL;
+    assign read_slots[k] = tag_state[k] == READ;
+  end
+
+  assign free_first = first_one(free_slots);
+  assign free_any = free_slots != '0;
+
+  // LOOKUP STAGE
+  logic                 l_valid;
+  logic [TILE_W-1:0]    l_tile;
+  logic [PAYLOAD_W-1:0] l_payload;
+  logic                 l_clk;
+  logic                 l_advance;
+  logic [SLOTS-1:0]     cam;
+  logic [SLOTS-1:0]     l_match;
+  logic                 forward;
+
+  always_ff @(posedge clk) begin
+    if (clear)
+      l_valid <= 1'b0;
+    else if (walk_step && tile_hit)
+      l_valid <= 1'b1;
+    else if (l_advance)
+      l_valid <= 1'b0;
+  end
+
+  hnb_cg u_cg_l (.clk(clk), .enable(walk_step && tile_hit), .test_enable(scan_en), .gated_clk(l_clk));
+
+  always_ff @(posedge l_clk) begin
+    l_tile <= {cur_cy, cur_cx};
+    l_payload <= head.payload;
+  end
+
+  for (genvar k = 0; k < SLOTS; k++) begin : g_cam
+    assign cam[k] = fill_slots[k] && tag_tile[k] == l_tile;
+  end
+
+  // APPEND STAGE
+  logic                    a_valid;
+  logic [TILE_W-1:0]       a_tile;
+  logic [PAYLOAD_W-1:0]    a_payload;
+  logic [SLOTS-1:0]        a_match;
+  logic                    a_clk;
+  logic                    a_match_clk;
+  logic                    a_hit;
+  logic [SLOT_W-1:0]       a_slot;
+  logic [3:0]              a_count;
+  logic                    a_closed;
+  logic [BLOCK_ADDR_W-1:0] a_block;
+  logic                    a_last_entry;
+  logic                    a_append;
+  logic                    a_drop;
+  logic                    a_free;
+  logic                    move;
+  logic                    spare_ready;
+  logic [BLOCK_ADDR_W-1:0] spare_head_addr;
+  logic                    spare_head_empty;
+  logic                    install;
+  logic [SLOTS-1:0]        miss_slot;
+
+  always_comb begin
+    a_count = '0;
+    a_closed = 1'b0;
+    a_block = '0;
+    for (int k = 0; k < SLOTS; k++) begin
+      if (a_match[k]) begin
+        a_count = a_count | tag_count[k];
+        a_closed = a_closed | tag_closed[k];
+        a_block = a_block | tag_addr[k];
+      end
+    end
+  end
+
+  assign a_hit = a_match != '0;
+  assign a_slot = encode(a_match);
+  assign a_last_entry = a_count[2:0] == 3'd7;
+  assign a_append = a_valid && a_hit && !a_closed && (!a_last_entry || (free_any && spare_ready));
+  assign a_drop = a_valid && a_hit && a_closed;
+  assign a_free = !a_valid || a_append || a_drop;
+  assign move = a_append && a_last_entry;
+  assign l_advance = l_valid && a_free;
+  assign l_free = !l_valid || l_advance;
+
+  // A tile that fills its block this cycle goes on in the first free slot, so a lookup of the same tile is
+  // redirected there because the tags still show the old slot.
+  assign forward = move && l_tile == a_tile;
+  assign l_match = forward ? free_first : cam;
+
+  always_ff @(posedge clk) begin
+    if (clear)
+      a_valid <= 1'b0;
+    else if (l_advance)
+      a_valid <= 1'b1;
+    else if (a_append || a_drop)
+      a_valid <= 1'b0;
+  end
+
+  hnb_cg u_cg_a (.clk(clk), .enable(l_advance), .test_enable(scan_en), .gated_clk(a_clk));
+
+  always_ff @(posedge a_clk) begin
+    a_tile <= l_tile;
+    a_payload <= l_payload;
+  end
+
+  hnb_cg u_cg_a_match (.clk(clk), .enable(l_advance || install), .test_enable(scan_en), .gated_clk(a_match_clk));
+
+  always_ff @(posedge a_match_clk)
+    a_match <= install ? miss_slot : l_match;
+
+  // TAIL PORT
+  logic                    tcmd_valid;
+  logic                    tcmd_write;
+  logic [TAILS-1:0]        tcmd_select;
+  logic                    tcmd_table;
+  logic [3:0]              tcmd_word;
+  logic [7:0]              tcmd_addr;
+  logic [TAIL_W-1:0]       tcmd_wdata [TAILS];
+  logic                    miss_read;
+  logic [7:0]              a_tail_addr;
+  logic [TAILS-1:0]        a_tail_select;
+  logic [TAILS-1:0]        tail_ce;
+  logic [TAILS-1:0]        tail_we;
+  logic [7:0]              tail_addr;
+  logic [TAIL_W-1:0]       tail_rdata [TAILS];
+  // Bits 5:4 of a tail word are always zero.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [TAIL_W-1:0]       miss_word;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  if (TAILS == 1) begin : g_one_tail
+    assign a_tail_addr = a_tile[7:0];
+    assign a_tail_select = 1'b1;
+    assign miss_word = tail_rdata[0];
+  end else begin : g_two_tails
+    assign a_tail_addr = {a_tile[TILE_W-1:CX_W], a_tile[CX_W-1:1]};
+    assign a_tail_select = a_tile[0] ? 2'b10 : 2'b01;
+    assign miss_word = a_tile[0] ? tail_rdata[TAILS-1] : tail_rdata[0];
+  end
+
+  // Registered commands own the port, and a miss reads in a cycle that has none.
+  assign tail_ce = tcmd_valid ? tcmd_select : (miss_read ? a_tail_select : '0);
+  assign tail_we = (tcmd_valid && tcmd_write) ? tcmd_select : '0;
+  assign tail_addr = tcmd_valid ? tcmd_addr : a_tail_addr;
+
+  // MISS
+  logic miss_wait;
+  logic miss_clk;
+
+  assign miss_read = a_valid && !a_hit && !miss_wait && free_any && !tcmd_valid;
+  assign install = miss_wait;
+
+  always_ff @(posedge clk) begin
+    if (clear)
+      miss_wait <= 1'b0;
+    else
+      miss_wait <= miss_read;
+  end
+
+  hnb_cg u_cg_miss (.clk(clk), .enable(miss_read), .test_enable(scan_en), .gated_clk(miss_clk));
+
+  always_ff @(posedge miss_clk)
+    miss_slot <= free_first;
+
+  // EVICTION
+  logic [SLOTS-1:0]        a_exclude;
+  logic [SLOTS-1:0]        candidates;
+  logic [SLOTS-1:0]        class_empty;
+  logic [SLOTS-1:0]        class_beats;
+  logic [SLOTS-1:0]        victim_q;
+  logic [SLOTS-1:0]        victim;
+  logic                    want_slot;
+  logic                    evict;
+  logic [TILE_W-1:0]       v_tile;
+  logic [BLOCK_ADDR_W-1:0] v_addr;
+  logic [3:0]              v_count;
+  logic [2:0]              v_install;
+  logic                    v_closed;
+  logic                    v_empty;
+  logic [7:0]              v_tail_addr;
+  logic [TAILS-1:0]        v_tail_select;
+
+  assign a_exclude = a_valid ? a_match : '0;
+  assign candidates = fill_slots & ~a_exclude;
+
+  for (genvar k = 0; k < SLOTS; k++) begin : g_class
+    assign class_empty[k] = candidates[k] && (tag_closed[k] || tag_count[k] == {1'b0, tag_install[k]});
+    assign class_beats[k] = candidates[k] && tag_install[k][1:0] == 2'd0 && tag_count[k][1:0] == 2'd0;
+  end
+
+  // Victims are chosen a cycle ahead to keep the tag-to-macro path short, and are checked again when used.
+  always_ff @(posedge clk) begin
+    if (clear)
+      victim_q <= '0;
+    else if (class_empty != '0)
+      victim_q <= first_one(class_empty);
+    else if (class_beats != '0)
+      victim_q <= first_one(class_beats);
+    else
+      victim_q <= first_one(candidates);
+  end
+
+  assign victim = victim_q & fill_slots & ~a_exclude;
+  assign want_slot = a_valid && !miss_wait && !free_any && (!a_hit || (!a_closed && a_last_entry));
+  assign evict = (want_slot || state == S_FLUSH) && victim != '0;
+
+  always_comb begin
+    v_tile = '0;
+    v_addr = '0;
+    v_count = '0;
+    v_install = '0;
+    v_closed = 1'b0;
+    for (int k = 0; k < SLOTS; k++) begin
+      if (victim[k]) begin
+        v_tile = v_tile | tag_tile[k];
+        v_addr = v_addr | tag_addr[k];
+        v_count = v_count | tag_count[k];
+        v_install = v_install | tag_install[k];
+        v_closed = v_closed | tag_closed[k];
+      end
+    end
+  end
+
+  assign v_empty = v_closed || v_count == {1'b0, v_install};
+
+  if (TAILS == 1) begin : g_victim_one
+    assign v_tail_addr = v_tile[7:0];
+    assign v_tail_select = 1'b1;
+  end else begin : g_victim_two
+    assign v_tail_addr = {v_tile[TILE_W-1:CX_W], v_tile[CX_W-1:1]};
+    assign v_tail_select = v_tile[0] ? 2'b10 : 2'b01;
+  end
+
+  // SPARE BLOCKS
+  logic [BLOCK_ADDR_W:0] spare [2];
+  logic                  spare_write;
+  logic                  spare_read;
+  logic [1:0]            spare_count;
+  logic                  spare_drop;
+  logic                  spare_accept;
+
+  assign spare_accept = state == S_INIT || state == S_RUN || state == S_DRAIN;
+  assign spare_drop = state == S_FLUSH;
+  assign spare_need = spare_accept && spare_count != 2'd2;
+  assign spare_ready = spare_count != 2'd0;
+  assign spare_head_addr = spare[spare_read][BLOCK_ADDR_W-1:0];
+  assign spare_head_empty = spare[spare_read][BLOCK_ADDR_W];
+
+  always_ff @(posedge clk) begin
+    if (clear || spare_drop) begin
+      spare_write <= 1'b0;
+      spare_read <= 1'b0;
+      spare_count <= 2'd0;
+    end else begin
+      if (spare_push)
+        spare_write <= !spare_write;
+      if (move)
+        spare_read <= !spare_read;
+      spare_count <= spare_count + {1'b0, spare_push} - {1'b0, move};
+    end
+  end
+
+  for (genvar e = 0; e < 2; e++) begin : g_spare
+    logic spare_clk;
+
+    hnb_cg u_cg (.clk(clk), .enable(spare_push && spare_write == 1'(e)), .test_enable(scan_en),
+                 .gated_clk(spare_clk));
+
+    logic [BLOCK_ADDR_W:0] stored;
+
+    always_ff @(posedge spare_clk)
+      stored <= {spare_empty, spare_addr};
+
+    assign spare[e] = stored;
+  end
+
+  // READ-OUT CHOICE
+  logic [SLOTS-1:0]        read_mask;             // slots at or after the round-robin pointer
+  logic [SLOTS-1:0]        read_masked;
+  logic [SLOTS-1:0]        read_pick;
+  logic                    next_load;
+  logic                    next_valid;
+  logic [SLOT_W-1:0]       next_slot;
+  logic [2:0]              next_pos;
+  logic [2:0]              next_last;
+  logic [BLOCK_ADDR_W-1:0] next_block;
+  logic                    next_low;
+  logic                    next_high;
+  logic                    next_clk;
+  logic [2:0]              pick_install;
+  logic [3:0]              pick_count;
+  logic [BLOCK_ADDR_W-1:0] pick_addr;
+  logic                    read_start;
+
+  assign read_masked = full_slots & read_mask;
+  assign read_pick = first_one((read_masked != '0) ? read_masked : full_slots);
+  assign next_load = (!next_valid || read_start) && full_slots != '0;
+
+  always_comb begin
+    pick_install = '0;
+    pick_count = '0;
+    pick_addr = '0;
+    for (int k = 0; k < SLOTS; k++) begin
+      if (read_pick[k]) begin
+        pick_install = pick_install | tag_install[k];
+        pick_count = pick_count | tag_count[k];
+        pick_addr = pick_addr | tag_addr[k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      next_valid <= 1'b0;
+      read_mask <= '1;
+    end else begin
+      if (next_load) begin
+        next_valid <= 1'b1;
+        read_mask <= ~((read_pick << 1) - 1'b1);
+      end else if (read_start) begin
+        next_valid <= 1'b0;
+      end
+    end
+  end
+
+  hnb_cg u_cg_next (.clk(clk), .enable(next_load), .test_enable(scan_en), .gated_clk(next_clk));
+
+  always_ff @(posedge next_clk) begin
+    next_slot <= encode(read_pick);
+    next_pos <= pick_install;
+    next_last <= pick_count[2:0] - 1'b1;
+    next_block <= pick_addr;
+    next_low <= !pick_install[2];
+    next_high <= pick_count > 4'd4;
+  end
+
+  // READ-OUT
+  logic              read_active;
+  logic [SLOT_W-1:0] read_slot;
+  logic [2:0]        read_pos;
+  logic [2:0]        read_last;
+  logic              read_issue;
+  logic [SLOT_W-1:0] issue_slot;
+  logic [2:0]        issue_pos;
+  logic              issue_last;
+  logic              buffer_busy;
+  logic              read_clk;
+
+  assign read_start = next_valid && !read_active && !buffer_busy;
+  assign read_issue = read_active || read_start;
+  assign issue_slot = read_active ? read_slot : next_slot;
+  assign issue_pos = read_active ? read_pos : next_pos;
+  assign issue_last = read_active ? (read_pos == read_last) : (next_pos == next_last);
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      read_active <= 1'b0;
+      read_pos <= '0;
+    end else if (read_issue) begin
+      read_active <= !issue_last;
+      read_pos <= issue_pos + 1'b1;
+    end
+  end
+
+  hnb_cg u_cg_read (.clk(clk), .enable(read_start), .test_enable(scan_en), .gated_clk(read_clk));
+
+  always_ff @(posedge read_clk) begin
+    read_slot <= next_slot;
+    read_last <= next_last;
+  end
+
+  // TAG UPDATES
+  logic [BLOCK_ADDR_W-1:0] install_addr;
+  logic [3:0]              install_count;
+  logic [BLOCK_ADDR_W-1:0] move_addr;
+
+  assign install_addr = miss_word[31:6];
+  assign install_count = miss_word[3:0];
+  assign move_addr = spare_head_empty ? a_block : spare_head_addr;
+
+  for (genvar k = 0; k < SLOTS; k++) begin : g_tag
+    logic set_install;
+    logic set_move;
+    logic load_data;
+    logic load_count;
+    logic data_clk;
+    logic count_clk;
+
+    assign set_install = install && miss_slot[k];
+    assign set_move = move && free_first[k];
+    assign load_data = set_install || set_move;
+    assign load_count = load_data || (a_append && a_match[k]);
+
+    hnb_cg u_cg_data (.clk(clk), .enable(load_data), .test_enable(scan_en), .gated_clk(data_clk));
+    hnb_cg u_cg_count (.clk(clk), .enable(load_count), .test_enable(scan_en), .gated_clk(count_clk));
+
+    logic [TILE_W-1:0]       tile_q;
+    logic [BLOCK_ADDR_W-1:0] addr_q;
+    logic [2:0]              install_q;
+    logic                    closed_q;
+    logic [3:0]              count_q;
+
+    always_ff @(posedge data_clk) begin
+      tile_q <= a_tile;
+      addr_q <= install ? install_addr : move_addr;
+      install_q <= install ? install_count[2:0] : 3'd0;
+      closed_q <= install ? install_count[3] : spare_head_empty;
+    end
+
+    always_ff @(posedge count_clk) begin
+      if (load_data)
+        count_q <= install ? install_count : 4'd0;
+      else
+        count_q <= a_count + 1'b1;
+    end
+
+    assign tag_tile[k] = tile_q;
+    assign tag_addr[k] = addr_q;
+    assign tag_install[k] = install_q;
+    assign tag_closed[k] = closed_q;
+    assign tag_count[k] = count_q;
+
+    always_ff @(posedge clk) begin
+      if (clear)
+        tag_state[k] <= FREE;
+      else if (load_data)
+        tag_state[k] <= FILL;
+      else if (move && a_match[k])
+        tag_state[k] <= FULL;
+      else if (evict && victim[k])
+        tag_state[k] <= v_empty ? FREE : FULL;
+      else if (next_load && read_pick[k])
+        tag_state[k] <= READ;
+      else if (read_issue && issue_last && issue_slot == SLOT_W'(k))
+        tag_state[k] <= FREE;
+    end
+
+    // CHECKS
+    slot_freed_after_last_read: assert property (@(posedge clk) disable iff (clear)
+      (tag_state[k] == READ && !(read_issue && issue_last && issue_slot == SLOT_W'(k))) |=> tag_state[k] != FREE);
+  end
+
+  // BLOCK CACHE
+  logic [ENTRY_W-1:0] entry;
+  logic [63:0]        cache_rdata;
+
+  assign entry = {move && !spare_head_empty ? spare_head_addr : {BLOCK_ADDR_W{1'b0}},
+                  {(E_LINK - PAYLOAD_W){1'b0}}, a_payload};
+
+  hnb_sram_rf u_cache (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .wen       (a_append),
+    .waddr     ({a_slot, a_count[2:0]}),
+    .wdata     (entry),
+    .wmask     ({64{1'b1}}),
+    .ren       (read_issue),
+    .raddr     ({issue_slot, issue_pos}),
+    .rdata     (cache_rdata),
+    .bist_en   (bist_en_q),
+    .bist_we   (bist_we_q),
+    .bist_re   (bist_re_q),
+    .bist_addr (bist_addr_q),
+    .bist_wdata(bist_wdata_q),
+    .bist_clear(bist_clear_q),
+    .bist_fail (bist_fail[0])
+  );
+
+  // TAIL MACROS
+  hnb_sram_sp #(.DEPTH(LANE_TILES), .WIDTH(TAIL_W)) u_tail (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .ce        (tail_ce[0]),
+    .we        (tail_we[0]),
+    .addr      (tail_addr),
+    .wdata     (tcmd_wdata[0]),
+    .rdata     (tail_rdata[0]),
+    .bist_en   (bist_en_q),
+    .bist_we   (bist_we_q),
+    .bist_re   (bist_re_q),
+    .bist_addr (bist_addr_q),
+    .bist_wdata(bist_wdata_q),
+    .bist_clear(bist_clear_q),
+    .bist_fail (bist_fail[1])
+  );
+
+  if (TAILS == 2) begin : g_tail_odd
+    hnb_sram_sp #(.DEPTH(LANE_TILES), .WIDTH(TAIL_W)) u_tail (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .ce        (tail_ce[TAILS-1]),
+      .we        (tail_we[TAILS-1]),
+      .addr      (tail_addr),
+      .wdata     (tcmd_wdata[TAILS-1]),
+      .rdata     (tail_rdata[TAILS-1]),
+      .bist_en   (bist_en_q),
+      .bist_we   (bist_we_q),
+      .bist_re   (bist_re_q),
+      .bist_addr (bist_addr_q),
+      .bist_wdata(bist_wdata_q),
+      .bist_clear(bist_clear_q),
+      .bist_fail (bist_fail[TAILS])
+    );
+  end
+
+  // TAIL INITIALISATION
+  logic [7:0]              init_count;
+  logic [TAIL_W-1:0]       init_word [TAILS];
+
+  for (genvar m = 0; m < TAILS; m++) begin : g_init_word
+    logic [CX_W-1:0] cx;
+    logic [6:0]      init_tx;
+    logic [5:0]      init_ty;
+
+    if (TAILS == 1) begin : g_cx_one
+      assign cx = init_count[CX_W-1:0];
+    end else begin : g_cx_two
+      assign cx = {init_count[CX_W-2:0], 1'(m)};
+    end
+
+    assign init_tx = {cx, LM_W'(LM), phase[0]};
+    assign init_ty = {init_count[7:4], 1'(LN), phase[1]};
+    assign init_word[m] = {list_base + BLOCK_ADDR_W'({init_ty, init_tx}), 6'd0};
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear)
+      init_count <= '0;
+    else if (state == S_INIT)
+      init_count <= init_count + 1'b1;
+  end
+
+  // TAIL TABLE READ
+  logic       table_active;
+  logic [3:0] table_word;
+  logic [5:0] table_block;                      // block of the table, macro index above
+  logic       table_started;
+  logic       table_begin;
+  logic [8:0] table_offset;
+  logic       table_macro;
+
+  assign table_started = table_block == 6'(16 * TAILS);
+  assign table_begin = state == S_TABLE && !table_active && !table_started && !buffer_busy;
+  assign table_macro = (TAILS == 2) && table_block[4];
+
+  // The table of tail macro m belongs to the eight-lane lane that owns the same tiles.
+  if (TAILS == 1) begin : g_offset_one
+    assign table_offset = {phase[1], phase[0], 3'(LANE), table_block[3:0]};
+  end else begin : g_offset_two
+    assign table_offset = {phase[1], phase[0], 1'(LN), table_macro, 1'(LM), table_block[3:0]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      table_active <= 1'b0;
+      table_word <= '0;
+      table_block <= '0;
+    end else if (table_begin) begin
+      table_active <= 1'b1;
+      table_word <= '0;
+    end else if (table_active) begin
+      table_word <= table_word + 1'b1;
+      if (table_word == 4'd15) begin
+        table_active <= 1'b0;
+        table_block <= table_block + 1'b1;
+      end
+    end
+  end
+
+  // TAIL COMMANDS
+  logic                    tcmd_load;
+  logic                    tcmd_clk;
+  logic                    tcmd_next_write;
+  logic [TAILS-1:0]        tcmd_next_select;
+  logic                    tcmd_next_table;
+  logic [7:0]              tcmd_next_addr;
+  logic [TAIL_W-1:0]       tcmd_next_wdata [TAILS];
+
+  always_comb begin
+    tcmd_next_write = 1'b1;
+    tcmd_next_select = '1;
+    tcmd_next_table = 1'b0;
+    tcmd_next_addr = init_count;
+    for (int m = 0; m < TAILS; m++)
+      tcmd_next_wdata[m] = init_word[m];
+    if (evict) begin
+      tcmd_next_select = v_tail_select;
+      tcmd_next_addr = v_tail_addr;
+      for (int m = 0; m < TAILS; m++)
+        tcmd_next_wdata[m] = {v_addr, 2'b00, v_closed ? 4'd8 : v_count};
+    end else if (table_active) begin
+      tcmd_next_write = 1'b0;
+      tcmd_next_select = '0;
+      tcmd_next_select[table_macro ? TAILS - 1 : 0] = 1'b1;
+      tcmd_next_table = 1'b1;
+      tcmd_next_addr = {table_block[3:0], table_word};
+    end
+  end
+
+  assign tcmd_load = state == S_INIT || evict || table_active;
+
+  always_ff @(posedge clk) begin
+    if (clear)
+      tcmd_valid <= 1'b0;
+    else
+      tcmd_valid <= tcmd_load;
+  end
+
+  hnb_cg u_cg_tcmd (.clk(clk), .enable(tcmd_load), .test_enable(scan_en), .gated_clk(tcmd_clk));
+
+  always_ff @(posedge tcmd_clk) begin
+    tcmd_write <= tcmd_next_write;
+    tcmd_select <= tcmd_next_select;
+    tcmd_table <= tcmd_next_table;
+    tcmd_word <= table_word;
+    tcmd_addr <= tcmd_next_addr;
+    tcmd_wdata <= tcmd_next_wdata;
+  end
+
+  // BLOCK BUFFER
+  logic              land_valid;
+  logic [2:0]        land_pos;
+  logic              land_last;
+  logic              table_land;
+  logic [3:0]        table_land_word;
+  logic              table_land_macro;
+  logic [TAIL_W-1:0] table_rdata;
+  logic [TAIL_W-1:0] pair_low;
+  logic              pair_clk;
+  logic              tail_mode;
+  logic [63:0]       position [8];
+  logic [7:0]        position_load;
+  logic              meta_clk;
+  logic              buffer_ready;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      land_valid <= 1'b0;
+      land_last <= 1'b0;
+      table_land <= 1'b0;
+    end else begin
+      land_valid <= read_issue;
+      land_last <= read_issue && issue_last;
+      table_land <= tcmd_valid && tcmd_table;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    land_pos <= issue_pos;
+    table_land_word <= tcmd_word;
+    table_land_macro <= tcmd_select[TAILS-1] && TAILS == 2;
+  end
+
+  assign table_rdata = table_land_macro ? tail_rdata[TAILS-1] : tail_rdata[0];
+
+  hnb_cg u_cg_pair (.clk(clk), .enable(table_land && !table_land_word[0]), .test_enable(scan_en),
+                    .gated_clk(pair_clk));
+
+  always_ff @(posedge pair_clk)
+    pair_low <= table_rdata;
+
+  for (genvar p = 0; p < 8; p++) begin : g_position
+    logic position_clk;
+
+    assign position_load[p] = (land_valid && land_pos == 3'(p)) ||
+                              (table_land && table_land_word[0] && table_land_word[3:1] == 3'(p));
+
+    logic [63:0] stored;
+
+    hnb_cg u_cg (.clk(clk), .enable(position_load[p]), .test_enable(scan_en), .gated_clk(position_clk));
+
+    always_ff @(posedge position_clk)
+      stored <= tail_mode ? {table_rdata, pair_low} : cache_rdata;
+
+    assign position[p] = stored;
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      buffer_busy <= 1'b0;
+      buffer_ready <= 1'b0;
+      block_strb <= '0;
+      block_low <= 1'b0;
+      block_high <= 1'b0;
+      tail_mode <= 1'b0;
+    end else begin
+      if (read_start || table_begin) begin
+        buffer_busy <= 1'b1;
+        block_strb <= '0;
+        block_low <= read_start ? next_low : 1'b1;
+        block_high <= read_start ? next_high : 1'b1;
+        tail_mode <= table_begin;
+      end else begin
+        if (block_taken) begin
+          buffer_busy <= 1'b0;
+          buffer_ready <= 1'b0;
+        end else if ((land_valid && land_last) || (table_land && table_land_word == 4'd15)) begin
+          buffer_ready <= 1'b1;
+        end
+        block_strb <= block_strb | position_load;
+      end
+    end
+  end
+
+  hnb_cg u_cg_meta (.clk(clk), .enable(read_start || table_begin), .test_enable(scan_en), .gated_clk(meta_clk));
+
+  always_ff @(posedge meta_clk)
+    block_addr <= read_start ? next_block : tail_base + BLOCK_ADDR_W'(table_offset);
+
+  assign block_ready = buffer_ready;
+
+  for (genvar p = 0; p < 8; p++) begin : g_block_data
+    assign block_data[64*p +: 64] = position[p];
+  end
+
+  // LANE CONTROL
+  logic all_free;
+
+  assign all_free = free_slots == '1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= S_IDLE;
+    end else if (frame_start) begin
+      state <= S_INIT;
+    end else begin
+      case (state)
+        S_INIT:
+          if (init_count == 8'd255)
+            state <= S_RUN;
+        S_RUN:
+          if (head_valid && head.eof)
+            state <= S_DRAIN;
+        S_DRAIN:
+          if (!l_valid && !a_valid && !miss_wait)
+            state <= S_FLUSH;
+        S_FLUSH:
+          if (fill_slots == '0)
+            state <= S_SETTLE;
+        S_SETTLE:
+          if (all_free && !tcmd_valid)
+            state <= S_TABLE;
+        S_TABLE:
+          if (table_started && !buffer_busy)
+            state <= S_DONE;
+        default:
+          state <= state;
+      endcase
+    end
+  end
+
+  // STATUS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      append <= 1'b0;
+      drop <= 1'b0;
+    end else begin
+      append <= a_append;
+      drop <= a_drop;
+    end
+  end
+
+  assign in_init = state == S_INIT;
+  assign done = state == S_DONE;
+  assign idle = state == S_IDLE || state == S_DONE ||
+                (run && !head_valid && !l_valid && !a_valid && !miss_wait && full_slots == '0 && read_slots == '0 &&
+                 !next_valid && !buffer_busy && !tcmd_valid);
+
+  // CHECKS
+  write_to_filling_slot: assert property (@(posedge clk) disable iff (clear) a_append |-> (a_match & fill_slots) == a_match);
+  read_from_reading_slot: assert property (@(posedge clk) disable iff (clear) read_issue |-> read_slots[issue_slot]);
+  match_onehot: assert property (@(posedge clk) disable iff (clear) a_valid |-> $onehot0(a_match));
+  one_filling_slot_per_tile: assert property (@(posedge clk) disable iff (clear) l_valid |-> $onehot0(cam));
+  tail_port_single: assert property (@(posedge clk) disable iff (clear) !(tcmd_valid && miss_read));
+  spare_no_overflow: assert property (@(posedge clk) disable iff (clear) !(spare_push && !move && spare_count == 2'd2));
+  frame_start_between_frames: assert property (@(posedge clk) disable iff (!rst_n)
+    frame_start |-> (state == S_IDLE || state == S_DONE));
+
+endmodule

@@ -1,0 +1,160 @@
+// Descriptor bound to slice-local tile ranges, and the slice input queue.
+module hnb_slice_input
+  import hnb_pkg::*;
+  import hnb_slice_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+  input  logic [1:0]        phase,
+
+  input  logic              in_valid,
+  input  logic [DESC_W-1:0] in_data,
+
+  output logic              head_valid,
+  output slice_desc_t       head,
+  input  logic              pop,
+  output logic              empty
+);
+
+  localparam int DEPTH = DESC_CREDITS;
+  localparam int PTR_W = $clog2(DEPTH);
+
+  // BOUND FIELDS
+  logic signed [BOUND_W-1:0] xmin;
+  logic signed [BOUND_W-1:0] xmax;
+  logic signed [BOUND_W-1:0] ymin;
+  logic signed [BOUND_W-1:0] ymax;
+  logic signed [BOUND_W-1:0] smin;
+  logic signed [BOUND_W-1:0] smax;
+  logic signed [BOUND_W-1:0] dmin;
+  logic signed [BOUND_W-1:0] dmax;
+
+  assign xmin = in_data[D_XMIN +: BOUND_W];
+  assign xmax = in_data[D_XMAX +: BOUND_W];
+  assign ymin = in_data[D_YMIN +: BOUND_W];
+  assign ymax = in_data[D_YMAX +: BOUND_W];
+  assign smin = in_data[D_SMIN +: BOUND_W];
+  assign smax = in_data[D_SMAX +: BOUND_W];
+  assign dmin = in_data[D_DMIN +: BOUND_W];
+  assign dmax = in_data[D_DMAX +: BOUND_W];
+
+  // SCREEN BOX IN SLICE TILES
+  logic       x_off;
+  logic       y_off;
+  logic [6:0] tx0;
+  logic [6:0] tx1;
+  logic [5:0] ty0;
+  logic [5:0] ty1;
+  logic [6:0] lx0;
+  logic [5:0] ly0;
+  logic       lx1_below;
+  logic       ly1_below;
+  logic [5:0] lx1;
+  logic [4:0] ly1;
+  slice_desc_t conv;
+
+  assign x_off = xmax < 0 || xmin > BOUND_W'(SCREEN_W - 1) || xmin > xmax;
+  assign y_off = ymax < 0 || ymin > BOUND_W'(SCREEN_H - 1) || ymin > ymax;
+
+  assign tx0 = xmin[BOUND_W-1] ? 7'd0 : xmin[11:5];
+  assign tx1 = (xmax > BOUND_W'(SCREEN_W - 1)) ? 7'd127 : xmax[11:5];
+  assign ty0 = ymin[BOUND_W-1] ? 6'd0 : ymin[10:5];
+  assign ty1 = (ymax > BOUND_W'(SCREEN_H - 1)) ? 6'd63 : ymax[10:5];
+
+  // Round the first column up and the last down to this slice's phase.
+  assign lx0 = 7'((8'(tx0) + 8'(!phase[0])) >> 1);
+  assign ly0 = 6'((7'(ty0) + 7'(!phase[1])) >> 1);
+  assign lx1_below = tx1 == 7'd0 && phase[0];
+  assign ly1_below = ty1 == 6'd0 && phase[1];
+  assign lx1 = 6'((tx1 - 7'(phase[0])) >> 1);
+  assign ly1 = 5'((ty1 - 6'(phase[1])) >> 1);
+
+  // S AND D BOUNDS IN TILE UNITS
+  function automatic logic signed [RANGE_W-1:0] saturate(input logic signed [BOUND_W:0] value);
+    logic signed [BOUND_W-5:0] units;
+    units = (BOUND_W - 4)'(value >>> 5);
+    if (units > (BOUND_W - 4)'(2 ** (RANGE_W - 1) - 1))
+      return RANGE_W'(2 ** (RANGE_W - 1) - 1);
+    else if (units < -(BOUND_W - 4)'(2 ** (RANGE_W - 1)))
+      return RANGE_W'(-(2 ** (RANGE_W - 1)));
+    else
+      return RANGE_W'(units);
+  endfunction
+
+  always_comb begin
+    conv.eof = in_data[D_EOF];
+    conv.empty = x_off | y_off | lx1_below | ly1_below | (lx0 > 7'(lx1)) | (ly0 > 6'(ly1));
+    conv.lx0 = lx0;
+    conv.lx1 = lx1;
+    conv.ly0 = ly0;
+    conv.ly1 = ly1;
+    conv.s_low = saturate((BOUND_W + 1)'(smin) - (BOUND_W + 1)'(31));
+    conv.s_high = saturate((BOUND_W + 1)'(smax));
+    conv.d_low = saturate((BOUND_W + 1)'(dmin));
+    conv.d_high = saturate((BOUND_W + 1)'(dmax) + (BOUND_W + 1)'(31));
+    conv.payload = {in_data[D_PATH +: 6], in_data[D_DEPTH +: 3], in_data[D_ID +: ID_W]};
+  end
+
+  // CONVERSION REGISTER
+  logic        conv_valid;
+  logic        conv_clk;
+  slice_desc_t conv_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      conv_valid <= 1'b0;
+    else
+      conv_valid <= in_valid;
+  end
+
+  hnb_cg u_cg_conv (.clk(clk), .enable(in_valid), .test_enable(scan_en), .gated_clk(conv_clk));
+
+  always_ff @(posedge conv_clk)
+    conv_q <= conv;
+
+  // QUEUE
+  logic [PTR_W-1:0] write_ptr;
+  logic [PTR_W-1:0] read_ptr;
+  logic [PTR_W:0]   count;
+  slice_desc_t      entry [DEPTH];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+      read_ptr <= '0;
+      count <= '0;
+    end else begin
+      if (conv_valid)
+        write_ptr <= (write_ptr == PTR_W'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
+      if (pop)
+        read_ptr <= (read_ptr == PTR_W'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
+      count <= count + {{PTR_W{1'b0}}, conv_valid} - {{PTR_W{1'b0}}, pop};
+    end
+  end
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic load;
+    logic entry_clk;
+
+    assign load = conv_valid && write_ptr == PTR_W'(e);
+
+    slice_desc_t stored;
+
+    hnb_cg u_cg (.clk(clk), .enable(load), .test_enable(scan_en), .gated_clk(entry_clk));
+
+    always_ff @(posedge entry_clk)
+      stored <= conv_q;
+
+    assign entry[e] = stored;
+  end
+
+  assign head_valid = count != '0;
+  assign head = entry[read_ptr];
+  assign empty = !in_valid && !conv_valid && count == '0;
+
+  // CHECKS
+  queue_no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(conv_valid && !pop && count == (PTR_W + 1)'(DEPTH)));
+  queue_no_underflow: assert property (@(posedge clk) disable iff (!rst_n) !(pop && count == '0));
+
+endmodule
