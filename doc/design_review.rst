@@ -30,7 +30,7 @@ below has been run yet, so every row is open.
      - Throughput run of small and medium patches, printing splits a cycle (at least 0.95 with eight patches in flight) and descriptors a cycle.
      - open
    * - R2. Per-patch slots and fixed 16-entry buffer regions starve the loop on deep patches.
-     - Eight patches each split to depth 6 (127 passes, 64 descriptors). The younger regions fill after about 33 passes, the oldest issues once in 8 cycles, and output falls to 0.085 descriptors a cycle.
+     - Eight patches each split to depth 6 (127 passes, 64 descriptors). The younger regions fill after about 33 passes, the oldest runs once in 8 cycles, and output falls to 0.085 descriptors a cycle.
      - serious
      - Contexts carry sub-patches and take work from the oldest patch first. The pending pool is shared with a list per patch. The descriptor buffer is shared as chained segments in patch order, with a reserve for the oldest.
      - Deep-patch run of depth-6 patches back to back, printing splits a cycle. Assertion that the pending pool never overflows.

@@ -142,7 +142,8 @@ We take an average of 0.16 um2 a cell (estimate). About a quarter of the cells
 are scan flops at 0.36 um2 (``SDFHx1``, 1.35 x 0.27 um), and the rest average
 near 0.09 um2. This gives 9,600 um2 per slice, 6,400 um2 for the split and
 3,200 um2 for the top's own logic. Taps add under one point of utilization
-(``TAPCELL``, 0.108 x 0.27 um) and are counted at the placed design.
+(estimate, ``TAPCELL`` is 0.108 x 0.27 um) and are counted at the placed
+design.
 
 Core areas and outlines
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,15 @@
+Hanover-BIN
+===========
+
+Hanover-BIN is the tessellation tile binner of the GPU, built in ASAP7 at
+1.05 GHz as one top level with a split partition and four bin slices.
+
+- `Interface <interface.html>`_: ports, registers and behaviour.
+- `Partition links <links.html>`_: the links between the top and its
+  partitions.
+- `Implementation plan <plan.html>`_: sizes, floorplan, clocking, test and
+  power.
+- `Design review <design_review.html>`_: findings, fixes and the tests that
+  cover them.
+- `Integration notes <integration.html>`_: what the chip provides around the
+  block.
