@@ -40,6 +40,11 @@ value after edge *n* + 4. From then until the reset ends, ``patch_ready``,
 sampled high again at edge *m*, the logic leaves reset after edge *m* + 4, and
 the first transfer that a port can accept is sampled at edge *m* + 5.
 
+Until edge *n* + 4 the AXI4 write master carries on as before, so
+``axi_awvalid`` and ``axi_wvalid`` can be high for up to four cycles while
+ARESETn is low. L2 is in reset with the same pin and ignores them. The block's
+flops have no asynchronous reset, so the valids cannot fall sooner.
+
 ``core_rst_n`` must stay low for at least 16 ``core_clk`` cycles. The L2 port
 is reset by the same pin, and a shorter pulse could let L2 leave reset while
 the block still drives the bursts that it had started before its own reset
@@ -58,12 +63,18 @@ A lite reset clears only the AXI4-Lite slave. A transfer in progress is
 dropped without a response, as AXI4-Lite allows when both ends are reset. A
 write whose address and data were both accepted before the lite reset took
 effect may or may not have been performed. While ``lite_rst_n`` is low the
-slave accepts nothing, and the first transfer after it can be accepted on the
-first ``lite_clk`` edge at which ``lite_rst_n`` is sampled high.
+slave accepts nothing, and the first transfer after it can be accepted at the
+first ``lite_clk`` edge after the one at which ``lite_rst_n`` is first sampled
+high.
 
-While the core side is in reset, the AXI4-Lite slave accepts no new address,
-and answers every transfer that it has already accepted with SLVERR (read data
-zero).
+A core reset that is sampled at edge *n* stops the AXI4-Lite slave as well. A
+response that it gives between edges *n* and *n* + 4 is either the normal one
+or SLVERR (read data zero), and either is allowed. From edge *n* + 4 until the
+core logic leaves reset it accepts no new address and answers every transfer
+that it has already accepted with SLVERR (read data zero). A write answered in
+either way may or may not have acted before edge *n* + 4, and every register
+holds its reset value after that edge. After the core reset ends at edge
+*m* + 4, the slave can accept a transfer at the next ``lite_clk`` edge.
 
 Modes
 -----
@@ -352,7 +363,7 @@ register is cleared by a core reset, and none by a lite reset.
      - BLOCKS
      - R
      - 0
-     - Blocks granted from the pool in this frame
+     - Blocks granted from the pool in this frame, including blocks granted ahead of need and left unused
    * - 0x034
      - CYCLES
      - R
@@ -406,6 +417,8 @@ Control and status
   POOL_LIMIT) can be written only while BUSY is low. A write while BUSY is high
   changes nothing and gets SLVERR, so a frame always runs with the values that
   it started with.
+- Each bit of CTRL acts on its own. A write gets SLVERR when any bit that it
+  sets is refused, and the bits that are not refused still act.
 - MBIST_START starts a BIST run when ``mbist_mode`` is high and BUSY is low,
   and is otherwise ignored with SLVERR. A run also starts by itself in the
   first cycle that ``mbist_mode`` is seen high after being low or after a core
@@ -488,8 +501,17 @@ written are stored: bytes of a block beyond the tile's count are not written.
 
 When the pool is exhausted, a list whose block fills is closed. Its eighth
 entry carries zero in bits 63:38, later hits on the tile are dropped and
-counted in DROPS, and POOL_EXHAUSTED is set. Which tiles are closed depends on
-the order in which the lanes reach the end of their blocks, which is free.
+counted in DROPS, and POOL_EXHAUSTED is set when the first list is closed.
+Which tiles are closed depends on the order in which the lanes reach the end of
+their blocks, which is free.
+
+Blocks are granted ahead of need. Up to 96 granted blocks (8 waiting for each
+slice and 2 spares held by each lane) can be left unused at frame end. They
+are never written and count in BLOCKS. Lists are therefore certain to stay
+open only when the pool holds at least 96 blocks more than the frame links
+beyond the first blocks. With a smaller margin, which lists are closed, DROPS
+and BLOCKS are free, but a list is closed only after the pool's last block has
+been granted.
 
 Tail tables
 ~~~~~~~~~~~

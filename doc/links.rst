@@ -4,8 +4,8 @@ Partition links
 The top and its two hardened partitions meet only at registered pins. Every
 partition input is registered within a few microns of its pin, and every
 partition output comes straight from a register, so no path runs through a
-partition from pin to pin and no ready signal crosses a partition edge. Each
-stream between levels is a credit link: valid and data go one way, and one
+partition from pin to pin and no ready signal crosses a partition edge except
+``patch_ready`` (see Patch input). Each stream between levels is a credit link: valid and data go one way, and one
 credit pulse per freed receiving entry comes back.
 
 Reset
@@ -18,6 +18,16 @@ once more and resets its logic from that register (it may duplicate that
 register for fan-out, at the same depth). The top's own logic resets from a
 fourth stage, so every register on ``core_clk`` is reset four cycles after the
 pin.
+
+Patch input
+-----------
+
+The patch port is the one valid/ready stream that crosses a partition edge.
+``patch_valid`` and ``patch_data`` run from the die's west pins to the split's
+input register, and ``patch_ready`` runs from a split register to the die pin,
+with no top register on either. The split raises ``patch_ready`` only when its
+input register can take a patch at the next edge, so a patch sampled with
+``patch_ready`` high is always kept.
 
 Descriptor broadcast
 --------------------
@@ -73,17 +83,23 @@ credits for each. A grant (``alloc_valid``, ``alloc_addr``, ``alloc_empty``,
 register beside the slice and the slice's input register, the same depth as
 ``cfg_epoch``. The slice pulses ``alloc_credit`` from a register when an entry
 leaves its grant queue, whether it goes to a lane or is dropped. A grant whose
-epoch differs from the slice's current epoch is dropped. Lanes drop their spare
-addresses when they process the end-of-frame descriptor.
+epoch differs from the slice's current epoch is dropped as soon as it reaches
+the head of the grant queue, whether or not a lane needs a spare. Lanes drop
+their spare addresses when they process the end-of-frame descriptor, and take
+no new spare until the slice sees the next frame start.
 
 Flush stream
 ------------
 
 Each slice sends 256-bit beats (``flush_addr`` holds address bits 31:5,
 ``flush_strb`` whole 8-byte entries) through one top register beside its east
-pins into an 8-entry queue per slice at the top. The slice starts with 8
+pins into a 4-entry queue per slice at the top. The slice starts with 4
 credits, and the top pulses ``flush_credit`` from a register when it pops an
-entry. A burst is one beat, or two beats of one 64-byte block sent one after
+entry. The loop (slice counter, slice output, top pin register, pop, top
+credit, slice credit input) is 6 cycles, so one slice alone can send 4 beats in
+6 cycles, and any two slices with beats keep the AXI4 write port busy. Eight
+entries per slice would cost about 5,000 more flops at the top, more than its
+scan chains and its east strip can take. A burst is one beat, or two beats of one 64-byte block sent one after
 the other, starting at the block's first byte; ``flush_last`` marks its last
 beat. After its lanes have written every cached block and every tail table of
 the frame, the slice sends one marker with ``flush_eof`` set and no strobes,
@@ -103,8 +119,9 @@ MBIST
 The controller drives ``bist_en``, ``bist_we``, ``bist_re``, ``bist_addr`` and
 ``bist_wdata`` (data written, or data expected on a read) through one top
 register beside each partition and the partition's input register. A
-partition may add register stages inside, since each wrapper compares its own
-read data one cycle after its read. ``bist_clear`` clears the sticky fail bits,
+partition may add at most 8 register stages inside, from its input register to
+the wrappers, since each wrapper compares its own read data one cycle after its
+read. ``bist_clear`` clears the sticky fail bits,
 which return to the top from registers. The controller waits 16 cycles after
 the last read before it takes the fail bits.
 
