@@ -1,0 +1,15 @@
+# CLOCKS
+# Both clock ports run the scan shift at 100 MHz, in phase.
+create_clock -name core_clk -period 10000 -waveform {0 5000} [get_ports core_clk]
+create_clock -name lite_clk -period 10000 -waveform {0 5000} [get_ports lite_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# MODE PINS
+# BIST stays off while the chains shift.
+set_case_analysis 0 [get_ports mbist_mode]
+# Every scan flop takes its scan input and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+set mode shift
+source [file join [file dirname [info script]] hanover_bin_io.sdc]
