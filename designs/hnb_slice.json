@@ -1,0 +1,105 @@
+{
+  "top": "hnb_slice",
+  "files": [
+    "rtl/hnb_pkg.sv",
+    "rtl/hnb_slice_pkg.sv",
+    "rtl/hnb_cg.sv",
+    "rtl/hnb_sram_sp.sv",
+    "rtl/hnb_sram_rf.sv",
+    "rtl/hnb_slice_input.sv",
+    "rtl/hnb_slice_grant.sv",
+    "rtl/hnb_slice_flush.sv",
+    "rtl/hnb_lane.sv",
+    "rtl/hnb_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.952,
+      "target_ns": 0.952
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "hnb_tb",
+    "files": [
+      "rtl/hnb_split.sv",
+      "rtl/hnb_top_dreg.sv",
+      "rtl/hnb_top_creg.sv",
+      "rtl/hnb_top_skid.sv",
+      "rtl/hnb_top_counter.sv",
+      "rtl/hnb_top_credit_join.sv",
+      "rtl/hnb_top_reset.sv",
+      "rtl/hnb_top_alloc.sv",
+      "rtl/hnb_top_axi_master.sv",
+      "rtl/hnb_top_flush_queue.sv",
+      "rtl/hnb_top_flush_port.sv",
+      "rtl/hnb_top_slice_port.sv",
+      "rtl/hnb_top_split_port.sv",
+      "rtl/hnb_top_lite.sv",
+      "rtl/hnb_top_regs.sv",
+      "rtl/hnb_top_mbist.sv",
+      "rtl/hanover_bin.sv",
+      "tb/hnb_tb_pkg.sv",
+      "tb/hnb_tb_l2.sv",
+      "tb/hnb_tb_lite.sv",
+      "tb/hnb_tb_patch.sv",
+      "tb/hnb_tb_lists.sv",
+      "tb/hnb_tb.sv"
+    ],
+    "inc": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=small",
+      "+test=deep",
+      "+test=random",
+      "+test=reinstall",
+      "+test=pressure",
+      "+test=lowlocal",
+      "+test=twoframe",
+      "+test=exhaust",
+      "+test=resets",
+      "+test=mbist",
+      "+test=mbist_fault"
+    ],
+    "instance": "dut.u_slice0"
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/hnb_model.py",
+  "macros": [
+    {
+      "name": "fakeram7_256x32",
+      "model": [
+        "tb/hnb_fault_pkg.sv",
+        "tb/macros/fakeram7_256x32.sv"
+      ]
+    },
+    {
+      "name": "fakeregfile_128x64",
+      "model": [
+        "tb/hnb_fault_pkg.sv",
+        "tb/macros/fakeregfile_128x64.sv"
+      ]
+    }
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/setup.tcl",
+    "sdc": [
+      "constraints/hnb_slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_appends_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

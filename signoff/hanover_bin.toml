@@ -1,0 +1,56 @@
+include = "signoff/hanover_bin.limits.toml"
+design = "designs/hanover_bin.json"
+
+# lite_clk is core_clk divided by two outside the block, with its rising edges on core edges.
+related_clocks = [["core_clk", "lite_clk"]]
+
+[files]
+synth = "build/hanover_bin/synth.v"
+def = "build/hanover_bin/final.def"
+gds = "build/hanover_bin/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/hanover_bin_func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/hanover_bin_mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hanover_bin_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/hnb_fault_pkg.sv", "tb/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/hnb_fault_pkg.sv", "tb/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/hnb_fault_pkg.sv", "tb/macros/fakeregfile_128x64.sv"]
+
+# HARDENED PARTITIONS
+[[macro]]
+name = "hnb_split"
+lef = "build/hnb_split/hnb_split.lef"
+gds = "build/hnb_split/final.gds"
+lib = { slow = "build/hnb_split/hnb_split_slow.lib", typical = "build/hnb_split/hnb_split_typical.lib", fast = "build/hnb_split/hnb_split_fast.lib" }
+
+[[macro]]
+name = "hnb_slice"
+lef = "build/hnb_slice/hnb_slice.lef"
+gds = "build/hnb_slice/final.gds"
+lib = { slow = "build/hnb_slice/hnb_slice_slow.lib", typical = "build/hnb_slice/hnb_slice_typical.lib", fast = "build/hnb_slice/hnb_slice_fast.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after placement, and scan_en low keeps every scan flop and clock gate functional"

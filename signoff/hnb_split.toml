@@ -1,0 +1,46 @@
+include = "signoff/hnb_split.limits.toml"
+design = "designs/hnb_split.json"
+
+[files]
+synth = "build/hnb_split/synth.v"
+def = "build/hnb_split/final.def"
+gds = "build/hnb_split/final.gds"
+
+# PARTITION PINS
+# The top side of every pin takes 60% of the period and the partition 40%.
+[[timing.port]]
+name = "*"
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/hnb_split_func.sdc"]
+
+# The partition has no mode pin of its own, so BIST is timed as in function.
+[[mode]]
+name = "mbist"
+sdc = ["constraints/hnb_split_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hnb_split_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/hnb_fault_pkg.sv", "tb/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/hnb_fault_pkg.sv", "tb/macros/fakeregfile_128x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after placement, and scan_en low keeps every scan flop and clock gate functional"
