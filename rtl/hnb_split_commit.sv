@@ -1,0 +1,379 @@
+// Decision stage of the split loop: patch slots, pending-half lists, descriptor space and new work.
+module hnb_split_commit
+  import hnb_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+  input  logic [13:0]          split_tiles,
+
+  // PASS AT THE DECISION STAGE
+  input  logic                 pass_valid,
+  input  logic [10:0]          pass_meta,        // path, depth, slot
+  input  logic [8*BOUND_W-1:0] pass_bound_low,
+  input  logic [8*BOUND_W-1:0] pass_bound_high,
+  input  logic [13:0]          pass_count_low,
+  input  logic [13:0]          pass_count_high,
+
+  // NEXT PASS OF THIS CONTEXT
+  output logic                 next_valid,
+  output logic                 next_from_pool,
+  output logic                 next_root,
+  output logic                 next_replay,
+  output logic                 next_keep_high,
+  output logic [10:0]          next_meta,
+
+  // EVALUATED PATCH
+  input  logic                 patch_valid,
+  input  logic [ID_W-1:0]      patch_id,
+  input  logic                 patch_eof,
+  input  logic [8*BOUND_W-1:0] patch_bound,
+  input  logic [13:0]          patch_count,
+  output logic                 patch_take,
+
+  // PENDING-HALF POOL
+  output logic                 pool_ce,
+  output logic                 pool_we,
+  output logic [5:0]           pool_addr,
+
+  // DESCRIPTOR SEGMENTS
+  input  logic [5:0]           seg_free_count,
+  input  logic [4:0]           seg_low,
+  input  logic [4:0]           seg_high,
+  output logic                 alloc_low,
+  output logic                 alloc_high,
+  output logic                 link,
+  output logic [4:0]           link_from,
+  output logic                 head_push,
+  output logic                 head_eof,
+
+  // DESCRIPTOR QUEUE
+  input  logic [3:0]           queue_space,
+  output logic                 push_first,
+  output logic [184:0]         data_first,
+  output logic                 push_second,
+  output logic [184:0]         data_second,
+
+  output logic                 split_pass,
+  output logic                 active
+);
+
+  localparam int SLOTS = 8;
+  localparam int POOL = 64;
+
+  // Position of the lowest set bit of eight, of which bit 7 needs no look.
+  function automatic logic [2:0] first_of_eight(input logic [6:0] bits);
+    logic [2:0] half;
+    logic [2:0] position;
+    position[2] = ~|bits[3:0];
+    half = position[2] ? bits[6:4] : bits[2:0];
+    position[1] = ~|half[1:0];
+    position[0] = position[1] ? ~half[2] : ~half[0];
+    return position;
+  endfunction
+
+  // First set bit at or after start, going round the ring.
+  function automatic logic [2:0] first_from(input logic [7:0] bits, input logic [2:0] start);
+    logic [6:0] rotated;
+    rotated = 7'({bits, bits} >> start);
+    return start + first_of_eight(rotated);
+  endfunction
+
+  // SLOT STATE
+  logic [SLOTS-1:0] busy_q;
+  logic [SLOTS-1:0] pend_any_q;
+  logic [2:0]       ring_q;                  // next slot to take, the oldest while it is busy
+  logic [ID_W-1:0]  slot_id [SLOTS];
+  logic [6:0]       slot_work [SLOTS];       // sub-patches in contexts or in the pool
+  logic [5:0]       slot_pend [SLOTS];       // last pending half pushed
+  logic [4:0]       slot_tail [SLOTS];       // segment being filled
+  logic [2:0]       slot_fill [SLOTS];       // entries used in it, 4 when full
+
+  // POOL STATE
+  logic [POOL-1:0]  pool_free_q;
+  logic [5:0]       pool_link [POOL];        // pending half pushed before this one
+  logic             pool_link_valid [POOL];
+  logic [2:0]       pool_depth [POOL];
+  logic [4:0]       pool_path [POOL];
+
+  // PASS
+  logic [2:0] pass_slot;
+  logic [2:0] pass_depth;
+  logic [4:0] pass_path;
+  logic [2:0] child_depth;
+  logic [5:0] path_low;
+  logic [5:0] path_high;
+  logic       leaf_low;
+  logic       leaf_high;
+  logic [1:0] descriptors;
+  logic [1:0] kids;
+
+  assign pass_slot = pass_meta[2:0];
+  assign pass_depth = pass_meta[5:3];
+  assign pass_path = pass_meta[10:6];
+  assign child_depth = pass_depth + 3'd1;
+  assign path_low = {1'b0, pass_path};
+  assign path_high = {1'b0, pass_path} | (6'd1 << pass_depth);
+  assign leaf_low = (pass_count_low <= split_tiles) | (child_depth == 3'(MAX_DEPTH));
+  assign leaf_high = (pass_count_high <= split_tiles) | (child_depth == 3'(MAX_DEPTH));
+  assign descriptors = 2'(leaf_low) + 2'(leaf_high);
+  assign kids = 2'd2 - descriptors;
+
+  // AGE ORDER
+  logic [2:0] oldest_slot;
+  logic [2:0] pending_slot;
+  logic       any_busy;
+  logic       any_pending;
+  logic       pass_oldest;
+
+  assign any_busy = |busy_q;
+  assign any_pending = |pend_any_q;
+  assign oldest_slot = first_from(busy_q, ring_q);
+  assign pending_slot = first_from(pend_any_q, ring_q);
+  assign pass_oldest = (pass_slot == oldest_slot);
+
+  // ROOM FOR THE PASS
+  // Every descriptor of a pass gets its buffer address now, so the queue
+  // always drains. A pass that finds no room keeps its parent and runs again.
+  logic [6:0] work;
+  logic [4:0] tail;
+  logic [2:0] fill;
+  logic [3:0] fill_after;
+  logic       need_seg;
+  logic       seg_ok;
+  logic       queue_ok;
+  logic       commit;
+  logic       replay;
+  logic       push;
+  logic       free_context;
+  logic       pop;
+  logic [6:0] work_after;
+  logic       done;
+
+  assign work = slot_work[pass_slot];
+  assign tail = slot_tail[pass_slot];
+  assign fill = slot_fill[pass_slot];
+  assign fill_after = {1'b0, fill} + {2'b00, descriptors};
+  assign need_seg = (fill_after > 4'd4);
+  assign seg_ok = ~need_seg | (seg_free_count >= (pass_oldest ? 6'd1 : 6'd2));
+  assign queue_ok = (queue_space >= {2'b00, descriptors});
+  assign commit = pass_valid & seg_ok & queue_ok;
+  assign replay = pass_valid & ~commit;
+  assign push = commit & (kids == 2'd2);
+  assign free_context = ~pass_valid | (commit & (kids == 2'd0));
+  assign pop = free_context & any_pending;
+  assign work_after = work + 7'(kids) - 7'd1;
+  assign done = commit & (work_after == 7'd0);
+
+  // NEW PATCH
+  // A patch younger than the oldest in the loop takes a segment only while
+  // two are free, so that the oldest can always write.
+  logic       patch_large;
+  logic [5:0] seg_left;
+  logic       patch_seg_ok;
+  logic       start;
+  logic       single;
+  logic [1:0] commit_pushes;
+
+  assign patch_large = (patch_count > split_tiles);
+  assign seg_left = seg_free_count - 6'(commit & need_seg);
+  assign patch_seg_ok = (seg_left >= (any_busy ? 6'd2 : 6'd1));
+  assign start = free_context & ~any_pending & patch_valid & patch_large & ~busy_q[ring_q] & patch_seg_ok;
+  assign commit_pushes = commit ? descriptors : 2'd0;
+  assign single = patch_valid & ~patch_large & patch_seg_ok & (commit_pushes != 2'd2)
+               & (queue_space > {2'b00, commit_pushes});
+  assign patch_take = start | single;
+
+  // DESCRIPTORS
+  logic [6:0]   addr_first;
+  logic [6:0]   addr_second;
+  logic [184:0] desc_low;
+  logic [184:0] desc_high_first;
+  logic [184:0] desc_high_second;
+  logic [184:0] desc_one;
+
+  assign addr_first = (fill < 3'd4) ? {tail, fill[1:0]} : {seg_low, 2'd0};
+  assign addr_second = (fill < 3'd3) ? {tail, fill[1:0] + 2'd1}
+                     : ((fill == 3'd3) ? {seg_low, 2'd0} : {seg_low, 2'd1});
+
+  // Queue entry: descriptor bits up to D_LAST, then the buffer address.
+  function automatic logic [184:0] entry(input logic [6:0] addr,
+                                         input logic last,
+                                         input logic [5:0] path,
+                                         input logic [2:0] depth,
+                                         input logic [ID_W-1:0] id,
+                                         input logic [8*BOUND_W-1:0] bound);
+    logic [184:0] value;
+    value[D_XMIN +: 8*BOUND_W] = bound;
+    value[D_ID +: ID_W] = id;
+    value[D_DEPTH +: 3] = depth;
+    value[D_PATH +: 6] = path;
+    value[D_LAST] = last;
+    value[D_LAST+1 +: 7] = addr;
+    return value;
+  endfunction
+
+  assign desc_low = entry(addr_first, 1'b0, path_low, child_depth, slot_id[pass_slot], pass_bound_low);
+  assign desc_high_first = entry(addr_first, 1'b0, path_high, child_depth, slot_id[pass_slot], pass_bound_high);
+  assign desc_high_second = entry(addr_second, done, path_high, child_depth, slot_id[pass_slot], pass_bound_high);
+  assign desc_one = entry({seg_high, 2'd0}, 1'b1, 6'd0, 3'd0, patch_id, patch_bound);
+
+  assign push_first = (commit & (descriptors != 2'd0)) | single;
+  assign data_first = (commit & (descriptors != 2'd0)) ? (leaf_low ? desc_low : desc_high_first) : desc_one;
+  assign push_second = (commit & (descriptors == 2'd2)) | (commit & (descriptors == 2'd1) & single);
+  assign data_second = (descriptors == 2'd2) ? desc_high_second : desc_one;
+
+  // SEGMENTS AND PATCH ORDER
+  assign alloc_low = commit & need_seg;
+  assign link = commit & need_seg;
+  assign link_from = tail;
+  assign alloc_high = patch_take;
+  assign head_push = patch_take;
+  assign head_eof = patch_eof;
+
+  // POOL ACCESS
+  logic       pool_found;
+  logic [5:0] pool_entry;
+  logic [5:0] pop_entry;
+
+  hnb_split_pick #(.N(POOL)) u_pick_pool (
+    .vec  (pool_free_q),
+    .found(pool_found),
+    .index(pool_entry)
+  );
+
+  assign pop_entry = slot_pend[pending_slot];
+  assign pool_ce = push | pop;
+  assign pool_we = push;
+  assign pool_addr = push ? pool_entry : pop_entry;
+
+  // NEXT PASS
+  assign next_valid = (commit & (kids != 2'd0)) | replay | pop | start;
+  assign next_replay = replay;
+  assign next_from_pool = pop;
+  assign next_root = start;
+  assign next_keep_high = leaf_low;
+
+  always_comb begin
+    if (pop)
+      next_meta = {pool_path[pop_entry], pool_depth[pop_entry], pending_slot};
+    else if (start)
+      next_meta = {5'd0, 3'd0, ring_q};
+    else if (replay)
+      next_meta = pass_meta;
+    else
+      next_meta = {leaf_low ? path_high[4:0] : path_low[4:0], child_depth, pass_slot};
+  end
+
+  assign split_pass = commit;
+  assign active = any_busy;
+
+  // SLOT UPDATES
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy_q <= '0;
+      pend_any_q <= '0;
+      ring_q <= '0;
+    end else begin
+      if (start) begin
+        busy_q[ring_q] <= 1'b1;
+        pend_any_q[ring_q] <= 1'b0;
+        ring_q <= ring_q + 3'd1;
+      end
+      if (done)
+        busy_q[pass_slot] <= 1'b0;
+      if (push)
+        pend_any_q[pass_slot] <= 1'b1;
+      if (pop)
+        pend_any_q[pending_slot] <= pool_link_valid[pop_entry];
+    end
+  end
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic at_start;
+    logic at_commit;
+    logic at_pop;
+    logic id_clk;
+    logic state_clk;
+
+    assign at_start = start & (ring_q == 3'(s));
+    assign at_commit = commit & (pass_slot == 3'(s));
+    assign at_pop = pop & (pending_slot == 3'(s));
+
+    logic [ID_W-1:0] id_q;
+    logic [6:0] work_q;
+    logic [4:0] tail_q;
+    logic [2:0] fill_q;
+    logic [5:0] pend_q;
+
+    hnb_cg u_cg_id (.clk(clk), .enable(at_start), .test_enable(scan_en), .gated_clk(id_clk));
+    always_ff @(posedge id_clk) begin
+      id_q <= patch_id;
+    end
+
+    hnb_cg u_cg_state (.clk(clk), .enable(at_start | at_commit | at_pop), .test_enable(scan_en), .gated_clk(state_clk));
+    always_ff @(posedge state_clk) begin
+      if (at_start) begin
+        work_q <= 7'd1;
+        tail_q <= seg_high;
+        fill_q <= 3'd0;
+      end else if (at_commit) begin
+        work_q <= work_after;
+        tail_q <= need_seg ? seg_low : tail;
+        fill_q <= need_seg ? 3'(fill_after - 4'd4) : fill_after[2:0];
+      end
+      if (at_commit & push)
+        pend_q <= pool_entry;
+      else if (at_pop)
+        pend_q <= pool_link[pop_entry];
+    end
+
+    assign slot_id[s] = id_q;
+    assign slot_work[s] = work_q;
+    assign slot_tail[s] = tail_q;
+    assign slot_fill[s] = fill_q;
+    assign slot_pend[s] = pend_q;
+  end
+
+  // POOL UPDATES
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pool_free_q <= '1;
+    end else begin
+      if (push)
+        pool_free_q[pool_entry] <= 1'b0;
+      if (pop)
+        pool_free_q[pop_entry] <= 1'b1;
+    end
+  end
+
+  for (genvar e = 0; e < POOL; e++) begin : g_pool
+    logic meta_clk;
+    logic [5:0] link_q;
+    logic link_valid_q;
+    logic [2:0] depth_q;
+    logic [4:0] path_q;
+
+    hnb_cg u_cg_meta (.clk(clk), .enable(push & (pool_entry == 6'(e))), .test_enable(scan_en), .gated_clk(meta_clk));
+    always_ff @(posedge meta_clk) begin
+      link_q <= slot_pend[pass_slot];
+      link_valid_q <= pend_any_q[pass_slot];
+      depth_q <= child_depth;
+      path_q <= path_high[4:0];
+    end
+
+    assign pool_link[e] = link_q;
+    assign pool_link_valid[e] = link_valid_q;
+    assign pool_depth[e] = depth_q;
+    assign pool_path[e] = path_q;
+  end
+
+  // The pool holds at most eight contexts' worth of pending halves; a push
+  // into a full pool would lose a sub-patch.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push & ~pool_found)) else $error("pending-half pool overflow");
+    end
+  end
+
+endmodule

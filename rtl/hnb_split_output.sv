@@ -1,0 +1,283 @@
+// Descriptor buffer control: segments, patch order, reader, credits and the output register.
+module hnb_split_output
+  import hnb_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+
+  // SEGMENTS
+  output logic [5:0]        seg_free_count,
+  output logic [4:0]        seg_low,           // lowest free segment
+  output logic [4:0]        seg_high,          // highest free segment
+  input  logic              alloc_low,
+  input  logic              alloc_high,
+  input  logic              link,              // seg_low follows link_from in its patch
+  input  logic [4:0]        link_from,
+
+  // PATCH ORDER
+  input  logic              head_push,         // next patch in order, first segment seg_high
+  input  logic              head_eof,
+
+  // DESCRIPTOR QUEUE HEAD
+  input  logic              queue_valid,
+  input  logic [184:0]      queue_data,        // descriptor bits 177:0, buffer address above
+
+  // BUFFER MACROS
+  output logic              write_enable,
+  output logic [6:0]        write_addr,
+  output logic [DESC_W-1:0] write_data,
+  output logic              read_enable,
+  output logic [6:0]        read_addr,
+  input  logic [DESC_W-1:0] read_data,
+
+  // DESCRIPTOR LINK
+  input  logic              credit,
+  output logic              desc_valid,
+  output logic [DESC_W-1:0] desc_data,
+
+  output logic              active
+);
+
+  localparam int SEGMENTS = 32;
+  localparam int ENTRIES = 128;
+  localparam logic [BOUND_W-1:0] EMPTY_MIN = 18'h1ffff;    // 131071
+  localparam logic [BOUND_W-1:0] EMPTY_MAX = 18'h20000;    // -131072
+
+  function automatic logic [DESC_W-1:0] end_of_frame();
+    logic [DESC_W-1:0] value;
+    value = '0;
+    value[D_XMIN +: BOUND_W] = EMPTY_MIN;
+    value[D_XMAX +: BOUND_W] = EMPTY_MAX;
+    value[D_YMIN +: BOUND_W] = EMPTY_MIN;
+    value[D_YMAX +: BOUND_W] = EMPTY_MAX;
+    value[D_SMIN +: BOUND_W] = EMPTY_MIN;
+    value[D_SMAX +: BOUND_W] = EMPTY_MAX;
+    value[D_DMIN +: BOUND_W] = EMPTY_MIN;
+    value[D_DMAX +: BOUND_W] = EMPTY_MAX;
+    value[D_EOF] = 1'b1;
+    return value;
+  endfunction
+
+  localparam logic [DESC_W-1:0] EOF_DESC = end_of_frame();
+
+  logic [SEGMENTS-1:0] seg_free_q;
+  logic [5:0]          seg_count_q;
+  logic [4:0]          seg_next [SEGMENTS];
+  logic [SEGMENTS-1:0] seg_linked_q;
+  logic [ENTRIES-1:0]  entry_valid_q;
+  logic [ENTRIES-1:0]  entry_last;
+  logic [4:0]          order_seg [SEGMENTS];
+  logic                order_eof [SEGMENTS];
+  logic [4:0]          order_write_q;
+  logic [4:0]          order_read_q;
+  logic [5:0]          order_count_q;
+  logic                reader_active_q;
+  logic [4:0]          reader_seg_q;
+  logic [2:0]          reader_pos_q;       // 4: segment read, next one not linked yet
+  logic                reader_eof_q;
+  logic                eof_pending_q;
+  logic [4:0]          credits_q;
+  logic                read_q;
+  logic                eof_q;
+
+  // FREE SEGMENTS
+  logic [4:0] low_index;
+  logic [4:0] high_index;
+  logic       low_found;
+  logic       high_found;
+  logic [SEGMENTS-1:0] seg_free_reversed;
+
+  hnb_split_pick #(.N(SEGMENTS)) u_pick_low (
+    .vec  (seg_free_q),
+    .found(low_found),
+    .index(low_index)
+  );
+
+  always_comb begin
+    for (int i = 0; i < SEGMENTS; i++)
+      seg_free_reversed[i] = seg_free_q[SEGMENTS-1-i];
+  end
+
+  hnb_split_pick #(.N(SEGMENTS)) u_pick_high (
+    .vec  (seg_free_reversed),
+    .found(high_found),
+    .index(high_index)
+  );
+
+  assign seg_low = low_index;
+  assign seg_high = 5'(SEGMENTS - 1) - high_index;
+  assign seg_free_count = seg_count_q;
+
+  // BUFFER WRITE
+  assign write_enable = queue_valid;
+  assign write_addr = queue_data[D_LAST+1 +: 7];
+  assign write_data = {14'd0, queue_data[D_LAST:0]};
+
+  // READER
+  logic [6:0] reader_addr;
+  logic       reader_at_end;
+  logic       can_read;
+  logic       read_last;
+  logic       next_linked;
+  logic       move_on;                     // leave a full segment for the next one
+  logic       finish;                      // last descriptor of the patch read
+  logic       release_seg;
+  logic       order_pop;
+  logic       eof_issue;
+
+  assign reader_addr = {reader_seg_q, reader_pos_q[1:0]};
+  assign reader_at_end = (reader_pos_q == 3'd3);
+  assign next_linked = seg_linked_q[reader_seg_q];
+  assign can_read = reader_active_q & ~reader_pos_q[2] & entry_valid_q[reader_addr]
+                  & (credits_q != 5'd0) & ~eof_pending_q;
+  assign read_last = entry_last[reader_addr];
+  assign finish = can_read & read_last;
+  assign move_on = reader_active_q & next_linked
+                 & ((can_read & reader_at_end & ~read_last) | reader_pos_q[2]);
+  assign release_seg = finish | move_on;
+  assign order_pop = (order_count_q != 6'd0) & (~reader_active_q | finish);
+  assign eof_issue = eof_pending_q & (credits_q != 5'd0);
+
+  assign read_enable = can_read;
+  assign read_addr = reader_addr;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reader_active_q <= 1'b0;
+      reader_seg_q <= '0;
+      reader_pos_q <= '0;
+      reader_eof_q <= 1'b0;
+      eof_pending_q <= 1'b0;
+    end else begin
+      if (order_pop) begin
+        reader_active_q <= 1'b1;
+        reader_seg_q <= order_seg[order_read_q];
+        reader_pos_q <= 3'd0;
+        reader_eof_q <= order_eof[order_read_q];
+      end else if (finish) begin
+        reader_active_q <= 1'b0;
+      end else if (move_on) begin
+        reader_seg_q <= seg_next[reader_seg_q];
+        reader_pos_q <= 3'd0;
+      end else if (can_read) begin
+        reader_pos_q <= reader_pos_q + 3'd1;
+      end
+      if (finish & reader_eof_q)
+        eof_pending_q <= 1'b1;
+      else if (eof_issue)
+        eof_pending_q <= 1'b0;
+    end
+  end
+
+  // CREDITS
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      credits_q <= 5'(DESC_CREDITS);
+    else
+      credits_q <= credits_q + 5'(credit) - 5'(can_read | eof_issue);
+  end
+
+  // SEGMENT STATE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seg_free_q <= '1;
+      seg_count_q <= 6'(SEGMENTS);
+      seg_linked_q <= '0;
+    end else begin
+      if (alloc_low) begin
+        seg_free_q[seg_low] <= 1'b0;
+        seg_linked_q[seg_low] <= 1'b0;
+      end
+      if (alloc_high) begin
+        seg_free_q[seg_high] <= 1'b0;
+        seg_linked_q[seg_high] <= 1'b0;
+      end
+      if (link)
+        seg_linked_q[link_from] <= 1'b1;
+      if (release_seg)
+        seg_free_q[reader_seg_q] <= 1'b1;
+      seg_count_q <= seg_count_q + 6'(release_seg) - 6'(alloc_low) - 6'(alloc_high);
+    end
+  end
+
+  logic link_clk;
+  hnb_cg u_cg_link (.clk(clk), .enable(link), .test_enable(scan_en), .gated_clk(link_clk));
+  always_ff @(posedge link_clk) begin
+    seg_next[link_from] <= seg_low;
+  end
+
+  // ENTRY MAPS
+  logic valid_clk;
+  logic last_clk;
+  hnb_cg u_cg_valid (.clk(clk), .enable(write_enable | can_read | ~rst_n), .test_enable(scan_en), .gated_clk(valid_clk));
+  hnb_cg u_cg_last (.clk(clk), .enable(write_enable), .test_enable(scan_en), .gated_clk(last_clk));
+
+  always_ff @(posedge valid_clk) begin
+    if (!rst_n) begin
+      entry_valid_q <= '0;
+    end else begin
+      if (write_enable)
+        entry_valid_q[write_addr] <= 1'b1;
+      if (can_read)
+        entry_valid_q[reader_addr] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge last_clk) begin
+    entry_last[write_addr] <= queue_data[D_LAST];
+  end
+
+  // PATCH ORDER
+  logic order_clk;
+  hnb_cg u_cg_order (.clk(clk), .enable(head_push), .test_enable(scan_en), .gated_clk(order_clk));
+  always_ff @(posedge order_clk) begin
+    order_seg[order_write_q] <= seg_high;
+    order_eof[order_write_q] <= head_eof;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_write_q <= '0;
+      order_read_q <= '0;
+      order_count_q <= '0;
+    end else begin
+      order_write_q <= order_write_q + 5'(head_push);
+      order_read_q <= order_read_q + 5'(order_pop);
+      order_count_q <= order_count_q + 6'(head_push) - 6'(order_pop);
+    end
+  end
+
+  // OUTPUT REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_q <= 1'b0;
+      eof_q <= 1'b0;
+      desc_valid <= 1'b0;
+    end else begin
+      read_q <= can_read;
+      eof_q <= eof_issue;
+      desc_valid <= read_q | eof_q;
+    end
+  end
+
+  logic desc_clk;
+  hnb_cg u_cg_desc (.clk(clk), .enable(read_q | eof_q), .test_enable(scan_en), .gated_clk(desc_clk));
+  always_ff @(posedge desc_clk) begin
+    desc_data <= eof_q ? EOF_DESC : read_data;
+  end
+
+  assign active = reader_active_q | (order_count_q != 6'd0) | eof_pending_q | read_q | eof_q
+                | desc_valid | queue_valid;
+
+  // The pool of segments and the order queue are sized so that neither can overflow.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(alloc_low & ~low_found)) else $error("descriptor segment taken while none is free");
+      assert (!(alloc_high & ~high_found)) else $error("descriptor segment taken while none is free");
+      assert (!(alloc_low & alloc_high & (seg_low == seg_high))) else $error("one descriptor segment taken twice");
+      assert (!(head_push & (order_count_q == 6'(SEGMENTS)) & ~order_pop)) else $error("patch order queue overflow");
+    end
+  end
+
+endmodule
