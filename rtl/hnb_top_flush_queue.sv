@@ -1,4 +1,4 @@
-// Eight-entry flush queue of one slice, with separate burst commit and beat pop pointers.
+// Flush queue of one slice, with separate burst commit and beat pop pointers.
 module hnb_top_flush_queue
   import hnb_pkg::*;
 (
@@ -29,26 +29,28 @@ module hnb_top_flush_queue
   output logic                   flush_credit
 );
 
-  localparam int DEPTH = FLUSH_CREDITS;
+  localparam int DEPTH = FLUSH_CREDITS;           // a power of two
+  localparam int PTR_W = $clog2(DEPTH);
+  localparam int COUNT_W = $clog2(DEPTH + 1);
   localparam int META_W = BEAT_ADDR_W + 2;
   localparam int LOAD_W = BEAT_W + 32;
 
   logic [META_W-1:0] meta [DEPTH];
   logic [LOAD_W-1:0] payload [DEPTH];
-  logic [2:0]        write_ptr;
-  logic [2:0]        commit_ptr;
-  logic [2:0]        read_ptr;
-  logic [3:0]        used;                      // written, not yet popped
-  logic [3:0]        pending;                   // written, not yet committed
-  logic              head_last;
-  logic [3:0]        commit_size;
+  logic [PTR_W-1:0]   write_ptr;
+  logic [PTR_W-1:0]   commit_ptr;
+  logic [PTR_W-1:0]   read_ptr;
+  logic [COUNT_W-1:0] used;                     // written, not yet popped
+  logic [COUNT_W-1:0] pending;                  // written, not yet committed
+  logic               head_last;
+  logic [COUNT_W-1:0] commit_size;
 
   // STORAGE
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     hnb_top_dreg #(.WIDTH(META_W + LOAD_W)) u_entry (
       .clk    (clk),
       .scan_en(scan_en),
-      .load   (in_valid && write_ptr == 3'(i)),
+      .load   (in_valid && write_ptr == PTR_W'(i)),
       .d      ({in_addr, in_last, in_eof, in_data, in_strb}),
       .q      ({meta[i], payload[i]})
     );
@@ -57,8 +59,8 @@ module hnb_top_flush_queue
   // HEAD OF THE UNCOMMITTED PART
   assign {head_addr, head_last, head_eof} = meta[commit_ptr];
   assign head_two = ~head_last & ~head_eof;
-  assign head_ready = (pending != 4'd0) & (~head_two | (pending >= 4'd2));
-  assign commit_size = commit ? (head_two ? 4'd2 : 4'd1) : 4'd0;
+  assign head_ready = (pending != '0) & (~head_two | (pending >= COUNT_W'(2)));
+  assign commit_size = commit ? (head_two ? COUNT_W'(2) : COUNT_W'(1)) : '0;
 
   assign {beat_data, beat_strb} = payload[read_ptr];
 
@@ -73,18 +75,18 @@ module hnb_top_flush_queue
       flush_credit <= 1'b0;
     end else begin
       if (in_valid)
-        write_ptr <= write_ptr + 3'd1;
-      commit_ptr <= commit_ptr + commit_size[2:0];
+        write_ptr <= write_ptr + 1'b1;
+      commit_ptr <= commit_ptr + PTR_W'(commit_size);
       if (pop)
-        read_ptr <= read_ptr + 3'd1;
-      used <= used + {3'd0, in_valid} - {3'd0, pop};
-      pending <= pending + {3'd0, in_valid} - commit_size;
+        read_ptr <= read_ptr + 1'b1;
+      used <= used + COUNT_W'(in_valid) - COUNT_W'(pop);
+      pending <= pending + COUNT_W'(in_valid) - commit_size;
       flush_credit <= pop;
     end
   end
 
   // CHECKS
-  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n) in_valid |-> (used < 4'(DEPTH)))
+  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n) in_valid |-> (used < COUNT_W'(DEPTH)))
     else $error("flush queue overflow");
   a_commit_ready: assert property (@(posedge clk) disable iff (!rst_n) commit |-> head_ready)
     else $error("flush queue committed an incomplete burst");

@@ -19,9 +19,10 @@ module hnb_top_reset (
   end
 
   // Rises one cycle after the pin is sampled low, three cycles before the logic
-  // resets, and falls in the cycle the logic leaves reset, so the AXI4-Lite
-  // slave stops taking addresses before the reset acts.
+  // resets. Falls two cycles before the logic leaves reset, so the AXI4-Lite
+  // slave, which sees it at its next edge, can take a transfer at the first
+  // lite_clk edge after the core has left reset.
   always_ff @(posedge core_clk)
-    core_held <= ~(pin_q & stage2_q & part_rst_n & top_rst_n);
+    core_held <= ~(pin_q & stage2_q);
 
 endmodule
