@@ -501,8 +501,9 @@ written are stored: bytes of a block beyond the tile's count are not written.
 
 When the pool is exhausted, a list whose block fills is closed. Its eighth
 entry carries zero in bits 63:38, later hits on the tile are dropped and
-counted in DROPS, and POOL_EXHAUSTED is set when the first list is closed.
-Which tiles are closed depends on the order in which the lanes reach the end of
+counted in DROPS. POOL_EXHAUSTED is set when the allocator first answers a
+request with no block, which can happen before any list is closed because
+blocks are granted ahead of need. Which tiles are closed depends on the order in which the lanes reach the end of
 their blocks, which is free.
 
 Blocks are granted ahead of need. Up to 96 granted blocks (8 waiting for each
