@@ -22,6 +22,9 @@ foreach macro $macros {
   read_lef $platform/lef/$macro.lef
 }
 flow_source $platform/setRC.tcl
+# SLVT twins count 15% larger, which keeps the split loop near 15% SLVT,
+# well under the cap, where the default took 28 to 30%.
+set_layout_estimate -figures {leak_price 0.15}
 
 # CELLS
 # The placement flow bars the smallest drives, so synthesis does too.
@@ -55,6 +58,11 @@ read_rtl {*}$options $sources
 
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff constraints/${level}_func.sdc
+# Port budgets count from the mean clock arrival at the registers, which
+# synthesis takes as the ideal edge by giving the clocks no latency.
+set_clock_latency 0 [all_clocks]
+# Synthesis aims 5% beyond the sign-off derate, to leave room for placement.
+set_timing_derate -late 1.10
 if {$level eq "hanover_bin"} {
   # The top is built for both functional and BIST paths at the core clock,
   # which the two modes time apart.
