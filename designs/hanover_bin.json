@@ -6,6 +6,20 @@
     "rtl/hnb_cg.sv",
     "rtl/hnb_sram_sp.sv",
     "rtl/hnb_sram_rf.sv",
+    "rtl/hnb_split_min4.sv",
+    "rtl/hnb_split_max4.sv",
+    "rtl/hnb_split_bound.sv",
+    "rtl/hnb_split_reduce.sv",
+    "rtl/hnb_split_rows.sv",
+    "rtl/hnb_split_transpose.sv",
+    "rtl/hnb_split_halves.sv",
+    "rtl/hnb_split_pick.sv",
+    "rtl/hnb_split_queue.sv",
+    "rtl/hnb_split_input.sv",
+    "rtl/hnb_split_eval.sv",
+    "rtl/hnb_split_loop.sv",
+    "rtl/hnb_split_commit.sv",
+    "rtl/hnb_split_output.sv",
     "rtl/hnb_split.sv",
     "rtl/hnb_slice_input.sv",
     "rtl/hnb_slice_grant.sv",

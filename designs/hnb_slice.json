@@ -28,6 +28,20 @@
   "bench": {
     "top": "hnb_tb",
     "files": [
+      "rtl/hnb_split_min4.sv",
+      "rtl/hnb_split_max4.sv",
+      "rtl/hnb_split_bound.sv",
+      "rtl/hnb_split_reduce.sv",
+      "rtl/hnb_split_rows.sv",
+      "rtl/hnb_split_transpose.sv",
+      "rtl/hnb_split_halves.sv",
+      "rtl/hnb_split_pick.sv",
+      "rtl/hnb_split_queue.sv",
+      "rtl/hnb_split_input.sv",
+      "rtl/hnb_split_eval.sv",
+      "rtl/hnb_split_loop.sv",
+      "rtl/hnb_split_commit.sv",
+      "rtl/hnb_split_output.sv",
       "rtl/hnb_split.sv",
       "rtl/hnb_top_dreg.sv",
       "rtl/hnb_top_creg.sv",
