@@ -129,7 +129,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/setup.tcl",
+    "config": "flow/flow.mk",
     "sdc": [
       "constraints/hanover_bin_func.sdc"
     ]

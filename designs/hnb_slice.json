@@ -103,7 +103,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/setup.tcl",
+    "config": "flow/flow.mk",
     "sdc": [
       "constraints/hnb_slice_func.sdc"
     ]
