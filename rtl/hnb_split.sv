@@ -43,6 +43,8 @@ module hnb_split
 );
 
   localparam int NET = 32 * COORD_W;
+  localparam int QUEUE_DEPTH = 16;
+  localparam int SPACE_W = $clog2(QUEUE_DEPTH + 1);
 
   // PIN REGISTERS
   logic        rst_n;
@@ -168,7 +170,7 @@ module hnb_split
   logic [4:0]   link_from;
   logic         head_push;
   logic         head_eof;
-  logic [3:0]   queue_space;
+  logic [SPACE_W-1:0] queue_space;
   logic         push_first;
   logic [184:0] data_first;
   logic         push_second;
@@ -176,7 +178,7 @@ module hnb_split
   logic         split_pass;
   logic         commit_active;
 
-  hnb_split_commit u_commit (
+  hnb_split_commit #(.SPACE_W(SPACE_W)) u_commit (
     .clk            (core_clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
@@ -224,7 +226,7 @@ module hnb_split
   logic         head_valid;
   logic [184:0] head_data;
 
-  hnb_split_queue #(.WIDTH(185), .DEPTH(8)) u_queue (
+  hnb_split_queue #(.WIDTH(185), .DEPTH(QUEUE_DEPTH)) u_queue (
     .clk        (core_clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),

@@ -1,7 +1,9 @@
 // Decision stage of the split loop: patch slots, pending-half lists, descriptor space and new work.
 module hnb_split_commit
   import hnb_pkg::*;
-(
+#(
+  parameter int SPACE_W = 5                     // width of the descriptor queue's free count
+) (
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 scan_en,
@@ -48,7 +50,7 @@ module hnb_split_commit
   output logic                 head_eof,
 
   // DESCRIPTOR QUEUE
-  input  logic [3:0]           queue_space,
+  input  logic [SPACE_W-1:0]   queue_space,
   output logic                 push_first,
   output logic [184:0]         data_first,
   output logic                 push_second,
@@ -156,7 +158,7 @@ module hnb_split_commit
   assign fill_after = {1'b0, fill} + {2'b00, descriptors};
   assign need_seg = (fill_after > 4'd4);
   assign seg_ok = ~need_seg | (seg_free_count >= (pass_oldest ? 6'd1 : 6'd2));
-  assign queue_ok = (queue_space >= {2'b00, descriptors});
+  assign queue_ok = (queue_space >= SPACE_W'(descriptors));
   assign commit = pass_valid & seg_ok & queue_ok;
   assign replay = pass_valid & ~commit;
   assign push = commit & (kids == 2'd2);
@@ -181,7 +183,7 @@ module hnb_split_commit
   assign start = free_context & ~any_pending & patch_valid & patch_large & ~busy_q[ring_q] & patch_seg_ok;
   assign commit_pushes = commit ? descriptors : 2'd0;
   assign single = patch_valid & ~patch_large & patch_seg_ok & (commit_pushes != 2'd2)
-               & (queue_space > {2'b00, commit_pushes});
+               & (queue_space > SPACE_W'(commit_pushes));
   assign patch_take = start | single;
 
   // DESCRIPTORS

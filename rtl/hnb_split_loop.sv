@@ -53,8 +53,8 @@ module hnb_split_loop
   logic [10:0]          wait_meta;
   logic [10:0]          last_meta;
 
-  logic [NET-1:0]       entry_net;             // stage 1, control net as stored
-  logic [NET-1:0]       derive_rows;           // stage 2 on, in split order
+  logic [NET-1:0]       entry_rows;            // stage 1 on, in split order
+  logic [NET-1:0]       derive_rows;
   logic [40*COORD_W-1:0] derive_points;        // q0, r0, mid, r1, q2 of each row and coordinate
   logic [NET-1:0]       reduce_rows;
   logic [PARTIAL-1:0]   reduce_low;
@@ -89,22 +89,25 @@ module hnb_split_loop
   assign active = |stage_valid;
 
   // STAGE 1: ENTRY
+  // The net is put in split order on its way in, where the stage before
+  // has time to spare, so that the derivation starts from a register.
+  logic [NET-1:0] last_rows;
+
+  hnb_split_transpose u_entry_order (
+    .swap      (last_meta[3]),
+    .points_in (last_net),
+    .points_out(last_rows)
+  );
+
   logic entry_clk;
   hnb_cg u_cg_entry (.clk(clk), .enable(stage_valid[8]), .test_enable(scan_en), .gated_clk(entry_clk));
   always_ff @(posedge entry_clk) begin
     entry_meta <= last_meta;
-    entry_net <= last_net;
+    entry_rows <= last_rows;
   end
 
-  // DERIVE: split order and the new points of every row
-  logic [NET-1:0] entry_rows;
+  // DERIVE: the new points of every row
   logic [40*COORD_W-1:0] entry_points;
-
-  hnb_split_transpose u_entry_order (
-    .swap      (entry_meta[3]),
-    .points_in (entry_net),
-    .points_out(entry_rows)
-  );
 
   for (genvar v = 0; v < 4; v++) begin : g_derive_row
     for (genvar c = 0; c < 2; c++) begin : g_coordinate

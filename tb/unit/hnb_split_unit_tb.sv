@@ -2,9 +2,11 @@
 module hnb_split_unit_tb;
   import hnb_pkg::*;
 
-  localparam int LOOP = 9;                       // credit return delay after a descriptor leaves
 
   // TEST SETTINGS
+  // The credit of a descriptor reaches the pin seven cycles after the
+  // descriptor left, as in the partition links' broadcast loop.
+  int     credit_delay;
   string  test_name;
   int     seed;
   int     split_tiles;
@@ -26,6 +28,12 @@ module hnb_split_unit_tb;
   logic               stat_split;
   logic               stat_idle;
   logic [5:0]         bist_fail;
+  logic               bist_en;
+  logic               bist_we;
+  logic               bist_re;
+  logic [7:0]         bist_addr;
+  logic               bist_wdata;
+  logic               bist_clear;
   logic [7:0]         scan_out;
 
   hnb_split dut (
@@ -41,12 +49,12 @@ module hnb_split_unit_tb;
     .desc_credit    (desc_credit),
     .stat_split     (stat_split),
     .stat_idle      (stat_idle),
-    .bist_en        (1'b0),
-    .bist_we        (1'b0),
-    .bist_re        (1'b0),
-    .bist_addr      (8'd0),
-    .bist_wdata     (1'b0),
-    .bist_clear     (1'b0),
+    .bist_en        (bist_en),
+    .bist_we        (bist_we),
+    .bist_re        (bist_re),
+    .bist_addr      (bist_addr),
+    .bist_wdata     (bist_wdata),
+    .bist_clear     (bist_clear),
     .bist_fail      (bist_fail),
     .scan_en        (1'b0),
     .scan_in        (8'd0),
@@ -245,8 +253,10 @@ module hnb_split_unit_tb;
       bit eof;
       eof = (i == patches - 1);
       case (test_name)
+        "tiny": add_patch($urandom_range(16, 4000), $urandom_range(16, 2000), $urandom_range(1, 8), 4, eof);
         "small": add_patch($urandom_range(0, 4095), $urandom_range(0, 2047), $urandom_range(4, 40), 8, eof);
         "deep": add_patch($urandom_range(1000, 3000), $urandom_range(500, 1500), 1800, 4000, eof);
+        "bist", "reset": add_patch($urandom_range(0, 4095), $urandom_range(0, 2047), $urandom_range(2, 800), 100, eof);
         "medium": add_patch($urandom_range(0, 4095), $urandom_range(0, 2047), $urandom_range(60, 400), 200, eof);
         default: begin
           kind = $urandom_range(0, 9);
@@ -280,6 +290,8 @@ module hnb_split_unit_tb;
   int max_queue;
   int max_pool;
   int replays;
+  int replays_queue;
+  int idle_passes;
 
   always_ff @(posedge clk) begin
     cycle <= cycle + 1;
@@ -302,7 +314,10 @@ module hnb_split_unit_tb;
   end
 
   always @(negedge clk) begin
-    if (!(patch_valid && !accepted)) begin
+    if (!rst_n) begin
+      patch_valid = 1'b0;
+      accepted = 1'b0;
+    end else if (!(patch_valid && !accepted)) begin
       accepted = 1'b0;
       if (stimulus.size() > 0 && rst_n && (!input_gaps || $urandom_range(0, 3) != 0)) begin
         patch_valid = 1'b1;
@@ -322,7 +337,7 @@ module hnb_split_unit_tb;
       credit_times.delete();
     end else begin
       if (desc_valid)
-        credit_times.push_back(cycle + LOOP + (credit_stalls ? $urandom_range(0, 6) : 0));
+        credit_times.push_back(cycle + credit_delay - 1 + (credit_stalls ? $urandom_range(0, 6) : 0));
       if (credit_times.size() > 0 && credit_times[0] <= cycle) begin
         desc_credit <= 1'b1;
         void'(credit_times.pop_front());
@@ -393,8 +408,60 @@ module hnb_split_unit_tb;
         max_pool = 64 - $countones(dut.u_commit.pool_free_q);
       if (dut.u_commit.replay)
         replays++;
+      if (dut.u_commit.replay && !dut.u_commit.queue_ok)
+        replays_queue++;
+      if (!dut.u_commit.pass_valid && !dut.u_commit.next_valid && first_split >= 0)
+        idle_passes++;
     end
   end
+
+  // MEMORY BIST
+  task automatic bist_pass(input bit value, input bit write);
+    for (int a = 0; a < 128; a++) begin
+      @(negedge clk);
+      bist_en = 1'b1;
+      bist_we = write;
+      bist_re = ~write;
+      bist_addr = 8'(a);
+      bist_wdata = value;
+    end
+    @(negedge clk);
+    bist_we = 1'b0;
+    bist_re = 1'b0;
+    repeat (6) @(posedge clk);
+  endtask
+
+  task automatic bist_test();
+    for (int v = 0; v < 2; v++) begin
+      bist_pass(v[0], 1'b1);
+      bist_pass(v[0], 1'b0);
+    end
+    if (bist_fail != 6'd0) begin
+      $display("BENCH FAIL: BIST fail bits %b without a fault", bist_fail);
+      errors++;
+    end
+    hnb_fault_pkg::fault_inst = "u_pool1";
+    hnb_fault_pkg::fault_bit = 77;
+    hnb_fault_pkg::fault_value = 1'b0;
+    hnb_fault_pkg::fault_on = 1'b1;
+    bist_pass(1'b1, 1'b0);
+    hnb_fault_pkg::fault_on = 1'b0;
+    if (bist_fail != 6'b000010) begin
+      $display("BENCH FAIL: BIST fail bits %b with a fault in the second pool macro", bist_fail);
+      errors++;
+    end
+    @(negedge clk);
+    bist_clear = 1'b1;
+    @(negedge clk);
+    bist_clear = 1'b0;
+    repeat (6) @(posedge clk);
+    if (bist_fail != 6'd0) begin
+      $display("BENCH FAIL: BIST fail bits %b after clear", bist_fail);
+      errors++;
+    end
+    bist_en = 1'b0;
+    $display("BIST checked");
+  endtask
 
   // SEQUENCE
   initial begin
@@ -408,6 +475,8 @@ module hnb_split_unit_tb;
       split_tiles = 4;
     if (!$value$plusargs("patches=%d", patches))
       patches = 200;
+    if (!$value$plusargs("credit_delay=%d", credit_delay))
+      credit_delay = 7;
     credit_stalls = $test$plusargs("stalls");
     input_gaps = $test$plusargs("gaps");
     void'($urandom(seed));
@@ -419,6 +488,8 @@ module hnb_split_unit_tb;
     max_queue = 0;
     max_pool = 0;
     replays = 0;
+    replays_queue = 0;
+    idle_passes = 0;
     descriptors_seen = 0;
     eof_seen = 0;
 
@@ -428,6 +499,12 @@ module hnb_split_unit_tb;
       total += expected_patches[i].expected.size();
     $display("test %s seed %0d: %0d patches, %0d descriptors expected", test_name, seed, patches, total);
 
+    bist_en = 1'b0;
+    bist_we = 1'b0;
+    bist_re = 1'b0;
+    bist_addr = '0;
+    bist_wdata = 1'b0;
+    bist_clear = 1'b0;
     rst_n = 1'b0;
     cfg_epoch = 1'b0;
     cfg_split_tiles = 14'(split_tiles);
@@ -438,7 +515,36 @@ module hnb_split_unit_tb;
       $display("BENCH FAIL: ready before the frame start");
       errors++;
     end
-    cfg_epoch = 1'b1;
+    if (test_name == "bist") begin
+      bist_test();
+      rst_n = 1'b0;
+      repeat (20) @(posedge clk);
+      rst_n = 1'b1;
+      repeat (10) @(posedge clk);
+    end
+    if (test_name == "reset") begin
+      // A frame cut by a reset, then a whole frame of the same patches.
+      cfg_epoch = ~cfg_epoch;
+      repeat (300) @(posedge clk);
+      @(negedge clk);
+      rst_n = 1'b0;
+      repeat (5) @(posedge clk);
+      stimulus.delete();
+      expected_patches.delete();
+      void'($urandom(seed));
+      build_frame();
+      repeat (20) @(posedge clk);
+      rst_n = 1'b1;
+      repeat (10) @(posedge clk);
+      eof_seen = 1'b0;
+      descriptors_seen = 0;
+      first_out = -1;
+      if (patch_ready) begin
+        $display("BENCH FAIL: ready after reset before the frame start");
+        errors++;
+      end
+    end
+    cfg_epoch = ~cfg_epoch;
 
     timeout = 0;
     while (!eof_seen && timeout < 200000) begin
@@ -462,7 +568,8 @@ module hnb_split_unit_tb;
              real'(descriptors_seen) / real'(last_out - first_out + 1));
     $display("splits %0d in cycles %0d..%0d: %0.3f per cycle", splits, first_split, last_split,
              splits > 0 ? real'(splits) / real'(last_split - first_split + 1) : 0.0);
-    $display("replays %0d, most queue entries %0d, most pool entries %0d", replays, max_queue, max_pool);
+    $display("replays %0d (%0d for the queue), idle contexts %0d, most queue entries %0d, most pool entries %0d",
+             replays, replays_queue, idle_passes, max_queue, max_pool);
     if (errors == 0)
       $display("BENCH PASS");
     else
