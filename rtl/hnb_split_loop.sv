@@ -15,7 +15,7 @@ module hnb_split_loop
   input  logic [10:0]            next_meta,      // path, depth, slot
   input  logic [16*POINT_W-1:0]  root_points,    // signed 16.4
   input  logic [32*COORD_W-1:0]  pool_rdata,
-  output logic [32*COORD_W-1:0]  pool_wdata,     // high half, for a push
+  output logic [32*COORD_W-1:0]  pool_wdata,     // high half in its parent's order, for a push
 
   // PASS AT THE DECISION STAGE
   output logic                   pass_valid,
@@ -65,6 +65,10 @@ module hnb_split_loop
   logic [13:0]          decide_count_low;
   logic [13:0]          decide_count_high;
   logic                 next_pool_q;           // stage 5 waits for pool read data
+  logic                 next_swap_q;           // stages 5 to 8 hold a half in its parent's order
+  logic                 fill_swap;
+  logic                 wait_swap;
+  logic                 last_swap;
   logic [NET-1:0]       next_net_q;            // stages 5 to 8
   logic [NET-1:0]       fill_net;
   logic [NET-1:0]       wait_net;
@@ -94,7 +98,7 @@ module hnb_split_loop
   logic [NET-1:0] last_rows;
 
   hnb_split_transpose u_entry_order (
-    .swap      (last_meta[3]),
+    .swap      (last_swap),
     .points_in (last_net),
     .points_out(last_rows)
   );
@@ -241,10 +245,11 @@ module hnb_split_loop
   assign pass_count_high = decide_count_high;
 
   // HALVES, RE-DERIVED FROM THE PARENT
+  // Halves stay in their parent's split order, in the pool too, and are
+  // put in their own order when they enter stage 1. This keeps the pool's
+  // write data one multiplexer behind the derivation.
   logic [NET-1:0] split_low;
   logic [NET-1:0] split_high;
-  logic [NET-1:0] kept_rows;
-  logic [NET-1:0] kept_net;
   logic [NET-1:0] root_net;
   logic [NET-1:0] next_net;
 
@@ -254,26 +259,23 @@ module hnb_split_loop
     .high  (split_high)
   );
 
-  hnb_split_transpose u_push_order (
-    .swap      (decide_meta[3]),
-    .points_in (split_high),
-    .points_out(pool_wdata)
-  );
-
-  assign kept_rows = next_replay ? decide_rows : (next_keep_high ? split_high : split_low);
-
-  hnb_split_transpose u_kept_order (
-    .swap      (decide_meta[3]),
-    .points_in (kept_rows),
-    .points_out(kept_net)
-  );
+  assign pool_wdata = split_high;
 
   // Input coordinates are 16.4, the loop works in 16.8.
   for (genvar k = 0; k < 32; k++) begin : g_root
     assign root_net[k*COORD_W +: COORD_W] = {root_points[k*COORD_IN_W +: COORD_IN_W], 4'b0000};
   end
 
-  assign next_net = next_root ? root_net : kept_net;
+  always_comb begin
+    if (next_root)
+      next_net = root_net;
+    else if (next_replay)
+      next_net = decide_rows;
+    else if (next_keep_high)
+      next_net = split_high;
+    else
+      next_net = split_low;
+  end
 
   // STAGE 5
   logic next_meta_clk;
@@ -283,6 +285,7 @@ module hnb_split_loop
   always_ff @(posedge next_meta_clk) begin
     next_meta_q <= next_meta;
     next_pool_q <= next_from_pool;
+    next_swap_q <= ~(next_root | next_replay);
   end
   always_ff @(posedge next_net_clk) begin
     next_net_q <= next_net;
@@ -296,16 +299,19 @@ module hnb_split_loop
 
   always_ff @(posedge carry_clk[6]) begin
     fill_meta <= next_meta_q;
+    fill_swap <= next_swap_q;
     fill_net <= next_pool_q ? pool_rdata : next_net_q;
   end
 
   always_ff @(posedge carry_clk[7]) begin
     wait_meta <= fill_meta;
+    wait_swap <= fill_swap;
     wait_net <= fill_net;
   end
 
   always_ff @(posedge carry_clk[8]) begin
     last_meta <= wait_meta;
+    last_swap <= wait_swap;
     last_net <= wait_net;
   end
 
