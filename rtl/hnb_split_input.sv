@@ -28,6 +28,7 @@ module hnb_split_input
   logic [PATCH-1:0] pin_patch;
   logic             held_q;                   // pin register holds a patch from an earlier cycle
   logic             skid_full_q;
+  logic [3:0]       skid_select_q;            // copies of skid_full_q for the multiplexer
   logic [PATCH-1:0] skid_patch;
   logic             epoch_seen_q;
   logic             in_frame_q;
@@ -61,7 +62,14 @@ module hnb_split_input
   assign arrived = valid_pin_q & ready_seen_q;
   assign pin_full = arrived | held_q;
   assign out_valid = skid_full_q | pin_full;
-  assign out_patch = skid_full_q ? skid_patch : pin_patch;
+
+  // Four copies of the skid flag each select a quarter of the patch, so
+  // that the evaluator's first stage does not wait for a wide select net.
+  for (genvar g = 0; g < 4; g++) begin : g_select
+    localparam int LOW = g * PATCH / 4;
+    localparam int HIGH = (g + 1) * PATCH / 4;
+    assign out_patch[HIGH-1:LOW] = skid_select_q[g] ? skid_patch[HIGH-1:LOW] : pin_patch[HIGH-1:LOW];
+  end
   assign take_skid = out_ready & skid_full_q;
   assign take_pin = out_ready & ~skid_full_q & pin_full;
   assign pin_to_skid = pin_full & ~take_pin & (~skid_full_q | take_skid);
@@ -92,6 +100,7 @@ module hnb_split_input
       ready_seen_q <= 1'b0;
       held_q <= 1'b0;
       skid_full_q <= 1'b0;
+      skid_select_q <= '0;
       epoch_seen_q <= epoch;
       in_frame_q <= 1'b0;
     end else begin
@@ -99,6 +108,7 @@ module hnb_split_input
       ready_seen_q <= ready_q;
       held_q <= held_next;
       skid_full_q <= skid_full_next;
+      skid_select_q <= {4{skid_full_next}};
       epoch_seen_q <= epoch;
       in_frame_q <= in_frame_next;
     end
