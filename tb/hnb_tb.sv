@@ -1,0 +1,1038 @@
+module hnb_tb;
+  import hnb_tb_pkg::*;
+
+  // CLOCKS, RESETS AND MODE PINS
+  real period_ns = 0.952;
+  logic core_clk = 1'b0;
+  logic lite_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic lite_rst_n = 1'b0;
+  logic mbist_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [63:0] scan_in = '0;
+  logic [63:0] scan_out;
+
+  // DUT PORTS
+  logic patch_valid;
+  logic patch_ready;
+  logic [671:0] patch_data;
+  logic axi_awvalid;
+  logic axi_awready;
+  logic [1:0] axi_awid;
+  logic [31:0] axi_awaddr;
+  logic [7:0] axi_awlen;
+  logic [2:0] axi_awsize;
+  logic [1:0] axi_awburst;
+  logic axi_wvalid;
+  logic axi_wready;
+  logic [255:0] axi_wdata;
+  logic [31:0] axi_wstrb;
+  logic axi_wlast;
+  logic axi_bvalid;
+  logic axi_bready;
+  logic [1:0] axi_bid;
+  logic [1:0] axi_bresp;
+  logic lite_awvalid;
+  logic lite_awready;
+  logic [11:0] lite_awaddr;
+  logic lite_wvalid;
+  logic lite_wready;
+  logic [31:0] lite_wdata;
+  logic [3:0] lite_wstrb;
+  logic lite_bvalid;
+  logic lite_bready;
+  logic [1:0] lite_bresp;
+  logic lite_arvalid;
+  logic lite_arready;
+  logic [11:0] lite_araddr;
+  logic lite_rvalid;
+  logic lite_rready;
+  logic [31:0] lite_rdata;
+  logic [1:0] lite_rresp;
+  logic stat_busy;
+  logic stat_frame_done;
+  logic stat_error;
+  logic stat_mbist_done;
+  logic stat_mbist_fail;
+
+  // RUN STATE
+  typedef enum int {ACT_NONE, ACT_ENTRIES, ACT_DESCRIPTORS, ACT_SPLITS, ACT_PROBES, ACT_LITE_RESET} action_t;
+
+  string test_name = "";
+  string cases_folder = "tests/cases";
+  string case_folder = "";
+  bit frame_test = 1'b1;
+  action_t action = ACT_NONE;                    // done in parallel with the first frame
+  string figure = "";
+  real goal = 0.0;
+  int max_frames = 64;
+  int clear_after = -1;                          // bit k: CLEAR_ERROR after frame k
+  bit need_exhaust = 1'b0;
+  bit test_done = 1'b0;
+  longint watchdog_edges = 1500000;
+  longint frame_start_edge = 0;
+  longint frame_done_edge = -1;
+  bit frame_done_armed = 1'b0;
+  longint w_entries_at_start = 0;
+  logic [6:0] sticky = '0;                       // error bits that STATUS should hold
+  bit measure_ok = 1'b0;
+  real measured_rate = 0.0;
+  bit busy_probes_done = 1'b0;
+
+  // The lite clock toggles on every core rising edge, so its rising edges fall on odd core edges.
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      core_edge++;
+      core_clk = 1'b1;
+      lite_clk = ~lite_clk;
+      #(period_ns / 2.0);
+      core_clk = 1'b0;
+    end
+  end
+
+  hanover_bin dut (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .lite_clk        (lite_clk),
+    .lite_rst_n      (lite_rst_n),
+    .patch_valid     (patch_valid),
+    .patch_ready     (patch_ready),
+    .patch_data      (patch_data),
+    .axi_awvalid     (axi_awvalid),
+    .axi_awready     (axi_awready),
+    .axi_awid        (axi_awid),
+    .axi_awaddr      (axi_awaddr),
+    .axi_awlen       (axi_awlen),
+    .axi_awsize      (axi_awsize),
+    .axi_awburst     (axi_awburst),
+    .axi_wvalid      (axi_wvalid),
+    .axi_wready      (axi_wready),
+    .axi_wdata       (axi_wdata),
+    .axi_wstrb       (axi_wstrb),
+    .axi_wlast       (axi_wlast),
+    .axi_bvalid      (axi_bvalid),
+    .axi_bready      (axi_bready),
+    .axi_bid         (axi_bid),
+    .axi_bresp       (axi_bresp),
+    .lite_awvalid    (lite_awvalid),
+    .lite_awready    (lite_awready),
+    .lite_awaddr     (lite_awaddr),
+    .lite_wvalid     (lite_wvalid),
+    .lite_wready     (lite_wready),
+    .lite_wdata      (lite_wdata),
+    .lite_wstrb      (lite_wstrb),
+    .lite_bvalid     (lite_bvalid),
+    .lite_bready     (lite_bready),
+    .lite_bresp      (lite_bresp),
+    .lite_arvalid    (lite_arvalid),
+    .lite_arready    (lite_arready),
+    .lite_araddr     (lite_araddr),
+    .lite_rvalid     (lite_rvalid),
+    .lite_rready     (lite_rready),
+    .lite_rdata      (lite_rdata),
+    .lite_rresp      (lite_rresp),
+    .stat_busy       (stat_busy),
+    .stat_frame_done (stat_frame_done),
+    .stat_error      (stat_error),
+    .stat_mbist_done (stat_mbist_done),
+    .stat_mbist_fail (stat_mbist_fail),
+    .mbist_mode      (mbist_mode),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  hnb_tb_l2 u_l2 (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_awid    (axi_awid),
+    .axi_awaddr  (axi_awaddr),
+    .axi_awlen   (axi_awlen),
+    .axi_awsize  (axi_awsize),
+    .axi_awburst (axi_awburst),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
+    .axi_wlast   (axi_wlast),
+    .axi_bready  (axi_bready),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bid     (axi_bid),
+    .axi_bresp   (axi_bresp)
+  );
+
+  hnb_tb_lite u_lite (
+    .lite_clk     (lite_clk),
+    .lite_rst_n   (lite_rst_n),
+    .lite_awvalid (lite_awvalid),
+    .lite_awready (lite_awready),
+    .lite_awaddr  (lite_awaddr),
+    .lite_wvalid  (lite_wvalid),
+    .lite_wready  (lite_wready),
+    .lite_wdata   (lite_wdata),
+    .lite_wstrb   (lite_wstrb),
+    .lite_bvalid  (lite_bvalid),
+    .lite_bready  (lite_bready),
+    .lite_bresp   (lite_bresp),
+    .lite_arvalid (lite_arvalid),
+    .lite_arready (lite_arready),
+    .lite_araddr  (lite_araddr),
+    .lite_rvalid  (lite_rvalid),
+    .lite_rready  (lite_rready),
+    .lite_rdata   (lite_rdata),
+    .lite_rresp   (lite_rresp)
+  );
+
+  hnb_tb_patch u_patch (
+    .core_clk    (core_clk),
+    .patch_valid (patch_valid),
+    .patch_ready (patch_ready),
+    .patch_data  (patch_data)
+  );
+
+  hnb_tb_lists u_lists ();
+
+  // PORT RULES AROUND RESET
+  always @(posedge core_clk) begin
+    if (core_checks_on(core_edge)) begin
+      checks++;
+      if (core_in_reset(core_edge)) begin
+        if (patch_ready || axi_awvalid || axi_wvalid || axi_bready)
+          fail($sformatf("core reset sampled at edge %0d: at edge %0d patch_ready %0d awvalid %0d wvalid %0d bready %0d",
+                         reset_low_edge, core_edge, patch_ready, axi_awvalid, axi_wvalid, axi_bready));
+        if (stat_busy || stat_frame_done || stat_error || stat_mbist_done || stat_mbist_fail)
+          fail($sformatf("a status output is high at edge %0d, inside the core reset", core_edge));
+      end else begin
+        if (!axi_bready)
+          fail($sformatf("axi_bready is low at edge %0d while the block is out of reset", core_edge));
+        if (!frame_open && !core_reset_pending(core_edge) && (axi_awvalid || axi_wvalid))
+          fail("an AXI write request is valid outside a frame");
+      end
+    end
+  end
+
+  // FRAME_DONE of the previous frame stays high until FRAME_START acts, so the new one counts only after it fell.
+  always @(posedge core_clk) begin
+    if (!stat_frame_done)
+      frame_done_armed = 1'b1;
+    else if (frame_done_armed && frame_done_edge < 0 && frame_open && core_checks_on(core_edge) && !core_in_reset(core_edge))
+      frame_done_edge = core_edge;
+  end
+
+  always @(posedge core_clk) begin
+    if (core_edge > watchdog_edges) begin
+      fail($sformatf("watchdog: the run passed %0d core cycles", watchdog_edges));
+      verdict();
+    end
+  end
+
+  // VERDICT
+  task automatic verdict();
+    @(negedge core_clk);
+    $display("test %s: %0d checks, %0d failures", test_name, checks, errors);
+    $display("FIGURE cycles %0d", core_edge);
+    if (checks == 0)
+      $display("BENCH FAIL: no check ran");
+    else if (!test_done)
+      $display("BENCH FAIL: the test did not reach its end");
+    else if (errors > 0)
+      $display("BENCH FAIL: %0d failures", errors);
+    else
+      $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // WAITING
+  task automatic edges(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_edge(input longint number);
+    while (core_edge < number)
+      @(posedge core_clk);
+  endtask
+
+  task automatic axi_profile(input int aw_pct, input int w_pct, input int delay_min, input int delay_max);
+    aw_ready_pct = aw_pct;
+    w_ready_pct = w_pct;
+    b_delay_min = delay_min;
+    b_delay_max = delay_max;
+    stall_every = 0;
+    stall_length = 0;
+    stall_channels = 3;
+    b_error_every = 0;
+  endtask
+
+  // REGISTER SERVICE
+  // Register accesses run in one process, so that each call site holds only a request and a wait.
+  typedef enum int {OP_WRITE, OP_READ} op_t;
+
+  int op_posted = 0;
+  int op_served = 0;
+  op_t op_kind = OP_READ;
+  logic [11:0] op_addr = '0;
+  logic [31:0] op_data = '0;
+  logic [31:0] op_mask = '0;
+  logic [1:0] op_want = OKAY;
+  bit op_compare = 1'b0;
+  string op_what = "";
+  logic [31:0] op_result = '0;
+
+  always begin
+    logic [1:0] resp;
+    logic [31:0] data;
+    bit done;
+    wait (op_posted != op_served);
+    u_lite.start(op_kind == OP_WRITE, op_addr, op_data);
+    u_lite.finish_wait(resp, data, done);
+    checks++;
+    if (!done)
+      fail($sformatf("%s: %s of %h was dropped", op_what, op_kind == OP_WRITE ? "write" : "read", op_addr));
+    else if (resp != op_want)
+      fail($sformatf("%s: %s of %h got response %0d, expected %0d", op_what, op_kind == OP_WRITE ? "write" : "read",
+                     op_addr, resp, op_want));
+    else if (op_compare && (data & op_mask) != (op_data & op_mask))
+      fail($sformatf("%s: register %h reads %h, expected %h (mask %h)", op_what, op_addr, data, op_data, op_mask));
+    op_result = data;
+    op_served++;
+  end
+
+  task automatic reg_access(input op_t kind, input logic [11:0] addr, input logic [31:0] data, input logic [31:0] mask,
+                            input logic [1:0] want, input bit compare, input string what);
+    op_kind = kind;
+    op_addr = addr;
+    op_data = data;
+    op_mask = mask;
+    op_want = want;
+    op_compare = compare;
+    op_what = what;
+    op_posted++;
+    wait (op_served == op_posted);
+  endtask
+
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data, input logic [1:0] want, input string what);
+    reg_access(OP_WRITE, addr, data, '0, want, 1'b0, what);
+  endtask
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data, input logic [1:0] want = OKAY);
+    reg_access(OP_READ, addr, '0, '0, want, 1'b0, "read");
+    data = op_result;
+  endtask
+
+  task automatic reg_expect(input logic [11:0] addr, input logic [31:0] want, input logic [31:0] mask, input string what);
+    reg_access(OP_READ, addr, want, mask, OKAY, 1'b1, what);
+  endtask
+
+  // RESETS
+  task automatic power_on();
+    core_rst_n = 1'b0;
+    lite_rst_n = 1'b0;
+    reset_low_edge = 1;
+    reset_high_edge = 21;
+    core_checks_from = 6;
+    wait_edge(20);
+    core_rst_n <= 1'b1;
+    lite_rst_n <= 1'b1;
+    wait_edge(reset_high_edge + 5);
+  endtask
+
+  // Called between edges e and e + 1: core_rst_n is sampled low at edges e + 1 to e + length.
+  task automatic core_reset(input int length);
+    reset_low_edge = core_edge + 1;
+    reset_high_edge = core_edge + 1 + length;
+    frame_open = 1'b0;
+    patches_open = 1'b0;
+    patch_run = 1'b0;
+    sticky = '0;
+    core_rst_n <= 1'b0;
+    wait_edge(reset_high_edge - 1);
+    core_rst_n <= 1'b1;
+  endtask
+
+  task automatic out_of_reset();
+    wait_edge(reset_high_edge + 4);
+  endtask
+
+  task automatic check_reset_values(input string what);
+    checks++;
+    if (stat_busy || stat_frame_done || stat_error || stat_mbist_done || stat_mbist_fail)
+      fail($sformatf("%s: a status output is high", what));
+    reg_expect(R_STATUS, 32'h0, 32'h7f, what);
+    reg_expect(R_SPLIT_TILES, 32'd4, 32'h3fff, what);
+    reg_expect(R_LIST_BASE, 32'h0, 32'hffff_ffff, what);
+    reg_expect(R_POOL_LIMIT, 32'h0, 32'hffff_ffc0, what);
+    reg_expect(R_PATCHES, 32'h0, 32'hffff_ffff, what);
+    reg_expect(R_APPENDS, 32'h0, 32'hffff_ffff, what);
+    reg_expect(R_MBIST_FAIL0, 32'h0, 32'hffff_ffff, what);
+  endtask
+
+  // FRAMES
+  task automatic program_case();
+    reg_write(R_SPLIT_TILES, c_split_tiles(), OKAY, "SPLIT_TILES");
+    reg_write(R_LIST_BASE, case_config[1], OKAY, "LIST_BASE");
+    reg_write(R_TAIL_BASE, case_config[2], OKAY, "TAIL_BASE");
+    reg_write(R_POOL_BASE, case_config[3], OKAY, "POOL_BASE");
+    reg_write(R_POOL_LIMIT, case_config[4], OKAY, "POOL_LIMIT");
+    reg_expect(R_SPLIT_TILES, c_split_tiles(), 32'h3fff, "SPLIT_TILES read back");
+    reg_expect(R_LIST_BASE, c_list_base(), 32'hffff_ffff, "LIST_BASE read back");
+    reg_expect(R_TAIL_BASE, c_tail_base(), 32'hffff_ffc0, "TAIL_BASE read back");
+    reg_expect(R_POOL_BASE, c_pool_base(), 32'hffff_ffc0, "POOL_BASE read back");
+    reg_expect(R_POOL_LIMIT, c_pool_limit(), 32'hffff_ffc0, "POOL_LIMIT read back");
+    list_base = c_list_base();
+    tail_base = c_tail_base();
+    pool_base = c_pool_base();
+    pool_limit = c_pool_limit();
+  endtask
+
+  task automatic frame_start();
+    logic [31:0] status;
+    frame_number++;
+    frame_open = 1'b1;
+    patches_open = 1'b1;
+    patch_run = 1'b0;
+    patch_next = 0;
+    patch_total = case_patch_count;
+    patches_accepted = 0;
+    eof_edge = -1;
+    error_responses = 0;
+    frame_done_edge = -1;
+    frame_done_armed = 1'b0;
+    w_entries_at_start = w_entries;
+    reg_write(R_CTRL, FRAME_START, OKAY, "FRAME_START");
+    frame_start_edge = u_lite.accept_edge;
+
+    // busy, and counters clear, before any patch is offered
+    reg_read(R_STATUS, status);
+    checks += 2;
+    if (status[S_BUSY] != 1'b1 || status[S_FRAME_DONE] != 1'b0)
+      fail($sformatf("STATUS after FRAME_START is %h", status));
+    if (!stat_busy || stat_frame_done)
+      fail("stat_busy or stat_frame_done is wrong after FRAME_START");
+    reg_expect(R_DESCRIPTORS, 32'h0, 32'hffff_ffff, "DESCRIPTORS after FRAME_START");
+    reg_expect(R_APPENDS, 32'h0, 32'hffff_ffff, "APPENDS after FRAME_START");
+    patch_run = 1'b1;
+  endtask
+
+  function automatic longint frame_timeout();
+    return 30000 + 16 * longint'(case_patch_count) + 3 * longint'(case_summary[2]);
+  endfunction
+
+  // Gives up after the frame's time limit, or after 5,000 cycles in which no patch and no write beat was accepted.
+  task automatic wait_frame_done(output bit ok);
+    longint limit;
+    longint last_progress;
+    int last_patches;
+    longint last_beats;
+    limit = core_edge + frame_timeout();
+    last_progress = core_edge;
+    last_patches = patches_accepted;
+    last_beats = w_beats;
+    while (frame_done_edge < 0 && core_edge < limit && core_edge < last_progress + 5000) begin
+      @(posedge core_clk);
+      if (patches_accepted != last_patches || w_beats != last_beats) begin
+        last_progress = core_edge;
+        last_patches = patches_accepted;
+        last_beats = w_beats;
+      end
+    end
+    ok = frame_done_edge >= 0;
+    checks++;
+    if (!ok)
+      fail($sformatf("FRAME_DONE did not rise: %0d of %0d patches accepted, %0d of %0d entries written, %0s",
+                     patches_accepted, case_patch_count, w_entries - w_entries_at_start, case_summary[2],
+                     core_edge >= limit ? "frame time limit reached" : "no progress for 5,000 cycles"));
+    edges(2);
+    frame_open = 1'b0;
+  endtask
+
+  task automatic clear_errors();
+    reg_write(R_CTRL, CLEAR_ERROR, OKAY, "CLEAR_ERROR");
+    sticky = '0;
+    edges(2);
+    reg_expect(R_STATUS, 32'h0, (1 << S_ERROR) | (1 << S_POOL_EXHAUSTED) | (1 << S_AXI_ERROR), "STATUS after CLEAR_ERROR");
+    checks++;
+    if (stat_error)
+      fail("stat_error is still high after CLEAR_ERROR");
+  endtask
+
+  // Checks status, counters and lists once FRAME_DONE has risen.
+  task automatic check_frame_end();
+    logic [31:0] status;
+    logic [31:0] blocks;
+    logic [31:0] appends;
+    logic [31:0] drops;
+    logic [31:0] cycles;
+    logic [6:0] want_status;
+    longint kept;
+    int closed;
+    longint pool_blocks;
+
+    pool_blocks = (pool_limit - pool_base) / 64;
+    if (case_exhaust)
+      sticky[S_POOL_EXHAUSTED] = 1'b1;
+    if (error_responses > 0)
+      sticky[S_AXI_ERROR] = 1'b1;
+    want_status = sticky | (1 << S_FRAME_DONE);
+    want_status[S_ERROR] = sticky[S_POOL_EXHAUSTED] | sticky[S_AXI_ERROR];
+    reg_read(R_STATUS, status);
+    checks += 2;
+    if (status[6:0] != want_status)
+      fail($sformatf("STATUS at frame end is %h, expected %h", status[6:0], want_status));
+    if (stat_busy || !stat_frame_done || stat_error != want_status[S_ERROR])
+      fail($sformatf("status outputs at frame end: busy %0d frame_done %0d error %0d", stat_busy, stat_frame_done, stat_error));
+
+    reg_expect(R_PATCHES, case_summary[0], 32'hffff_ffff, "PATCHES");
+    reg_expect(R_DESCRIPTORS, case_summary[1], 32'hffff_ffff, "DESCRIPTORS");
+    reg_expect(R_SPLITS, case_summary[3], 32'hffff_ffff, "SPLITS");
+    reg_read(R_APPENDS, appends);
+    reg_read(R_DROPS, drops);
+    reg_read(R_BLOCKS, blocks);
+
+    // CYCLES is frozen and counts from FRAME_START
+    reg_read(R_CYCLES, cycles);
+    reg_expect(R_CYCLES, cycles, 32'hffff_ffff, "CYCLES frozen after FRAME_DONE");
+    checks++;
+    if (longint'(cycles) < frame_done_edge - frame_start_edge - 24 || longint'(cycles) > frame_done_edge - frame_start_edge + 24)
+      fail($sformatf("CYCLES is %0d, the bench saw %0d from FRAME_START to FRAME_DONE", cycles, frame_done_edge - frame_start_edge));
+
+    u_lists.blocks_granted = blocks;
+    u_lists.posted++;
+    wait (u_lists.served == u_lists.posted);
+    kept = u_lists.kept_entries;
+    closed = u_lists.closed_lists;
+
+    checks += 3;
+    if (!case_exhaust) begin
+      if (appends != case_summary[2] || drops != 0)
+        fail($sformatf("APPENDS %0d and DROPS %0d, the model %0d and 0", appends, drops, case_summary[2]));
+      if (blocks < case_summary[4] || blocks > case_summary[4] + 96)
+        fail($sformatf("BLOCKS is %0d for %0d blocks linked", blocks, case_summary[4]));
+      if (closed != 0)
+        fail("a list was closed although the pool was not exhausted");
+    end else begin
+      if (kept != appends || kept + drops != case_summary[2])
+        fail($sformatf("%0d entries kept, APPENDS %0d, DROPS %0d, the model appends %0d", kept, appends, drops, case_summary[2]));
+      if (blocks != pool_blocks)
+        fail($sformatf("BLOCKS is %0d with the pool of %0d blocks exhausted", blocks, pool_blocks));
+      if (closed == 0 || drops == 0)
+        fail("the pool was to be exhausted, but no list was closed or no entry dropped");
+    end
+    $display("frame %0d: %0d cycles, %0d patches, %0d appends, %0d drops, %0d blocks, STATUS %h", frame_number, cycles,
+             case_summary[0], appends, drops, blocks, status[6:0]);
+  endtask
+
+  // ACTIONS DURING A FRAME
+  // Writes while BUSY is high change nothing: a configuration write mid-frame, and FRAME_START while the frame drains.
+  task automatic probe_busy_frame();
+    while (patches_accepted < case_patch_count / 2 && eof_edge < 0 && frame_done_edge < 0)
+      @(posedge core_clk);
+    reg_write(R_SPLIT_TILES, c_split_tiles() + 3, SLVERR, "SPLIT_TILES while busy");
+    reg_expect(R_SPLIT_TILES, c_split_tiles(), 32'h3fff, "SPLIT_TILES after a write while busy");
+
+    while (eof_edge < 0 && frame_done_edge < 0)
+      @(posedge core_clk);
+    reg_write(R_CTRL, FRAME_START, SLVERR, "FRAME_START while the frame drains");
+    reg_write(R_POOL_BASE, pool_base + 64, SLVERR, "POOL_BASE while busy");
+    reg_expect(R_POOL_BASE, pool_base, 32'hffff_ffc0, "POOL_BASE after a write while busy");
+    checks++;
+    if (frame_done_edge >= 0)
+      fail("the frame finished draining before the busy probes were done, so they prove nothing");
+    else
+      busy_probes_done = 1'b1;
+  endtask
+
+  // Entries written per 1,000 cycles while the frame's entries go from 20% to 80% written.
+  task automatic measure_entries();
+    longint low;
+    longint high;
+    longint edge0;
+    longint entries0;
+    low = w_entries_at_start + case_summary[2] / 5;
+    high = w_entries_at_start + 4 * longint'(case_summary[2]) / 5;
+    while (w_entries < low && frame_done_edge < 0)
+      @(posedge core_clk);
+    edge0 = core_edge;
+    entries0 = w_entries;
+    while (w_entries < high && frame_done_edge < 0)
+      @(posedge core_clk);
+    checks++;
+    if (core_edge - edge0 < 200 || frame_done_edge >= 0) begin
+      fail($sformatf("the measuring window is %0d cycles, too short to measure", core_edge - edge0));
+      return;
+    end
+    measured_rate = real'(w_entries - entries0) * 1000.0 / real'(core_edge - edge0);
+    measure_ok = 1'b1;
+    $display("window: edges %0d to %0d, %0d entries", edge0, core_edge, w_entries - entries0);
+  endtask
+
+  // A counter's rate per 1,000 cycles while it goes from 10% to 90% of its final value, polled over AXI4-Lite.
+  // Each read is timed by its address handshake, so the fixed read latency cancels.
+  task automatic measure_counter(input logic [11:0] addr, input longint total);
+    logic [31:0] value;
+    logic [31:0] value0;
+    longint edge0;
+    edge0 = -1;
+    value0 = '0;
+    forever begin
+      reg_read(addr, value);
+      if (edge0 < 0 && value >= total / 10) begin
+        edge0 = u_lite.accept_edge;
+        value0 = value;
+      end else if (edge0 >= 0 && value >= 9 * total / 10) begin
+        break;
+      end
+      if (frame_done_edge >= 0)
+        break;
+    end
+    checks++;
+    if (edge0 < 0 || u_lite.accept_edge - edge0 < 200 || frame_done_edge >= 0) begin
+      fail($sformatf("counter %h: the measuring window is too short to measure", addr));
+      return;
+    end
+    measured_rate = real'(value - value0) * 1000.0 / real'(u_lite.accept_edge - edge0);
+    measure_ok = 1'b1;
+    $display("window: edges %0d to %0d, counter %h from %0d to %0d", edge0, u_lite.accept_edge, addr, value0, value);
+  endtask
+
+  // Lite reset alone in the middle of a frame: a read in flight is dropped, and a read offered just after the last
+  // edge of the reset is answered with the register unchanged.
+  task automatic lite_reset_in_frame();
+    logic [1:0] resp;
+    logic [31:0] data;
+    bit done;
+    while (patches_accepted < case_patch_count / 4 && eof_edge < 0)
+      @(posedge lite_clk);
+    u_lite.start(1'b0, R_STATUS, '0);
+    @(posedge lite_clk);
+    lite_rst_n <= 1'b0;
+    repeat (3)
+      @(posedge lite_clk);
+    $display("lite reset: the read in flight was %s", u_lite.dropped ? "dropped" : "answered");
+    lite_rst_n <= 1'b1;
+    u_lite.start(1'b0, R_SPLIT_TILES, '0);
+    u_lite.finish_wait(resp, data, done);
+    checks++;
+    if (!done || resp != OKAY || data[13:0] != c_split_tiles())
+      fail($sformatf("read in the first cycle after the lite reset gave response %0d, data %h", resp, data));
+    $display("lite reset: sampled low at 3 lite edges up to edge %0d, the first read after it accepted at edge %0d",
+             core_edge, u_lite.accept_edge);
+  endtask
+
+  // ONE FRAME
+  task automatic run_frame(input action_t frame_action, output bit ok);
+    program_case();
+    frame_start();
+    fork
+      wait_frame_done(ok);
+      case (frame_action)
+        ACT_ENTRIES: measure_entries();
+        ACT_DESCRIPTORS: measure_counter(R_DESCRIPTORS, case_summary[1]);
+        ACT_SPLITS: measure_counter(R_SPLITS, case_summary[3]);
+        ACT_PROBES: probe_busy_frame();
+        ACT_LITE_RESET: lite_reset_in_frame();
+        default: ;
+      endcase
+    join
+    if (ok)
+      check_frame_end();
+  endtask
+
+  // Runs every frame of the case in turn.
+  task automatic run_case();
+    string folder;
+    bit ok;
+    int frame;
+    frame = 0;
+    forever begin
+      folder = frame == 0 ? {cases_folder, "/", case_folder} : $sformatf("%s/%s/frame%0d", cases_folder, case_folder, frame);
+      load_case(folder, ok);
+      if (!ok)
+        return;
+      checks++;
+      if (frame == 0 && need_exhaust && !case_exhaust) begin
+        fail("the case's first frame does not expect the pool to run out");
+        return;
+      end
+      measure_ok = 1'b0;
+      run_frame(frame == 0 ? action : ACT_NONE, ok);
+      if (!ok)
+        return;
+      if (frame == 0 && figure != "") begin
+        if (!measure_ok)
+          return;
+        $display("FIGURE %s %0d", figure, longint'(measured_rate + 0.5));
+        checks++;
+        if (goal > 0.0 && measured_rate < goal)
+          fail($sformatf("%s is %0.1f, below the goal of %0.0f", figure, measured_rate, goal));
+      end
+      if (frame == 0 && action == ACT_PROBES) begin
+        checks++;
+        if (!busy_probes_done)
+          fail("the busy probes did not run");
+      end
+      if (clear_after[frame % 32] && sticky != 0)
+        clear_errors();
+      frame++;
+      if (!case_config[6][1] || frame >= max_frames)
+        break;
+    end
+    test_done = 1'b1;
+  endtask
+
+  // REGISTER MAP
+  task automatic register_map();
+    logic [31:0] value;
+    reg_read(12'h01C, value, SLVERR);
+    checks++;
+    if (value != 0)
+      fail("an unmapped address reads nonzero");
+    reg_read(12'h800, value, SLVERR);
+    checks++;
+    if (value != 0)
+      fail("an unmapped address reads nonzero");
+    reg_write(R_STATUS, 32'hffff_ffff, SLVERR, "write to STATUS");
+    reg_write(R_APPENDS, 32'h1, SLVERR, "write to APPENDS");
+    reg_write(12'h03C, 32'h1234_5678, SLVERR, "write to an unmapped address");
+    reg_expect(R_STATUS, 32'h0, 32'h7f, "STATUS after a write to it");
+    reg_expect(R_APPENDS, 32'h0, 32'hffff_ffff, "APPENDS after a write to it");
+    reg_expect(R_CTRL, 32'h0, 32'hffff_ffff, "CTRL reads zero");
+    reg_write(R_LIST_BASE, 32'hffff_ffff, OKAY, "LIST_BASE");
+    reg_expect(R_LIST_BASE, 32'hffff_ffc0, 32'hffff_ffff, "LIST_BASE low bits read zero");
+    reg_write(R_SPLIT_TILES | 12'h3, 32'h0000_1234, OKAY, "SPLIT_TILES with low address bits set");
+    reg_expect(R_SPLIT_TILES | 12'h2, 32'h0000_1234, 32'h3fff, "SPLIT_TILES through low address bits");
+    reg_write(R_CTRL, CLEAR_ERROR, OKAY, "CLEAR_ERROR while idle");
+  endtask
+
+  // CORE RESETS
+  // Reads STATUS so that the read meets the first lite edge at or after edge m + 5.
+  task automatic first_access_after_core_reset(input string what);
+    longint first;
+    logic [1:0] resp;
+    logic [31:0] data;
+    bit done;
+    first = reset_high_edge + 5;
+    if (first % 2 == 0)
+      first++;
+    wait_edge(first - 2);
+    if (u_lite.active) begin
+      // offered as the reset began: answered under it, or taken only after it
+      checks++;
+      if (u_lite.address_done && !u_lite.finished)
+        fail($sformatf("%s: the transfer accepted before the core reset was not answered during it", what));
+      u_lite.finish_wait(resp, data, done);
+      if (u_lite.accept_edge > reset_high_edge + 4) begin
+        checks++;
+        if (!done || resp != OKAY)
+          fail($sformatf("%s: the transfer offered at the reset and taken after it got response %0d", what, resp));
+        $display("%s: the transfer offered at the reset was accepted after it, at edge %0d", what, u_lite.accept_edge);
+        return;
+      end
+    end
+    u_lite.start(1'b0, R_STATUS, '0);
+    u_lite.finish_wait(resp, data, done);
+    checks++;
+    if (!done || resp != OKAY || data[6:0] != 0)
+      fail($sformatf("%s: STATUS read in the first cycle after the reset gave response %0d, data %h", what, resp, data));
+    $display("%s: reset sampled at edges %0d to %0d, first read offered at edge %0d, accepted at %0d",
+             what, reset_low_edge, reset_high_edge - 1, first, u_lite.accept_edge);
+  endtask
+
+  // Two core resets in the middle of frames, before the frame that run_case checks.
+  task automatic core_resets();
+    bit ok;
+    logic [1:0] resp;
+    logic [31:0] data;
+    bit done;
+    longint seen;
+    longint low_edge;
+
+    load_case({cases_folder, "/", case_folder}, ok);
+    if (!ok)
+      return;
+
+    // minimum length, in the middle of a burst, with a register write offered as it begins
+    program_case();
+    frame_start();
+    while (patches_accepted < case_patch_count / 3 && eof_edge < 0)
+      @(posedge core_clk);
+    seen = first_beat_edge;
+    while (first_beat_edge == seen && frame_done_edge < 0 && core_edge < frame_start_edge + frame_timeout()) begin
+      @(posedge core_clk);
+      #(period_ns / 8.0);
+    end
+    checks++;
+    if (first_beat_edge == seen || first_beat_edge != core_edge) begin
+      fail("no two-beat burst was seen to reset in the middle of");
+      return;
+    end
+    // the write leaves SPLIT_TILES at its reset value whether or not it is performed
+    u_lite.start(1'b1, R_SPLIT_TILES, 32'd4);
+    core_reset(16);
+    first_access_after_core_reset("core reset in a burst");
+    check_reset_values("after the core reset in a burst");
+
+    // longer, with a read offered so that it is accepted at edge n + 3 and answered under the reset
+    program_case();
+    frame_start();
+    while (patches_accepted < case_patch_count / 3 && eof_edge < 0)
+      @(posedge core_clk);
+    @(posedge lite_clk);
+    #(period_ns / 8.0);
+    low_edge = core_edge + 1;
+    fork
+      core_reset(37);
+      begin
+        wait_edge(low_edge + 1);
+        u_lite.start(1'b0, R_STATUS, '0);
+        u_lite.finish_wait(resp, data, done);
+        checks++;
+        if (!done)
+          fail("the read offered as the core reset began was dropped");
+        $display("read offered at the core reset: accepted at edge %0d, answered at %0d with response %0d, data %h",
+                 u_lite.accept_edge, u_lite.response_edge, resp, data);
+      end
+    join
+    first_access_after_core_reset("core reset of 37 cycles");
+    check_reset_values("after the core reset of 37 cycles");
+    checks++;
+    if (lite_slverr_under_reset == 0)
+      fail("no AXI4-Lite transfer was answered while the core was in reset, so SLVERR there was not exercised");
+  endtask
+
+  // MEMORY BIST
+  function automatic int lane_macro(bit tail, int slice, int lane);
+    return 6 + 16 * slice + 2 * lane + int'(tail);
+  endfunction
+
+  // Raises mbist_mode, waits for MBIST_DONE and returns the cycles from the first edge that saw the mode high.
+  task automatic bist_run(output longint cycles, output bit ok);
+    longint start;
+    longint limit;
+    @(posedge core_clk);
+    mbist_mode <= 1'b1;
+    start = core_edge + 1;
+    limit = start + 20000;
+    edges(64);
+    checks++;
+    if (!stat_busy)
+      fail("stat_busy is low during the BIST run");
+    while (!stat_mbist_done && core_edge < limit)
+      @(posedge core_clk);
+    ok = stat_mbist_done;
+    cycles = core_edge - start;
+    checks++;
+    if (!ok)
+      fail("MBIST_DONE did not rise within 20,000 cycles");
+  endtask
+
+  task automatic expect_fail_bits(input int macro, input string what);
+    logic [95:0] want;
+    logic [31:0] fail0;
+    logic [31:0] fail1;
+    logic [31:0] fail2;
+    want = '0;
+    if (macro >= 0)
+      want[macro] = 1'b1;
+    reg_read(R_MBIST_FAIL0, fail0);
+    reg_read(R_MBIST_FAIL1, fail1);
+    reg_read(R_MBIST_FAIL2, fail2);
+    checks++;
+    if ({fail2[5:0], fail1, fail0} != want[69:0])
+      fail($sformatf("%s: MBIST_FAIL2..0 read %h %h %h, expected %h %h %h", what, fail2, fail1, fail0,
+                     want[95:64], want[63:32], want[31:0]));
+  endtask
+
+  task automatic test_mbist();
+    longint cycles;
+    longint limit;
+    logic [31:0] value;
+    bit ok;
+
+    reg_write(R_CTRL, MBIST_START, SLVERR, "MBIST_START outside BIST mode");
+
+    // a patch is offered throughout and must not be taken
+    case_patches[0] = '0;
+    patch_total = 1;
+    patch_next = 0;
+    patch_run = 1'b1;
+
+    fork
+      bist_run(cycles, ok);
+      begin
+        edges(100);
+        reg_expect(R_STATUS, 32'h1, 32'h7f, "STATUS during BIST");
+        reg_write(R_CTRL, FRAME_START, SLVERR, "FRAME_START during BIST");
+        reg_write(R_CTRL, MBIST_START, SLVERR, "MBIST_START while busy");
+      end
+    join
+    if (!ok)
+      return;
+    edges(4);
+    checks++;
+    if (stat_busy || stat_mbist_fail)
+      fail("stat_busy or stat_mbist_fail is high after a passing BIST run");
+    reg_expect(R_STATUS, 32'h8, 32'h7f, "STATUS after BIST");
+    expect_fail_bits(-1, "BIST run");
+    reg_read(R_MBIST_CYCLES, value);
+    checks += 2;
+    if (longint'(value) < cycles - 32 || longint'(value) > cycles + 32)
+      fail($sformatf("MBIST_CYCLES is %0d, the bench counted %0d", value, cycles));
+    $display("FIGURE mbist_cycles %0d", cycles);
+    if (cycles > 10000)
+      fail($sformatf("the BIST run took %0d cycles, more than 10,000", cycles));
+    reg_write(R_CTRL, FRAME_START, SLVERR, "FRAME_START in BIST mode");
+
+    // a second run started by MBIST_START
+    reg_write(R_CTRL, MBIST_START, OKAY, "MBIST_START");
+    limit = core_edge + 100;
+    while (!stat_busy && core_edge < limit)
+      @(posedge core_clk);
+    checks++;
+    if (!stat_busy)
+      fail("MBIST_START did not start a run");
+    limit = core_edge + 20000;
+    while (stat_busy && core_edge < limit)
+      @(posedge core_clk);
+    edges(4);
+    checks++;
+    if (stat_busy || !stat_mbist_done || stat_mbist_fail)
+      fail("the run started by MBIST_START did not end with MBIST_DONE and no failure");
+    expect_fail_bits(-1, "run started by MBIST_START");
+
+    patch_run = 1'b0;
+    mbist_mode <= 1'b0;
+    edges(4);
+    test_done = 1'b1;
+  endtask
+
+  task automatic test_mbist_fault();
+    string names [3] = '{"u_split.u_pool1", "u_slice2.g_lane[3].u_lane.u_cache", "u_slice3.g_lane[7].u_lane.u_tail"};
+    int numbers [3];
+    int bits [3] = '{130, 41, 17};
+    bit values [3] = '{1'b1, 1'b0, 1'b1};
+    longint cycles;
+    bit ok;
+
+    numbers[0] = 1;
+    numbers[1] = lane_macro(1'b0, 2, 3);
+    numbers[2] = lane_macro(1'b1, 3, 7);
+    for (int k = 0; k < 3; k++) begin
+      @(posedge core_clk);
+      core_reset(16);
+      out_of_reset();
+      hnb_fault_pkg::fault_inst = names[k];
+      hnb_fault_pkg::fault_bit = bits[k];
+      hnb_fault_pkg::fault_value = values[k];
+      hnb_fault_pkg::fault_on = 1'b1;
+      bist_run(cycles, ok);
+      if (!ok)
+        return;
+      edges(4);
+      checks++;
+      if (!stat_mbist_fail)
+        fail($sformatf("stuck-at fault in %s: stat_mbist_fail is low", names[k]));
+      reg_expect(R_STATUS, 32'h18, 32'h7f, $sformatf("STATUS with a fault in %s", names[k]));
+      expect_fail_bits(numbers[k], $sformatf("stuck-at-%0d on bit %0d of %s (macro %0d)", values[k], bits[k], names[k], numbers[k]));
+      $display("fault in %s: BIST took %0d cycles", names[k], cycles);
+      hnb_fault_pkg::fault_on = 1'b0;
+      mbist_mode <= 1'b0;
+      edges(4);
+    end
+    test_done = 1'b1;
+  endtask
+
+  // MAIN
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", cases_folder));
+    case_folder = test_name;
+    if (test_name == "resets" && !file_exists({cases_folder, "/resets/config.hex"}))
+      case_folder = "twoframe";
+    void'($value$plusargs("case=%s", case_folder));
+    $display("test %s, core clock %0.3f ns", test_name, period_ns);
+
+    power_on();
+    check_reset_values("after power-on");
+
+    case (test_name)
+      "workload": begin
+        axi_profile(100, 100, 8, 16);
+        action = ACT_ENTRIES;
+        figure = "appends_per_kcycle";
+        goal = 3900.0;
+      end
+      "small": begin
+        axi_profile(100, 100, 8, 16);
+        action = ACT_DESCRIPTORS;
+        figure = "descriptors_per_kcycle";
+        goal = 950.0;
+      end
+      "deep": begin
+        axi_profile(100, 100, 8, 16);
+        action = ACT_SPLITS;
+        figure = "splits_per_kcycle";
+        goal = 950.0;
+      end
+      "random": begin
+        register_map();
+        axi_profile(85, 85, 1, 40);
+        stall_every = 1000;
+        stall_length = 40;
+        b_error_every = 97;
+        patch_gap_pct = 30;
+        clear_after = 32'b1010;
+      end
+      "reinstall": begin
+        axi_profile(95, 95, 4, 20);
+        patch_gap_pct = 10;
+      end
+      "pressure": begin
+        axi_profile(80, 80, 20, 80);
+        stall_every = 1000;
+        stall_length = 200;
+        stall_channels = 0;
+      end
+      "lowlocal": begin
+        axi_profile(100, 100, 8, 16);
+        action = ACT_ENTRIES;
+        figure = "lowlocal_appends_per_kcycle";
+      end
+      "twoframe": begin
+        axi_profile(90, 90, 2, 10);
+        action = ACT_PROBES;
+      end
+      "exhaust": begin
+        axi_profile(80, 80, 2, 20);
+        need_exhaust = 1'b1;
+        clear_after = 32'b101;
+      end
+      "resets": begin
+        axi_profile(70, 70, 2, 20);
+        patch_gap_pct = 10;
+        core_resets();
+        action = ACT_LITE_RESET;
+        max_frames = 1;
+      end
+      "mbist": begin
+        frame_test = 1'b0;
+        test_mbist();
+      end
+      "mbist_fault": begin
+        frame_test = 1'b0;
+        test_mbist_fault();
+      end
+      default: begin
+        frame_test = 1'b0;
+        fail($sformatf("unknown test '%s'", test_name));
+      end
+    endcase
+    if (frame_test)
+      run_case();
+    verdict();
+  end
+
+endmodule

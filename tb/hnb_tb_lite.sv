@@ -1,0 +1,199 @@
+module hnb_tb_lite
+  import hnb_tb_pkg::*;
+(
+  input  logic        lite_clk,
+  input  logic        lite_rst_n,
+  output logic        lite_awvalid,
+  input  logic        lite_awready,
+  output logic [11:0] lite_awaddr,
+  output logic        lite_wvalid,
+  input  logic        lite_wready,
+  output logic [31:0] lite_wdata,
+  output logic [3:0]  lite_wstrb,
+  input  logic        lite_bvalid,
+  output logic        lite_bready,
+  input  logic [1:0]  lite_bresp,
+  output logic        lite_arvalid,
+  input  logic        lite_arready,
+  output logic [11:0] lite_araddr,
+  input  logic        lite_rvalid,
+  output logic        lite_rready,
+  input  logic [31:0] lite_rdata,
+  input  logic [1:0]  lite_rresp
+);
+
+  localparam int TIMEOUT = 4000;                 // lite cycles for one transfer
+
+  // CURRENT TRANSFER
+  bit active = 1'b0;
+  bit is_write = 1'b0;
+  int age = 0;
+  bit address_done = 1'b0;
+  bit data_done = 1'b0;
+  bit data_in_core_reset = 1'b0;
+  bit finished = 1'b0;
+  bit dropped = 1'b0;
+  logic [1:0] result_resp = '0;
+  logic [31:0] result_data = '0;
+  longint accept_edge = -1;                      // core edge of the AW or AR handshake
+  longint response_edge = -1;
+  bit low_before = 1'b0;
+
+  initial begin
+    lite_awvalid = 1'b0;
+    lite_awaddr = '0;
+    lite_wvalid = 1'b0;
+    lite_wdata = '0;
+    lite_wstrb = '0;
+    lite_bready = 1'b0;
+    lite_arvalid = 1'b0;
+    lite_araddr = '0;
+    lite_rready = 1'b0;
+  end
+
+  // REQUESTS
+  // A request drives its valid at once, so called just after lite edge k it is first sampled at edge k + 1.
+  task automatic start(input bit write_request, input logic [11:0] addr, input logic [31:0] data);
+    if (active && !finished)
+      fail("lite master asked for a second transfer while one is active");
+    active = 1'b1;
+    is_write = write_request;
+    age = 0;
+    address_done = 1'b0;
+    data_done = !write_request;
+    data_in_core_reset = 1'b0;
+    finished = 1'b0;
+    dropped = 1'b0;
+    result_resp = 2'b11;
+    result_data = '0;
+    accept_edge = -1;
+    response_edge = -1;
+    if (write_request) begin
+      lite_awvalid <= 1'b1;
+      lite_awaddr <= addr;
+      lite_wdata <= data;
+      lite_wstrb <= 4'hf;
+      lite_wvalid <= 1'b1;
+    end else begin
+      lite_arvalid <= 1'b1;
+      lite_araddr <= addr;
+    end
+  endtask
+
+  task automatic finish_wait(output logic [1:0] resp, output logic [31:0] data, output bit done);
+    while (!finished)
+      @(posedge lite_clk);
+    active = 1'b0;
+    resp = result_resp;
+    data = result_data;
+    done = !dropped;
+  endtask
+
+  task automatic write(input logic [11:0] addr, input logic [31:0] data, output logic [1:0] resp, output bit done);
+    logic [31:0] unused;
+    start(1'b1, addr, data);
+    finish_wait(resp, unused, done);
+  endtask
+
+  task automatic read(input logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp, output bit done);
+    start(1'b0, addr, '0);
+    finish_wait(resp, data, done);
+  endtask
+
+  // HANDSHAKES AND CHECKS
+  always @(posedge lite_clk) begin
+    if (!lite_rst_n) begin
+      if (lite_checks_on) begin
+        checks++;
+        if ((lite_awvalid && lite_awready) || (lite_wvalid && lite_wready) || (lite_arvalid && lite_arready))
+          fail("the AXI4-Lite slave accepted a transfer while lite_rst_n was low");
+        if (low_before && (lite_bvalid || lite_rvalid))
+          fail("the AXI4-Lite slave drove bvalid or rvalid during its reset");
+      end
+      lite_checks_on = 1'b1;
+      low_before = 1'b1;
+      lite_bready <= 1'b0;
+      lite_rready <= 1'b0;
+      if (active && !finished) begin
+        dropped = 1'b1;
+        finished = 1'b1;
+        lite_awvalid <= 1'b0;
+        lite_wvalid <= 1'b0;
+        lite_arvalid <= 1'b0;
+      end
+    end else begin
+      low_before = 1'b0;
+      lite_bready <= 1'b1;
+      lite_rready <= 1'b1;
+
+      if (lite_checks_on) begin
+        // no new address while the core side is in reset
+        if (core_in_reset(core_edge) && ((lite_awvalid && lite_awready) || (lite_arvalid && lite_arready))) begin
+          fail("the AXI4-Lite slave accepted an address while the core was in reset");
+        end
+        if (lite_bvalid && lite_bready && !(active && is_write && address_done && data_done && !finished))
+          fail("the AXI4-Lite slave gave a write response with no write outstanding");
+        if (lite_rvalid && lite_rready && !(active && !is_write && address_done && !finished))
+          fail("the AXI4-Lite slave gave a read response with no read outstanding");
+        checks++;
+      end
+
+      if (active && !finished) begin
+        bit address_before;
+        bit data_before;
+        address_before = address_done;
+        data_before = data_done;
+        age++;
+        if (is_write) begin
+          if (lite_awvalid && lite_awready && !address_done) begin
+            address_done = 1'b1;
+            accept_edge = core_edge;
+            lite_awvalid <= 1'b0;
+          end
+          if (lite_wvalid && lite_wready && !data_done) begin
+            data_done = 1'b1;
+            data_in_core_reset = core_in_reset(core_edge);
+            lite_wvalid <= 1'b0;
+          end
+          if (lite_bvalid && lite_bready && address_before && data_before) begin
+            result_resp = lite_bresp;
+            response_edge = core_edge;
+            finished = 1'b1;
+            if (core_in_reset(core_edge) || data_in_core_reset) begin
+              lite_slverr_under_reset++;
+              checks++;
+              if (lite_bresp != SLVERR)
+                fail("a write answered while the core was in reset did not get SLVERR");
+            end
+          end
+        end else begin
+          if (lite_arvalid && lite_arready && !address_done) begin
+            address_done = 1'b1;
+            accept_edge = core_edge;
+            lite_arvalid <= 1'b0;
+          end else if (lite_rvalid && lite_rready && address_before) begin
+            result_resp = lite_rresp;
+            result_data = lite_rdata;
+            response_edge = core_edge;
+            finished = 1'b1;
+            if (core_in_reset(core_edge)) begin
+              lite_slverr_under_reset++;
+              checks++;
+              if (lite_rresp != SLVERR || lite_rdata != 0)
+                fail($sformatf("a read answered while the core was in reset got response %0d, data %h", lite_rresp, lite_rdata));
+            end
+          end
+        end
+        if (!finished && age > TIMEOUT) begin
+          fail($sformatf("AXI4-Lite %s to %h got no response", is_write ? "write" : "read", is_write ? lite_awaddr : lite_araddr));
+          dropped = 1'b1;
+          finished = 1'b1;
+          lite_awvalid <= 1'b0;
+          lite_wvalid <= 1'b0;
+          lite_arvalid <= 1'b0;
+        end
+      end
+    end
+  end
+
+endmodule
