@@ -10,7 +10,7 @@ set_load 4.0 [all_outputs]
 set patch_in [get_ports {patch_valid patch_data*}]
 set axi_in [get_ports -filter {direction == input} axi_*]
 set axi_out [get_ports -filter {direction == output} axi_*]
-set lite_in [get_ports -filter {direction == input} lite_*]
+set lite_in [get_ports {lite_rst_n lite_awvalid lite_awaddr* lite_wvalid lite_wdata* lite_wstrb* lite_bready lite_arvalid lite_araddr* lite_rready}]
 set lite_out [get_ports -filter {direction == output} lite_*]
 set control_in [get_ports {core_rst_n mbist_mode scan_en}]
 
