@@ -69,10 +69,11 @@ module hnb_tb;
   int clear_after = -1;                          // bit k: CLEAR_ERROR after frame k
   bit need_exhaust = 1'b0;
   bit test_done = 1'b0;
-  longint watchdog_edges = 1500000;
+  longint watchdog_edges = 400000;
   longint frame_start_edge = 0;
   longint frame_done_edge = -1;
   bit frame_done_armed = 1'b0;
+  bit frame_abort = 1'b0;                        // the frame stalled, so waits inside it give up
   longint w_entries_at_start = 0;
   logic [6:0] sticky = '0;                       // error bits that STATUS should hold
   bit measure_ok = 1'b0;
@@ -401,6 +402,7 @@ module hnb_tb;
     error_responses = 0;
     frame_done_edge = -1;
     frame_done_armed = 1'b0;
+    frame_abort = 1'b0;
     w_entries_at_start = w_entries;
     reg_write(R_CTRL, FRAME_START, OKAY, "FRAME_START");
     frame_start_edge = u_lite.accept_edge;
@@ -416,6 +418,10 @@ module hnb_tb;
     reg_expect(R_APPENDS, 32'h0, 32'hffff_ffff, "APPENDS after FRAME_START");
     patch_run = 1'b1;
   endtask
+
+  function automatic bit frame_running();
+    return frame_done_edge < 0 && !frame_abort;
+  endfunction
 
   function automatic longint frame_timeout();
     return 30000 + 16 * longint'(case_patch_count) + 3 * longint'(case_summary[2]);
@@ -440,6 +446,7 @@ module hnb_tb;
       end
     end
     ok = frame_done_edge >= 0;
+    frame_abort = !ok;
     checks++;
     if (!ok)
       fail($sformatf("FRAME_DONE did not rise: %0d of %0d patches accepted, %0d of %0d entries written, %0s",
@@ -528,12 +535,12 @@ module hnb_tb;
   // ACTIONS DURING A FRAME
   // Writes while BUSY is high change nothing: a configuration write mid-frame, and FRAME_START while the frame drains.
   task automatic probe_busy_frame();
-    while (patches_accepted < case_patch_count / 2 && eof_edge < 0 && frame_done_edge < 0)
+    while (patches_accepted < case_patch_count / 2 && eof_edge < 0 && frame_running())
       @(posedge core_clk);
     reg_write(R_SPLIT_TILES, c_split_tiles() + 3, SLVERR, "SPLIT_TILES while busy");
     reg_expect(R_SPLIT_TILES, c_split_tiles(), 32'h3fff, "SPLIT_TILES after a write while busy");
 
-    while (eof_edge < 0 && frame_done_edge < 0)
+    while (eof_edge < 0 && frame_running())
       @(posedge core_clk);
     reg_write(R_CTRL, FRAME_START, SLVERR, "FRAME_START while the frame drains");
     reg_write(R_POOL_BASE, pool_base + 64, SLVERR, "POOL_BASE while busy");
@@ -553,14 +560,14 @@ module hnb_tb;
     longint entries0;
     low = w_entries_at_start + case_summary[2] / 5;
     high = w_entries_at_start + 4 * longint'(case_summary[2]) / 5;
-    while (w_entries < low && frame_done_edge < 0)
+    while (w_entries < low && frame_running())
       @(posedge core_clk);
     edge0 = core_edge;
     entries0 = w_entries;
-    while (w_entries < high && frame_done_edge < 0)
+    while (w_entries < high && frame_running())
       @(posedge core_clk);
     checks++;
-    if (core_edge - edge0 < 200 || frame_done_edge >= 0) begin
+    if (core_edge - edge0 < 200 || !frame_running()) begin
       fail($sformatf("the measuring window is %0d cycles, too short to measure", core_edge - edge0));
       return;
     end
@@ -585,11 +592,11 @@ module hnb_tb;
       end else if (edge0 >= 0 && value >= 9 * total / 10) begin
         break;
       end
-      if (frame_done_edge >= 0)
+      if (!frame_running())
         break;
     end
     checks++;
-    if (edge0 < 0 || u_lite.accept_edge - edge0 < 200 || frame_done_edge >= 0) begin
+    if (edge0 < 0 || u_lite.accept_edge - edge0 < 200 || !frame_running()) begin
       fail($sformatf("counter %h: the measuring window is too short to measure", addr));
       return;
     end
@@ -601,16 +608,18 @@ module hnb_tb;
   // Lite reset alone in the middle of a frame: a read in flight is dropped, and a read offered just after the last
   // edge of the reset is answered with the register unchanged.
   task automatic lite_reset_in_frame();
+    longint last_low;
     logic [1:0] resp;
     logic [31:0] data;
     bit done;
-    while (patches_accepted < case_patch_count / 4 && eof_edge < 0)
+    while (patches_accepted < case_patch_count / 4 && eof_edge < 0 && frame_running())
       @(posedge lite_clk);
     u_lite.start(1'b0, R_STATUS, '0);
     @(posedge lite_clk);
     lite_rst_n <= 1'b0;
     repeat (3)
       @(posedge lite_clk);
+    last_low = core_edge;
     $display("lite reset: the read in flight was %s", u_lite.dropped ? "dropped" : "answered");
     lite_rst_n <= 1'b1;
     u_lite.start(1'b0, R_SPLIT_TILES, '0);
@@ -619,7 +628,7 @@ module hnb_tb;
     if (!done || resp != OKAY || data[13:0] != c_split_tiles())
       fail($sformatf("read in the first cycle after the lite reset gave response %0d, data %h", resp, data));
     $display("lite reset: sampled low at 3 lite edges up to edge %0d, the first read after it accepted at edge %0d",
-             core_edge, u_lite.accept_edge);
+             last_low, u_lite.accept_edge);
   endtask
 
   // ONE FRAME
@@ -686,6 +695,8 @@ module hnb_tb;
   // REGISTER MAP
   task automatic register_map();
     logic [31:0] value;
+    logic [1:0] write_resp;
+    logic [1:0] read_resp;
     reg_read(12'h01C, value, SLVERR);
     checks++;
     if (value != 0)
@@ -705,6 +716,18 @@ module hnb_tb;
     reg_write(R_SPLIT_TILES | 12'h3, 32'h0000_1234, OKAY, "SPLIT_TILES with low address bits set");
     reg_expect(R_SPLIT_TILES | 12'h2, 32'h0000_1234, 32'h3fff, "SPLIT_TILES through low address bits");
     reg_write(R_CTRL, CLEAR_ERROR, OKAY, "CLEAR_ERROR while idle");
+
+    // lite_wstrb is ignored
+    u_lite.strobe = 4'h0;
+    reg_write(R_POOL_LIMIT, 32'h0012_3440, OKAY, "POOL_LIMIT with no strobes");
+    u_lite.strobe = 4'hf;
+    reg_expect(R_POOL_LIMIT, 32'h0012_3440, 32'hffff_ffc0, "POOL_LIMIT written with no strobes");
+
+    // a write and a read waiting together: the write is served first
+    u_lite.write_read(R_TAIL_BASE, 32'h0abc_d000, R_TAIL_BASE, write_resp, read_resp, value);
+    checks++;
+    if (write_resp != OKAY || read_resp != OKAY || value[31:6] != 26'(32'h0abc_d000 >> 6))
+      fail($sformatf("write and read of TAIL_BASE together: responses %0d and %0d, read %h", write_resp, read_resp, value));
   endtask
 
   // CORE RESETS
@@ -749,6 +772,7 @@ module hnb_tb;
     bit done;
     longint seen;
     longint low_edge;
+    longint deadline;
 
     load_case({cases_folder, "/", case_folder}, ok);
     if (!ok)
@@ -757,10 +781,11 @@ module hnb_tb;
     // minimum length, in the middle of a burst, with a register write offered as it begins
     program_case();
     frame_start();
-    while (patches_accepted < case_patch_count / 3 && eof_edge < 0)
+    deadline = core_edge + 20000;
+    while (patches_accepted < case_patch_count / 3 && eof_edge < 0 && core_edge < deadline)
       @(posedge core_clk);
     seen = first_beat_edge;
-    while (first_beat_edge == seen && frame_done_edge < 0 && core_edge < frame_start_edge + frame_timeout()) begin
+    while (first_beat_edge == seen && frame_done_edge < 0 && core_edge < deadline) begin
       @(posedge core_clk);
       #(period_ns / 8.0);
     end
@@ -778,8 +803,12 @@ module hnb_tb;
     // longer, with a read offered so that it is accepted at edge n + 3 and answered under the reset
     program_case();
     frame_start();
-    while (patches_accepted < case_patch_count / 3 && eof_edge < 0)
+    deadline = core_edge + 20000;
+    while (patches_accepted < case_patch_count / 3 && eof_edge < 0 && core_edge < deadline)
       @(posedge core_clk);
+    checks++;
+    if (patches_accepted < case_patch_count / 3 && eof_edge < 0)
+      fail("the second frame of the reset test took too few patches");
     @(posedge lite_clk);
     #(period_ns / 8.0);
     low_edge = core_edge + 1;
@@ -1030,6 +1059,10 @@ module hnb_tb;
         fail($sformatf("unknown test '%s'", test_name));
       end
     endcase
+    void'($value$plusargs("aw_ready_pct=%d", aw_ready_pct));
+    void'($value$plusargs("w_ready_pct=%d", w_ready_pct));
+    void'($value$plusargs("stall_every=%d", stall_every));
+    void'($value$plusargs("stall_length=%d", stall_length));
     if (frame_test)
       run_case();
     verdict();

@@ -25,6 +25,8 @@ module hnb_tb_lite
   localparam int TIMEOUT = 4000;                 // lite cycles for one transfer
 
   // CURRENT TRANSFER
+  logic [3:0] strobe = 4'hf;
+  bit pair = 1'b0;                               // a write and a read offered together
   bit active = 1'b0;
   bit is_write = 1'b0;
   int age = 0;
@@ -72,7 +74,7 @@ module hnb_tb_lite
       lite_awvalid <= 1'b1;
       lite_awaddr <= addr;
       lite_wdata <= data;
-      lite_wstrb <= 4'hf;
+      lite_wstrb <= strobe;
       lite_wvalid <= 1'b1;
     end else begin
       lite_arvalid <= 1'b1;
@@ -100,12 +102,72 @@ module hnb_tb_lite
     finish_wait(resp, data, done);
   endtask
 
+  // Offers a write and a read in the same cycle and returns both responses.
+  task automatic write_read(input logic [11:0] write_addr, input logic [31:0] data, input logic [11:0] read_addr,
+                            output logic [1:0] write_resp, output logic [1:0] read_resp, output logic [31:0] read_data);
+    bit aw_done;
+    bit w_done;
+    bit ar_done;
+    bit b_done;
+    bit r_done;
+    int waited;
+    if (active && !finished)
+      fail("lite master asked for a write and a read while a transfer is active");
+    pair = 1'b1;
+    aw_done = 1'b0;
+    w_done = 1'b0;
+    ar_done = 1'b0;
+    b_done = 1'b0;
+    r_done = 1'b0;
+    write_resp = 2'b11;
+    read_resp = 2'b11;
+    read_data = '0;
+    lite_awvalid <= 1'b1;
+    lite_awaddr <= write_addr;
+    lite_wvalid <= 1'b1;
+    lite_wdata <= data;
+    lite_wstrb <= strobe;
+    lite_arvalid <= 1'b1;
+    lite_araddr <= read_addr;
+    waited = 0;
+    while (!(b_done && r_done) && waited < TIMEOUT && lite_rst_n) begin
+      @(posedge lite_clk);
+      waited++;
+      if (lite_bvalid && lite_bready && aw_done && w_done && !b_done) begin
+        b_done = 1'b1;
+        write_resp = lite_bresp;
+      end
+      if (lite_rvalid && lite_rready && ar_done && !r_done) begin
+        r_done = 1'b1;
+        read_resp = lite_rresp;
+        read_data = lite_rdata;
+      end
+      if (lite_awvalid && lite_awready && !aw_done) begin
+        aw_done = 1'b1;
+        lite_awvalid <= 1'b0;
+      end
+      if (lite_wvalid && lite_wready && !w_done) begin
+        w_done = 1'b1;
+        lite_wvalid <= 1'b0;
+      end
+      if (lite_arvalid && lite_arready && !ar_done) begin
+        ar_done = 1'b1;
+        lite_arvalid <= 1'b0;
+      end
+    end
+    if (!(b_done && r_done))
+      fail("a write and a read offered together did not both get a response");
+    @(negedge lite_clk);
+    pair = 1'b0;
+  endtask
+
   // HANDSHAKES AND CHECKS
   always @(posedge lite_clk) begin
     if (!lite_rst_n) begin
       if (lite_checks_on) begin
         checks++;
-        if ((lite_awvalid && lite_awready) || (lite_wvalid && lite_wready) || (lite_arvalid && lite_arready))
+        // at the first edge of the reset both ends still show their state from before it
+        if (low_before && ((lite_awvalid && lite_awready) || (lite_wvalid && lite_wready) || (lite_arvalid && lite_arready)))
           fail("the AXI4-Lite slave accepted a transfer while lite_rst_n was low");
         if (low_before && (lite_bvalid || lite_rvalid))
           fail("the AXI4-Lite slave drove bvalid or rvalid during its reset");
@@ -131,9 +193,9 @@ module hnb_tb_lite
         if (core_in_reset(core_edge) && ((lite_awvalid && lite_awready) || (lite_arvalid && lite_arready))) begin
           fail("the AXI4-Lite slave accepted an address while the core was in reset");
         end
-        if (lite_bvalid && lite_bready && !(active && is_write && address_done && data_done && !finished))
+        if (!pair && lite_bvalid && lite_bready && !(active && is_write && address_done && data_done && !finished))
           fail("the AXI4-Lite slave gave a write response with no write outstanding");
-        if (lite_rvalid && lite_rready && !(active && !is_write && address_done && !finished))
+        if (!pair && lite_rvalid && lite_rready && !(active && !is_write && address_done && !finished))
           fail("the AXI4-Lite slave gave a read response with no read outstanding");
         checks++;
       end

@@ -46,18 +46,19 @@ package hnb_tb_pkg;
   int errors = 0;
   int checks = 0;
 
+  // Numbers the rising edges of core_clk. It is advanced just before each edge, so every process woken by an
+  // edge sees that edge's number.
+  longint core_edge = 0;
+
   function automatic void fail(string text);
     errors++;
     if (errors <= 40)
-      $display("BENCH FAIL: %s (at %0t ns)", text, $time);
+      $display("BENCH FAIL: %s (core edge %0d)", text, core_edge);
     else if (errors == 41)
       $display("BENCH FAIL: further failures are counted but not printed");
   endfunction
 
-  // CLOCK EDGES AND RESET WINDOWS
-  // core_edge numbers the rising edges of core_clk and is advanced just before each one,
-  // so every process woken by an edge sees that edge's number.
-  longint core_edge = 0;
+  // RESET WINDOWS
   longint core_checks_from = 64'h7fff_ffff_ffff_ffff;
   longint reset_low_edge = -100;                 // first edge that samples core_rst_n low
   longint reset_high_edge = -100;                // first edge that samples it high again

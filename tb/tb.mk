@@ -1,5 +1,3 @@
-# Top-level testbench: make bench runs every line of tb/runs.txt, make bench-one RUN=workload runs one.
-
 BENCH_DIR := $(BUILD)/bench
 BENCH_BIN := $(BENCH_DIR)/obj/hnb_tb
 BENCH_PERIOD ?= 0.952
