@@ -6,6 +6,10 @@ export BUILD
 .PHONY: all test lint model flow signoff clean
 all: test
 
+# Every CI step, ending in a count of passed and failed steps.
+test:
+	.ci/steps
+
 include tools/tools.mk
 -include tb/tb.mk
 -include model/protocol/protocol.mk
