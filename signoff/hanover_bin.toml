@@ -4,6 +4,10 @@ design = "designs/hanover_bin.json"
 # lite_clk is core_clk divided by two outside the block, with its rising edges on core edges.
 related_clocks = [["core_clk", "lite_clk"]]
 
+# The partitions' views; an early run before they exist passes -D views=NONE.
+[vars]
+views = "build"
+
 [files]
 synth = "build/hanover_bin/synth.v"
 def = "build/hanover_bin/final.def"
@@ -38,15 +42,15 @@ model = ["tb/hnb_fault_pkg.sv", "tb/macros/fakeregfile_128x64.sv"]
 # HARDENED PARTITIONS
 [[macro]]
 name = "hnb_split"
-lef = "build/hnb_split/hnb_split.lef"
+lef = "$views/hnb_split/hnb_split.lef"
 gds = "build/hnb_split/final.gds"
-lib = { slow = "build/hnb_split/hnb_split_slow.lib", typical = "build/hnb_split/hnb_split_typical.lib", fast = "build/hnb_split/hnb_split_fast.lib" }
+lib = { slow = "$views/hnb_split/hnb_split_slow.lib", typical = "$views/hnb_split/hnb_split_typical.lib", fast = "$views/hnb_split/hnb_split_fast.lib" }
 
 [[macro]]
 name = "hnb_slice"
-lef = "build/hnb_slice/hnb_slice.lef"
+lef = "$views/hnb_slice/hnb_slice.lef"
 gds = "build/hnb_slice/final.gds"
-lib = { slow = "build/hnb_slice/hnb_slice_slow.lib", typical = "build/hnb_slice/hnb_slice_typical.lib", fast = "build/hnb_slice/hnb_slice_fast.lib" }
+lib = { slow = "$views/hnb_slice/hnb_slice_slow.lib", typical = "$views/hnb_slice/hnb_slice_typical.lib", fast = "$views/hnb_slice/hnb_slice_fast.lib" }
 
 # SCAN
 [[inserted]]
