@@ -16,7 +16,6 @@
     "rtl/hnb_split_pick.sv",
     "rtl/hnb_split_queue.sv",
     "rtl/hnb_split_input.sv",
-    "rtl/hnb_split_eval.sv",
     "rtl/hnb_split_loop.sv",
     "rtl/hnb_split_commit.sv",
     "rtl/hnb_split_output.sv",
