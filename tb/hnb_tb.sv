@@ -203,8 +203,8 @@ module hnb_tb;
       checks++;
       if (core_in_reset(core_edge)) begin
         if (patch_ready || axi_awvalid || axi_wvalid || axi_bready)
-          fail($sformatf("core reset sampled at edge %0d: at edge %0d patch_ready %0d awvalid %0d wvalid %0d bready %0d",
-                         reset_low_edge, core_edge, patch_ready, axi_awvalid, axi_wvalid, axi_bready));
+          fail($sformatf("core_rst_n sampled low from edge %0d to %0d: at edge %0d patch_ready %0d awvalid %0d wvalid %0d bready %0d",
+                         reset_low_edge, reset_high_edge - 1, core_edge, patch_ready, axi_awvalid, axi_wvalid, axi_bready));
         if (stat_busy || stat_frame_done || stat_error || stat_mbist_done || stat_mbist_fail)
           fail($sformatf("a status output is high at edge %0d, inside the core reset", core_edge));
       end else begin

@@ -38,12 +38,12 @@ define bench_run
 endef
 
 bench: $(BENCH_BIN)
-	@failed=0; \
+	@failed=0; start=$$(date +%s); \
 	while read -r line; do \
 		[ -n "$$line" ] || continue; \
 		( $(call bench_run,$$line) ) || failed=$$((failed + 1)); \
 	done < tb/runs.txt; \
-	echo "bench: $$failed of $$(grep -c . tb/runs.txt) runs failed"; \
+	echo "bench: $$failed of $$(grep -c . tb/runs.txt) runs failed, $$(( $$(date +%s) - start )) s in all"; \
 	[ $$failed -eq 0 ]
 
 bench-one: $(BENCH_BIN)
