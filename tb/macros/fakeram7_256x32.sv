@@ -16,7 +16,7 @@ module fakeram7_256x32 (
 
   always_comb begin
     read_word = mem[addr_in];
-    if (hnb_fault_pkg::hit(my_name))
+    if (hnb_fault_pkg::fault_on && hnb_fault_pkg::hit(my_name))
       read_word[hnb_fault_pkg::fault_bit] = hnb_fault_pkg::fault_value;
   end
 

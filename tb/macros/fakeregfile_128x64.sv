@@ -19,7 +19,7 @@ module fakeregfile_128x64 (
 
   always_comb begin
     read_word = mem[raddr_in];
-    if (hnb_fault_pkg::hit(my_name))
+    if (hnb_fault_pkg::fault_on && hnb_fault_pkg::hit(my_name))
       read_word[hnb_fault_pkg::fault_bit] = hnb_fault_pkg::fault_value;
   end
 
