@@ -91,44 +91,17 @@ module hnb_split
     .active     (input_active)
   );
 
-  // INPUT EVALUATOR
-  logic                  patch_eval_valid;
-  logic [16*POINT_W-1:0] patch_points;
-  logic [ID_W-1:0]       patch_id;
-  logic                  patch_eof;
-  logic [8*BOUND_W-1:0]  patch_bound;
-  logic [13:0]           patch_count;
-  logic                  patch_take;
-  logic                  eval_active;
-
-  hnb_split_eval u_eval (
-    .clk       (core_clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .in_valid  (queue_valid),
-    .in_patch  (queue_patch),
-    .in_ready  (queue_ready),
-    .out_valid (patch_eval_valid),
-    .out_points(patch_points),
-    .out_id    (patch_id),
-    .out_eof   (patch_eof),
-    .out_bound (patch_bound),
-    .out_count (patch_count),
-    .out_take  (patch_take),
-    .active    (eval_active)
-  );
-
   // SPLIT LOOP
   logic                 next_valid;
   logic                 next_from_pool;
   logic                 next_root;
   logic                 next_replay;
   logic                 next_keep_high;
-  logic [10:0]          next_meta;
+  logic [11:0]          next_meta;
   logic [NET-1:0]       pool_rdata;
   logic [NET-1:0]       pool_wdata;
   logic                 pass_valid;
-  logic [10:0]          pass_meta;
+  logic [11:0]          pass_meta;
   logic [8*BOUND_W-1:0] pass_bound_low;
   logic [8*BOUND_W-1:0] pass_bound_high;
   logic [13:0]          pass_count_low;
@@ -145,7 +118,7 @@ module hnb_split
     .next_replay    (next_replay),
     .next_keep_high (next_keep_high),
     .next_meta      (next_meta),
-    .root_points    (patch_points),
+    .root_points    (queue_patch[16*POINT_W-1:0]),
     .pool_rdata     (pool_rdata),
     .pool_wdata     (pool_wdata),
     .pass_valid     (pass_valid),
@@ -195,12 +168,10 @@ module hnb_split
     .next_replay    (next_replay),
     .next_keep_high (next_keep_high),
     .next_meta      (next_meta),
-    .patch_valid    (patch_eval_valid),
-    .patch_id       (patch_id),
-    .patch_eof      (patch_eof),
-    .patch_bound    (patch_bound),
-    .patch_count    (patch_count),
-    .patch_take     (patch_take),
+    .patch_valid    (queue_valid),
+    .patch_id       (queue_patch[PATCH_ID_LSB +: ID_W]),
+    .patch_eof      (queue_patch[PATCH_FLAGS_LSB]),
+    .patch_take     (queue_ready),
     .pool_ce        (pool_ce),
     .pool_we        (pool_we),
     .pool_addr      (pool_addr),
@@ -395,7 +366,7 @@ module hnb_split
       bist_fail <= '0;
     end else begin
       stat_split <= split_pass;
-      stat_idle <= ~(input_active | eval_active | loop_active | commit_active | output_active);
+      stat_idle <= ~(input_active | loop_active | commit_active | output_active);
       bist_fail <= macro_fail;
     end
   end

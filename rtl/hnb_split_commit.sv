@@ -11,7 +11,7 @@ module hnb_split_commit
 
   // PASS AT THE DECISION STAGE
   input  logic                 pass_valid,
-  input  logic [10:0]          pass_meta,        // path, depth, slot
+  input  logic [11:0]          pass_meta,        // whole patch, path, depth, slot
   input  logic [8*BOUND_W-1:0] pass_bound_low,
   input  logic [8*BOUND_W-1:0] pass_bound_high,
   input  logic [13:0]          pass_count_low,
@@ -23,14 +23,12 @@ module hnb_split_commit
   output logic                 next_root,
   output logic                 next_replay,
   output logic                 next_keep_high,
-  output logic [10:0]          next_meta,
+  output logic [11:0]          next_meta,
 
-  // EVALUATED PATCH
+  // NEW PATCH AT THE HEAD OF THE INPUT QUEUE
   input  logic                 patch_valid,
   input  logic [ID_W-1:0]      patch_id,
   input  logic                 patch_eof,
-  input  logic [8*BOUND_W-1:0] patch_bound,
-  input  logic [13:0]          patch_count,
   output logic                 patch_take,
 
   // PENDING-HALF POOL
@@ -92,34 +90,41 @@ module hnb_split_commit
   logic [2:0]       slot_fill [SLOTS];       // entries used in it, 4 when full
 
   // POOL STATE
+  // A pending half is a high half, so the top set bit of its path gives
+  // its depth, and the first half pushed for a slot links to itself.
   logic [POOL-1:0]  pool_free_q;
   logic [5:0]       pool_link [POOL];        // pending half pushed before this one
-  logic             pool_link_valid [POOL];
-  logic [2:0]       pool_depth [POOL];
   logic [4:0]       pool_path [POOL];
 
   // PASS
+  // The first pass of a patch bounds the whole patch. It gives the patch's
+  // one descriptor if the patch is small enough, and else runs again as
+  // the split at depth 0.
+  logic       pass_whole;
   logic [2:0] pass_slot;
   logic [2:0] pass_depth;
   logic [4:0] pass_path;
   logic [2:0] child_depth;
   logic [5:0] path_low;
   logic [5:0] path_high;
+  logic       small_low;
   logic       leaf_low;
   logic       leaf_high;
   logic [1:0] descriptors;
   logic [1:0] kids;
 
+  assign pass_whole = pass_meta[11];
   assign pass_slot = pass_meta[2:0];
   assign pass_depth = pass_meta[5:3];
   assign pass_path = pass_meta[10:6];
   assign child_depth = pass_depth + 3'd1;
   assign path_low = {1'b0, pass_path};
   assign path_high = {1'b0, pass_path} | (6'd1 << pass_depth);
-  assign leaf_low = (pass_count_low <= split_tiles) | (child_depth == 3'(MAX_DEPTH));
+  assign small_low = (pass_count_low <= split_tiles);
+  assign leaf_low = small_low | (child_depth == 3'(MAX_DEPTH));
   assign leaf_high = (pass_count_high <= split_tiles) | (child_depth == 3'(MAX_DEPTH));
-  assign descriptors = 2'(leaf_low) + 2'(leaf_high);
-  assign kids = 2'd2 - descriptors;
+  assign descriptors = pass_whole ? 2'(small_low) : 2'(leaf_low) + 2'(leaf_high);
+  assign kids = pass_whole ? {1'b0, ~small_low} : 2'd2 - descriptors;
 
   // AGE ORDER
   logic [2:0] oldest_slot;
@@ -161,7 +166,7 @@ module hnb_split_commit
   assign queue_ok = (queue_space >= SPACE_W'(descriptors));
   assign commit = pass_valid & seg_ok & queue_ok;
   assign replay = pass_valid & ~commit;
-  assign push = commit & (kids == 2'd2);
+  assign push = commit & ~pass_whole & (kids == 2'd2);
   assign free_context = ~pass_valid | (commit & (kids == 2'd0));
   assign pop = free_context & any_pending;
   assign work_after = work + 7'(kids) - 7'd1;
@@ -169,30 +174,27 @@ module hnb_split_commit
 
   // NEW PATCH
   // A patch younger than the oldest in the loop takes a segment only while
-  // two are free, so that the oldest can always write.
-  logic       patch_large;
+  // two are free, so that the oldest can always write. A slot freed by
+  // this pass can start the next patch at once, which keeps one small
+  // patch a cycle going through eight slots.
   logic [5:0] seg_left;
   logic       patch_seg_ok;
+  logic       ring_free;
   logic       start;
-  logic       single;
-  logic [1:0] commit_pushes;
 
-  assign patch_large = (patch_count > split_tiles);
   assign seg_left = seg_free_count - 6'(commit & need_seg);
   assign patch_seg_ok = (seg_left >= (any_busy ? 6'd2 : 6'd1));
-  assign start = free_context & ~any_pending & patch_valid & patch_large & ~busy_q[ring_q] & patch_seg_ok;
-  assign commit_pushes = commit ? descriptors : 2'd0;
-  assign single = patch_valid & ~patch_large & patch_seg_ok & (commit_pushes != 2'd2)
-               & (queue_space > SPACE_W'(commit_pushes));
-  assign patch_take = start | single;
+  assign ring_free = ~busy_q[ring_q] | (done & (pass_slot == ring_q));
+  assign start = free_context & ~any_pending & patch_valid & ring_free & patch_seg_ok;
+  assign patch_take = start;
 
   // DESCRIPTORS
   logic [6:0]   addr_first;
   logic [6:0]   addr_second;
+  logic [184:0] desc_whole;
   logic [184:0] desc_low;
   logic [184:0] desc_high_first;
   logic [184:0] desc_high_second;
-  logic [184:0] desc_one;
 
   assign addr_first = (fill < 3'd4) ? {tail, fill[1:0]} : {seg_low, 2'd0};
   assign addr_second = (fill < 3'd3) ? {tail, fill[1:0] + 2'd1}
@@ -215,15 +217,17 @@ module hnb_split_commit
     return value;
   endfunction
 
+  // A single descriptor never ends a split pass's patch, since the pass
+  // leaves a half to split, so only the whole patch's one is marked last.
+  assign desc_whole = entry(addr_first, 1'b1, 6'd0, 3'd0, slot_id[pass_slot], pass_bound_low);
   assign desc_low = entry(addr_first, 1'b0, path_low, child_depth, slot_id[pass_slot], pass_bound_low);
   assign desc_high_first = entry(addr_first, 1'b0, path_high, child_depth, slot_id[pass_slot], pass_bound_high);
   assign desc_high_second = entry(addr_second, done, path_high, child_depth, slot_id[pass_slot], pass_bound_high);
-  assign desc_one = entry({seg_high, 2'd0}, 1'b1, 6'd0, 3'd0, patch_id, patch_bound);
 
-  assign push_first = (commit & (descriptors != 2'd0)) | single;
-  assign data_first = (commit & (descriptors != 2'd0)) ? (leaf_low ? desc_low : desc_high_first) : desc_one;
-  assign push_second = (commit & (descriptors == 2'd2)) | (commit & (descriptors == 2'd1) & single);
-  assign data_second = (descriptors == 2'd2) ? desc_high_second : desc_one;
+  assign push_first = commit & (descriptors != 2'd0);
+  assign data_first = pass_whole ? desc_whole : (leaf_low ? desc_low : desc_high_first);
+  assign push_second = commit & (descriptors == 2'd2);
+  assign data_second = desc_high_second;
 
   // SEGMENTS AND PATCH ORDER
   assign alloc_low = commit & need_seg;
@@ -251,23 +255,31 @@ module hnb_split_commit
 
   // NEXT PASS
   assign next_valid = (commit & (kids != 2'd0)) | replay | pop | start;
-  assign next_replay = replay;
+  assign next_replay = replay | (commit & pass_whole & ~small_low);
   assign next_from_pool = pop;
   assign next_root = start;
   assign next_keep_high = leaf_low;
 
+  logic [4:0] pop_path;
+  logic [2:0] pop_depth;
+
+  assign pop_path = pool_path[pop_entry];
+  assign pop_depth = pop_path[4] ? 3'd5 : pop_path[3] ? 3'd4 : pop_path[2] ? 3'd3 : pop_path[1] ? 3'd2 : 3'd1;
+
   always_comb begin
     if (pop)
-      next_meta = {pool_path[pop_entry], pool_depth[pop_entry], pending_slot};
+      next_meta = {1'b0, pop_path, pop_depth, pending_slot};
     else if (start)
-      next_meta = {5'd0, 3'd0, ring_q};
+      next_meta = {1'b1, 5'd0, 3'd0, ring_q};
     else if (replay)
       next_meta = pass_meta;
+    else if (pass_whole)
+      next_meta = {1'b0, 5'd0, 3'd0, pass_slot};
     else
-      next_meta = {leaf_low ? path_high[4:0] : path_low[4:0], child_depth, pass_slot};
+      next_meta = {1'b0, leaf_low ? path_high[4:0] : path_low[4:0], child_depth, pass_slot};
   end
 
-  assign split_pass = commit;
+  assign split_pass = commit & ~pass_whole;
   assign active = any_busy;
 
   // SLOT UPDATES
@@ -277,17 +289,17 @@ module hnb_split_commit
       pend_any_q <= '0;
       ring_q <= '0;
     end else begin
-      if (start) begin
-        busy_q[ring_q] <= 1'b1;
-        pend_any_q[ring_q] <= 1'b0;
-        ring_q <= ring_q + 3'd1;
-      end
       if (done)
         busy_q[pass_slot] <= 1'b0;
       if (push)
         pend_any_q[pass_slot] <= 1'b1;
       if (pop)
-        pend_any_q[pending_slot] <= pool_link_valid[pop_entry];
+        pend_any_q[pending_slot] <= (pool_link[pop_entry] != pop_entry);
+      if (start) begin
+        busy_q[ring_q] <= 1'b1;
+        pend_any_q[ring_q] <= 1'b0;
+        ring_q <= ring_q + 3'd1;
+      end
     end
   end
 
@@ -352,21 +364,15 @@ module hnb_split_commit
   for (genvar e = 0; e < POOL; e++) begin : g_pool
     logic meta_clk;
     logic [5:0] link_q;
-    logic link_valid_q;
-    logic [2:0] depth_q;
     logic [4:0] path_q;
 
     hnb_cg u_cg_meta (.clk(clk), .enable(push & (pool_entry == 6'(e))), .test_enable(scan_en), .gated_clk(meta_clk));
     always_ff @(posedge meta_clk) begin
-      link_q <= slot_pend[pass_slot];
-      link_valid_q <= pend_any_q[pass_slot];
-      depth_q <= child_depth;
+      link_q <= pend_any_q[pass_slot] ? slot_pend[pass_slot] : 6'(e);
       path_q <= path_high[4:0];
     end
 
     assign pool_link[e] = link_q;
-    assign pool_link_valid[e] = link_valid_q;
-    assign pool_depth[e] = depth_q;
     assign pool_path[e] = path_q;
   end
 

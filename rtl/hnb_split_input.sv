@@ -12,7 +12,7 @@ module hnb_split_input
   input  logic [PATCH_FLAGS_LSB:0] patch_data,  // points, ID and end of frame
   input  logic                     epoch,       // registered configuration epoch
 
-  // TO THE EVALUATOR
+  // TO THE SPLIT LOOP
   output logic                     out_valid,
   output logic [PATCH_FLAGS_LSB:0] out_patch,
   input  logic                     out_ready,
@@ -47,7 +47,7 @@ module hnb_split_input
 
   // PIN REGISTERS
   // The patch register loads only while ready is high, so a patch that
-  // arrived while the evaluator was stalled stays there until it moves on.
+  // arrived while the loop was not taking patches stays there until it moves on.
   logic pin_clk;
   hnb_cg u_cg_pin (.clk(clk), .enable(ready_q), .test_enable(scan_en), .gated_clk(pin_clk));
   always_ff @(posedge pin_clk) begin
@@ -64,7 +64,7 @@ module hnb_split_input
   assign out_valid = skid_full_q | pin_full;
 
   // Four copies of the skid flag each select a quarter of the patch, so
-  // that the evaluator's first stage does not wait for a wide select net.
+  // that the loop's root multiplexer does not wait for a wide select net.
   for (genvar g = 0; g < 4; g++) begin : g_select
     localparam int LOW = g * PATCH / 4;
     localparam int HIGH = (g + 1) * PATCH / 4;
@@ -91,7 +91,7 @@ module hnb_split_input
 
   // READY
   // Ready may rise only when the pin register can empty into the skid
-  // register at the next edge, whatever the evaluator does.
+  // register at the next edge, whatever the loop does.
   assign ready_next = in_frame_next & ~(skid_full_next & (ready_q | held_next));
 
   always_ff @(posedge clk) begin

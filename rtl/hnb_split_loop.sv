@@ -9,17 +9,17 @@ module hnb_split_loop
   // NEXT PASS OF THE CONTEXT AT THE DECISION STAGE
   input  logic                   next_valid,
   input  logic                   next_from_pool, // pending half, read from the pool this cycle
-  input  logic                   next_root,      // new patch from the evaluator
-  input  logic                   next_replay,    // same parent again
+  input  logic                   next_root,      // new patch from the input queue
+  input  logic                   next_replay,    // same net again
   input  logic                   next_keep_high, // else the low half
-  input  logic [10:0]            next_meta,      // path, depth, slot
-  input  logic [16*POINT_W-1:0]  root_points,    // signed 16.4
+  input  logic [11:0]            next_meta,      // whole patch, path, depth, slot
+  input  logic [16*POINT_W-1:0]  root_points,    // signed 16.4, from the input queue
   input  logic [32*COORD_W-1:0]  pool_rdata,
   output logic [32*COORD_W-1:0]  pool_wdata,     // high half in its parent's order, for a push
 
   // PASS AT THE DECISION STAGE
   output logic                   pass_valid,
-  output logic [10:0]            pass_meta,
+  output logic [11:0]            pass_meta,
   output logic [8*BOUND_W-1:0]   pass_bound_low,
   output logic [8*BOUND_W-1:0]   pass_bound_high,
   output logic [13:0]            pass_count_low,
@@ -44,14 +44,14 @@ module hnb_split_loop
 
   // Stage 1 starts a pass, stage 4 decides it, stages 5 to 8 carry the next parent.
   logic [8:1]           stage_valid;
-  logic [10:0]          entry_meta;
-  logic [10:0]          derive_meta;
-  logic [10:0]          reduce_meta;
-  logic [10:0]          decide_meta;
-  logic [10:0]          next_meta_q;
-  logic [10:0]          fill_meta;
-  logic [10:0]          wait_meta;
-  logic [10:0]          last_meta;
+  logic [11:0]          entry_meta;
+  logic [11:0]          derive_meta;
+  logic [11:0]          reduce_meta;
+  logic [11:0]          decide_meta;
+  logic [11:0]          next_meta_q;
+  logic [11:0]          fill_meta;
+  logic [11:0]          wait_meta;
+  logic [11:0]          last_meta;
 
   logic [NET-1:0]       entry_rows;            // stage 1 on, in split order
   logic [NET-1:0]       derive_rows;
@@ -111,22 +111,42 @@ module hnb_split_loop
   end
 
   // DERIVE: the new points of every row
+  // A pass over a whole new patch takes p1, p2 and p3 in place of q0, r0
+  // and the midpoint, so that the low half's bound is the patch's own.
   logic [40*COORD_W-1:0] entry_points;
+  logic                  entry_whole;
+
+  assign entry_whole = entry_meta[11];
 
   for (genvar v = 0; v < 4; v++) begin : g_derive_row
     for (genvar c = 0; c < 2; c++) begin : g_coordinate
       localparam int BASE = (2 * v + c) * 5 * COORD_W;
+      logic [COORD_W-1:0] p1;
+      logic [COORD_W-1:0] p2;
+      logic [COORD_W-1:0] p3;
+      logic [COORD_W-1:0] q0;
+      logic [COORD_W-1:0] r0;
+      logic [COORD_W-1:0] mid;
+
+      assign p1 = entry_rows[(4*v+1)*POINT + c*COORD_W +: COORD_W];
+      assign p2 = entry_rows[(4*v+2)*POINT + c*COORD_W +: COORD_W];
+      assign p3 = entry_rows[(4*v+3)*POINT + c*COORD_W +: COORD_W];
+
       hnb_split_rows u_rows (
         .p0 (entry_rows[(4*v)*POINT + c*COORD_W +: COORD_W]),
-        .p1 (entry_rows[(4*v+1)*POINT + c*COORD_W +: COORD_W]),
-        .p2 (entry_rows[(4*v+2)*POINT + c*COORD_W +: COORD_W]),
-        .p3 (entry_rows[(4*v+3)*POINT + c*COORD_W +: COORD_W]),
-        .q0 (entry_points[BASE +: COORD_W]),
-        .r0 (entry_points[BASE + COORD_W +: COORD_W]),
-        .mid(entry_points[BASE + 2*COORD_W +: COORD_W]),
+        .p1 (p1),
+        .p2 (p2),
+        .p3 (p3),
+        .q0 (q0),
+        .r0 (r0),
+        .mid(mid),
         .r1 (entry_points[BASE + 3*COORD_W +: COORD_W]),
         .q2 (entry_points[BASE + 4*COORD_W +: COORD_W])
       );
+
+      assign entry_points[BASE +: COORD_W] = entry_whole ? p1 : q0;
+      assign entry_points[BASE + COORD_W +: COORD_W] = entry_whole ? p2 : r0;
+      assign entry_points[BASE + 2*COORD_W +: COORD_W] = entry_whole ? p3 : mid;
     end
   end
 
