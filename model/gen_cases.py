@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Write the testbench cases of Hanover-BIN into tests/cases."""
-
 import argparse
 import os
 import random
@@ -236,6 +234,72 @@ def case_reinstall():
     return [(config, patches, 0)]
 
 
+def lane_patch(patches, lane, a, b, first_id):
+    x0, y0 = lane_group(lane, a, b)
+    patches.append(grid_patch(x0, y0, 55, 55, first_id + len(patches)))
+
+
+def case_fullslots():
+    """Every slot of every lane filling at count 7, then each tile fills its block."""
+    patches = []
+    for _ in range(7):
+        for a in range(16):
+            for lane in range(model.LANES):
+                lane_patch(patches, lane, a, 0, 0x0E0000)
+    for _ in range(2):
+        for a in range(16):
+            for lane in range(model.LANES):
+                lane_patch(patches, lane, a, 0, 0x0E0000)
+    config = model.Config(split_tiles=4, list_base=0x0A00_0000, tail_base=0x0A10_0000,
+                          pool_base=0x0A20_0000, pool_limit=0x0A40_0000)
+    return [(config, patches, 0)]
+
+
+def case_lastposition():
+    """Tiles evicted at count 7, then re-installed so that one append fills the block."""
+    patches = []
+    for _ in range(7):
+        for a in range(4):
+            for lane in range(model.LANES):
+                lane_patch(patches, lane, a, 0, 0x0F0000)
+    for b in range(1, 4):
+        for a in range(16):
+            for lane in range(model.LANES):
+                lane_patch(patches, lane, a, b, 0x0F0000)
+    for _ in range(2):
+        for a in range(4):
+            for lane in range(model.LANES):
+                lane_patch(patches, lane, a, 0, 0x0F0000)
+    config = model.Config(split_tiles=4, list_base=0x0B00_0000, tail_base=0x0B10_0000,
+                          pool_base=0x0B20_0000, pool_limit=0x0B40_0000)
+    return [(config, patches, 0)]
+
+
+def case_hottile():
+    """One tile group a lane hit by 24 patches back to back, lane after lane."""
+    patches = []
+    for lane in range(model.LANES):
+        for _ in range(24):
+            lane_patch(patches, lane, 5, 3, 0x100000)
+    config = model.Config(split_tiles=4, list_base=0x0C00_0000, tail_base=0x0C10_0000,
+                          pool_base=0x0C20_0000, pool_limit=0x0C40_0000)
+    return [(config, patches, 0)]
+
+
+def case_idleframe():
+    """A frame that links no block between two that link many from the same pool."""
+    rng = random.Random(1111)
+    first = mesh_stream(20, 4, 0x110000, rng)
+    quiet = [grid_patch(64 * n + 10, 700, 10, 10, 0x120000 + n) for n in range(40)]
+    last = mesh_stream(70, 4, 0x130000, rng)
+    base = 0x0D20_0000
+    config0 = model.Config(4, 0x0D00_0000, 0x0D10_0000, base, 0)
+    config0.pool_limit = base + model.BLOCK_BYTES * (blocks_needed(config0, first) + HELD_BLOCKS)
+    config1 = model.Config(4, 0x0D00_0000, 0x0D10_0000, base, config0.pool_limit)
+    config2 = model.Config(4, 0x0D00_0000, 0x0D10_0000, base, config0.pool_limit)
+    return [(config0, first, 0), (config1, quiet, 0), (config2, last, 0)]
+
+
 def case_pressure():
     """The same 32 x 16 tiles, 16 a lane, hit by every patch, so every lane fills blocks at once."""
     patches = [grid_patch(1024 + 4, 512 + 4, 1024 - 9, 512 - 9, 0x060000 + n) for n in range(32)]
@@ -306,6 +370,10 @@ CASES = {
     "lowlocal": case_lowlocal,
     "twoframe": case_twoframe,
     "exhaust": case_exhaust,
+    "fullslots": case_fullslots,
+    "lastposition": case_lastposition,
+    "hottile": case_hottile,
+    "idleframe": case_idleframe,
 }
 
 
@@ -386,7 +454,7 @@ def build(name):
 def report_line(name, number, frame):
     summary = frame.summary()
     rates = model.throughput(frame)
-    return (f"{name:10s} {number:2d} {summary['patches']:6d} {summary['descriptors']:6d} "
+    return (f"{name:12s} {number:2d} {summary['patches']:6d} {summary['descriptors']:6d} "
             f"{summary['splits']:6d} {summary['appends']:7d} {summary['blocks']:6d} "
             f"{rates['descriptors_per_patch']:7.2f} {rates['appends_per_descriptor']:7.2f} "
             f"{rates['tiles_tested_per_descriptor']:7.2f} {rates['busiest_lane_tests']:7d} "
@@ -401,7 +469,7 @@ def main():
     parser.add_argument("cases", nargs="*", default=list(CASES))
     arguments = parser.parse_args()
 
-    print(f"{'case':10s} {'fr':>2s} {'patch':>6s} {'desc':>6s} {'split':>6s} {'appends':>7s} "
+    print(f"{'case':12s} {'fr':>2s} {'patch':>6s} {'desc':>6s} {'split':>6s} {'appends':>7s} "
           f"{'blocks':>6s} {'d/patch':>7s} {'app/d':>7s} {'test/d':>7s} {'lane':>7s} "
           f"{'beats':>7s} {'cache':>7s} {'part':>6s} {'cycles':>7s} {'app/c':>6s}")
     for name in arguments.cases:

@@ -1,5 +1,3 @@
-"""Bit-exact reference model of Hanover-BIN binning."""
-
 from dataclasses import dataclass, field
 
 # SCREEN AND TILES

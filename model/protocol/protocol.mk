@@ -1,0 +1,3 @@
+# PROTOCOL MODELS
+model:
+	sh model/protocol/check_models.sh $(BUILD)/model/protocol
