@@ -14,7 +14,7 @@ SLVT_CAP ?= 25
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 level_sdc = constraints/$(1)_func.sdc $(if $(filter hanover_bin,$(1)),constraints/hanover_bin_io.sdc,constraints/partition_pins.sdc)
 
-.PHONY: synth equiv synth-trial-lanes4 $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS))
+.PHONY: synth equiv equiv-ci synth-trial-lanes4 $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS))
 
 synth: $(addprefix synth-,$(LEVELS))
 equiv: $(addprefix equiv-,$(LEVELS))
@@ -49,3 +49,18 @@ equiv-$(1): $(BUILD)/$(1)/synth.v
 	  $(BUILD)/synth/equiv/$(1) $(call design_files,$(1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call equiv_level,$(level))))
+
+# The flow's latest netlist of each level, by stage number, scan chains stitched.
+equiv-ci:
+	@status=0; \
+	for level in $(LEVELS); do \
+	  netlist=$$(ls -v $(BUILD)/$$level/[0-9]*_*.v 2>/dev/null | tail -n 1); \
+	  if [ -z "$$netlist" ]; then \
+	    echo "equiv-ci: the flow has written no netlist of $$level"; \
+	    status=1; \
+	    continue; \
+	  fi; \
+	  echo "equiv-ci: $$netlist"; \
+	  $(MAKE) --no-print-directory equiv-$$level EQUIV_NETLIST=$$netlist || status=1; \
+	done; \
+	exit $$status
