@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Turns output ports of a netlist's top module into plain wires."""
 import re
 import sys
 

@@ -1,5 +1,4 @@
 #!/bin/bash
-# Usage: tools/equiv.sh LEVEL NETLIST HINTS WORK SOURCES..
 set -euo pipefail
 level=$1
 netlist=$(realpath "$2")
@@ -30,7 +29,7 @@ ref_libs=()
 for lib in "${libs[@]}"; do
   ref_libs+=(--lib "$lib")
 done
-gatesyn ref --top "$level" "${ref_libs[@]}" "${boxes[@]}" --remove-port scan_out \
+"${SYNTH:-gatesyn}" ref --top "$level" "${ref_libs[@]}" "${boxes[@]}" --remove-port scan_out \
   --findings "$work/in/ref.findings" -o "$work/in/ref.v" "${@/#/$root/}" > "$work/ref.log" 2>&1
 
 # CANDIDATE
@@ -67,7 +66,7 @@ fi
 
 cd "$work"
 set +e
-eqcheck --config job.yaml
+"${EQCHECK:-eqcheck}" --config job.yaml
 status=$?
 set -e
 echo "eqcheck $level: exit $status (golden_x $golden_x)" | tee "$work/status.txt"

@@ -45,7 +45,7 @@ synth-trial-lanes4: designs/hnb_slice.json $(call design_files,hnb_slice) $(call
 # The netlist defaults to synthesis; the flow passes its own, scan chains stitched.
 define equiv_level
 equiv-$(1): $(BUILD)/$(1)/synth.v
-	tools/equiv.sh $(1) $$(or $$(EQUIV_NETLIST),$(BUILD)/$(1)/synth.v) $(BUILD)/synth/$(1)/hints \
+	SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) tools/equiv.sh $(1) $$(or $$(EQUIV_NETLIST),$(BUILD)/$(1)/synth.v) $(BUILD)/synth/$(1)/hints \
 	  $(BUILD)/synth/equiv/$(1) $(call design_files,$(1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call equiv_level,$(level))))
