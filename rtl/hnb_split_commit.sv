@@ -72,17 +72,19 @@ module hnb_split_commit
     return position;
   endfunction
 
-  // First set bit at or after start, going round the ring.
-  function automatic logic [2:0] first_from(input logic [7:0] bits, input logic [2:0] start);
-    logic [6:0] rotated;
-    rotated = 7'({bits, bits} >> start);
-    return start + first_of_eight(rotated);
+  // Slot of the one set bit of eight.
+  function automatic logic [2:0] index_of(input logic [7:0] bits);
+    logic [2:0] index;
+    index = '0;
+    for (int i = 0; i < 8; i++)
+      index |= bits[i] ? 3'(i) : 3'd0;
+    return index;
   endfunction
 
   // SLOT STATE
   logic [SLOTS-1:0] busy_q;
   logic [SLOTS-1:0] pend_any_q;
-  logic [2:0]       ring_q;                  // next slot to take, the oldest while it is busy
+  logic [SLOTS-1:0] older_q [SLOTS];        // bit j of row i: slot j started before slot i
   logic [ID_W-1:0]  slot_id [SLOTS];
   logic [6:0]       slot_work [SLOTS];       // sub-patches in contexts or in the pool
   logic [5:0]       slot_pend [SLOTS];       // last pending half pushed
@@ -127,17 +129,27 @@ module hnb_split_commit
   assign kids = pass_whole ? {1'b0, ~small_low} : 2'd2 - descriptors;
 
   // AGE ORDER
-  logic [2:0] oldest_slot;
-  logic [2:0] pending_slot;
-  logic       any_busy;
-  logic       any_pending;
-  logic       pass_oldest;
+  // A patch takes any free slot, so the order of the patches is kept apart
+  // from the slot numbers, and a patch that stays long in the loop holds up
+  // no younger one.
+  logic [SLOTS-1:0] oldest_busy;
+  logic [SLOTS-1:0] oldest_pending;
+  logic [2:0]       pending_slot;
+  logic             any_busy;
+  logic             any_pending;
+  logic             pass_oldest;
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      oldest_busy[i] = busy_q[i] & ~|(busy_q & older_q[i]);
+      oldest_pending[i] = pend_any_q[i] & ~|(pend_any_q & older_q[i]);
+    end
+  end
 
   assign any_busy = |busy_q;
   assign any_pending = |pend_any_q;
-  assign oldest_slot = first_from(busy_q, ring_q);
-  assign pending_slot = first_from(pend_any_q, ring_q);
-  assign pass_oldest = (pass_slot == oldest_slot);
+  assign pending_slot = index_of(oldest_pending);
+  assign pass_oldest = oldest_busy[pass_slot];
 
   // ROOM FOR THE PASS
   // Every descriptor of a pass gets its buffer address now, so the queue
@@ -177,15 +189,17 @@ module hnb_split_commit
   // two are free, so that the oldest can always write. A slot freed by
   // this pass can start the next patch at once, which keeps one small
   // patch a cycle going through eight slots.
-  logic [5:0] seg_left;
-  logic       patch_seg_ok;
-  logic       ring_free;
-  logic       start;
+  logic [5:0]       seg_left;
+  logic             patch_seg_ok;
+  logic [SLOTS-1:0] free_slots;
+  logic [2:0]       new_slot;
+  logic             start;
 
   assign seg_left = seg_free_count - 6'(commit & need_seg);
   assign patch_seg_ok = (seg_left >= (any_busy ? 6'd2 : 6'd1));
-  assign ring_free = ~busy_q[ring_q] | (done & (pass_slot == ring_q));
-  assign start = free_context & ~any_pending & patch_valid & ring_free & patch_seg_ok;
+  assign free_slots = ~busy_q | (done ? SLOTS'(1) << pass_slot : '0);
+  assign new_slot = first_of_eight(free_slots[6:0]);
+  assign start = free_context & ~any_pending & patch_valid & (|free_slots) & patch_seg_ok;
   assign patch_take = start;
 
   // DESCRIPTORS
@@ -270,7 +284,7 @@ module hnb_split_commit
     if (pop)
       next_meta = {1'b0, pop_path, pop_depth, pending_slot};
     else if (start)
-      next_meta = {1'b1, 5'd0, 3'd0, ring_q};
+      next_meta = {1'b1, 5'd0, 3'd0, new_slot};
     else if (replay)
       next_meta = pass_meta;
     else if (pass_whole)
@@ -287,7 +301,6 @@ module hnb_split_commit
     if (!rst_n) begin
       busy_q <= '0;
       pend_any_q <= '0;
-      ring_q <= '0;
     end else begin
       if (done)
         busy_q[pass_slot] <= 1'b0;
@@ -296,10 +309,22 @@ module hnb_split_commit
       if (pop)
         pend_any_q[pending_slot] <= (pool_link[pop_entry] != pop_entry);
       if (start) begin
-        busy_q[ring_q] <= 1'b1;
-        pend_any_q[ring_q] <= 1'b0;
-        ring_q <= ring_q + 3'd1;
+        busy_q[new_slot] <= 1'b1;
+        pend_any_q[new_slot] <= 1'b0;
       end
+    end
+  end
+
+  // Every other slot is older than the one that starts, and the one that
+  // starts is older than none.
+  logic age_clk;
+  hnb_cg u_cg_age (.clk(clk), .enable(start), .test_enable(scan_en), .gated_clk(age_clk));
+  always_ff @(posedge age_clk) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      if (i == int'(new_slot))
+        older_q[i] <= ~(SLOTS'(1) << i);
+      else
+        older_q[i][new_slot] <= 1'b0;
     end
   end
 
@@ -310,7 +335,7 @@ module hnb_split_commit
     logic id_clk;
     logic state_clk;
 
-    assign at_start = start & (ring_q == 3'(s));
+    assign at_start = start & (new_slot == 3'(s));
     assign at_commit = commit & (pass_slot == 3'(s));
     assign at_pop = pop & (pending_slot == 3'(s));
 
