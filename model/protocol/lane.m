@@ -79,7 +79,7 @@ var
   written: array [tile_t] of array [index_t] of boolean;
 
 
--- HELPERS
+-- PROCEDURES
 
 procedure free_slot(s: slot_t);
 begin

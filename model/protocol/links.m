@@ -93,7 +93,7 @@ var
   owner: array [block_t] of owner_t;
 
 
--- HELPERS
+-- PROCEDURES
 
 procedure free_block(b: block_t);
 begin
