@@ -43,7 +43,7 @@ module hnb_split
 );
 
   localparam int NET = 32 * COORD_W;
-  localparam int QUEUE_DEPTH = 16;
+  localparam int QUEUE_DEPTH = 8;
   localparam int SPACE_W = $clog2(QUEUE_DEPTH + 1);
 
   // PIN REGISTERS
@@ -97,11 +97,11 @@ module hnb_split
   logic                 next_root;
   logic                 next_replay;
   logic                 next_keep_high;
-  logic [11:0]          next_meta;
+  logic [12:0]          next_meta;
   logic [NET-1:0]       pool_rdata;
   logic [NET-1:0]       pool_wdata;
   logic                 pass_valid;
-  logic [11:0]          pass_meta;
+  logic [12:0]          pass_meta;
   logic [8*BOUND_W-1:0] pass_bound_low;
   logic [8*BOUND_W-1:0] pass_bound_high;
   logic [13:0]          pass_count_low;

@@ -11,7 +11,7 @@ module hnb_split_commit
 
   // PASS AT THE DECISION STAGE
   input  logic                 pass_valid,
-  input  logic [11:0]          pass_meta,        // whole patch, path, depth, slot
+  input  logic [12:0]          pass_meta,        // whole net, path, depth, slot
   input  logic [8*BOUND_W-1:0] pass_bound_low,
   input  logic [8*BOUND_W-1:0] pass_bound_high,
   input  logic [13:0]          pass_count_low,
@@ -23,7 +23,7 @@ module hnb_split_commit
   output logic                 next_root,
   output logic                 next_replay,
   output logic                 next_keep_high,
-  output logic [11:0]          next_meta,
+  output logic [12:0]          next_meta,
 
   // NEW PATCH AT THE HEAD OF THE INPUT QUEUE
   input  logic                 patch_valid,
@@ -99,34 +99,54 @@ module hnb_split_commit
   logic [4:0]       pool_path [POOL];
 
   // PASS
-  // The first pass of a patch bounds the whole patch. It gives the patch's
-  // one descriptor if the patch is small enough, and else runs again as
-  // the split at depth 0.
+  // A pass over a whole net bounds the net itself. The first pass of a
+  // patch is one, and gives the patch's one descriptor if the patch is
+  // small enough, or else runs again as the split at depth 0. A split that
+  // finds room for only one of its two descriptors writes the low one and
+  // keeps the high one as a whole net, which gives its descriptor on the
+  // next pass instead of running the whole split again.
   logic       pass_whole;
   logic [2:0] pass_slot;
   logic [2:0] pass_depth;
-  logic [4:0] pass_path;
+  logic [5:0] pass_path;
   logic [2:0] child_depth;
   logic [5:0] path_low;
   logic [5:0] path_high;
   logic       small_low;
   logic       leaf_low;
   logic       leaf_high;
+  logic       whole_leaf;
+  logic       both_leaves;
+  logic       defer;
   logic [1:0] descriptors;
   logic [1:0] kids;
 
-  assign pass_whole = pass_meta[11];
+  assign pass_whole = pass_meta[12];
   assign pass_slot = pass_meta[2:0];
   assign pass_depth = pass_meta[5:3];
-  assign pass_path = pass_meta[10:6];
+  assign pass_path = pass_meta[11:6];
   assign child_depth = pass_depth + 3'd1;
-  assign path_low = {1'b0, pass_path};
-  assign path_high = {1'b0, pass_path} | (6'd1 << pass_depth);
+  assign path_low = pass_path;
+  assign path_high = pass_path | (6'd1 << pass_depth);
   assign small_low = (pass_count_low <= split_tiles);
   assign leaf_low = small_low | (child_depth == 3'(MAX_DEPTH));
   assign leaf_high = (pass_count_high <= split_tiles) | (child_depth == 3'(MAX_DEPTH));
-  assign descriptors = pass_whole ? 2'(small_low) : 2'(leaf_low) + 2'(leaf_high);
-  assign kids = pass_whole ? {1'b0, ~small_low} : 2'd2 - descriptors;
+  assign whole_leaf = small_low | (pass_depth == 3'(MAX_DEPTH));
+  assign both_leaves = leaf_low & leaf_high;
+  assign defer = ~pass_whole & both_leaves & (queue_space == SPACE_W'(1));
+
+  always_comb begin
+    if (pass_whole) begin
+      descriptors = 2'(whole_leaf);
+      kids = {1'b0, ~whole_leaf};
+    end else if (defer) begin
+      descriptors = 2'd1;
+      kids = 2'd1;
+    end else begin
+      descriptors = 2'(leaf_low) + 2'(leaf_high);
+      kids = 2'd2 - descriptors;
+    end
+  end
 
   // AGE ORDER
   // A patch takes any free slot, so the order of the patches is kept apart
@@ -233,7 +253,7 @@ module hnb_split_commit
 
   // A single descriptor never ends a split pass's patch, since the pass
   // leaves a half to split, so only the whole patch's one is marked last.
-  assign desc_whole = entry(addr_first, 1'b1, 6'd0, 3'd0, slot_id[pass_slot], pass_bound_low);
+  assign desc_whole = entry(addr_first, done, pass_path, pass_depth, slot_id[pass_slot], pass_bound_low);
   assign desc_low = entry(addr_first, 1'b0, path_low, child_depth, slot_id[pass_slot], pass_bound_low);
   assign desc_high_first = entry(addr_first, 1'b0, path_high, child_depth, slot_id[pass_slot], pass_bound_high);
   assign desc_high_second = entry(addr_second, done, path_high, child_depth, slot_id[pass_slot], pass_bound_high);
@@ -269,7 +289,7 @@ module hnb_split_commit
 
   // NEXT PASS
   assign next_valid = (commit & (kids != 2'd0)) | replay | pop | start;
-  assign next_replay = replay | (commit & pass_whole & ~small_low);
+  assign next_replay = replay | (commit & pass_whole & ~whole_leaf);
   assign next_from_pool = pop;
   assign next_root = start;
   assign next_keep_high = leaf_low;
@@ -282,15 +302,15 @@ module hnb_split_commit
 
   always_comb begin
     if (pop)
-      next_meta = {1'b0, pop_path, pop_depth, pending_slot};
+      next_meta = {1'b0, 1'b0, pop_path, pop_depth, pending_slot};
     else if (start)
-      next_meta = {1'b1, 5'd0, 3'd0, new_slot};
+      next_meta = {1'b1, 6'd0, 3'd0, new_slot};
     else if (replay)
       next_meta = pass_meta;
     else if (pass_whole)
-      next_meta = {1'b0, 5'd0, 3'd0, pass_slot};
+      next_meta = {1'b0, pass_path, pass_depth, pass_slot};
     else
-      next_meta = {1'b0, leaf_low ? path_high[4:0] : path_low[4:0], child_depth, pass_slot};
+      next_meta = {defer, leaf_low ? path_high : path_low, child_depth, pass_slot};
   end
 
   assign split_pass = commit & ~pass_whole;

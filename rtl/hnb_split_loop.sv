@@ -12,14 +12,14 @@ module hnb_split_loop
   input  logic                   next_root,      // new patch from the input queue
   input  logic                   next_replay,    // same net again
   input  logic                   next_keep_high, // else the low half
-  input  logic [11:0]            next_meta,      // whole patch, path, depth, slot
+  input  logic [12:0]            next_meta,      // whole net, path, depth, slot
   input  logic [16*POINT_W-1:0]  root_points,    // signed 16.4, from the input queue
   input  logic [32*COORD_W-1:0]  pool_rdata,
   output logic [32*COORD_W-1:0]  pool_wdata,     // high half in its parent's order, for a push
 
   // PASS AT THE DECISION STAGE
   output logic                   pass_valid,
-  output logic [11:0]            pass_meta,
+  output logic [12:0]            pass_meta,
   output logic [8*BOUND_W-1:0]   pass_bound_low,
   output logic [8*BOUND_W-1:0]   pass_bound_high,
   output logic [13:0]            pass_count_low,
@@ -44,14 +44,14 @@ module hnb_split_loop
 
   // Stage 1 starts a pass, stage 4 decides it, stages 5 to 8 carry the next parent.
   logic [8:1]           stage_valid;
-  logic [11:0]          entry_meta;
-  logic [11:0]          derive_meta;
-  logic [11:0]          reduce_meta;
-  logic [11:0]          decide_meta;
-  logic [11:0]          next_meta_q;
-  logic [11:0]          fill_meta;
-  logic [11:0]          wait_meta;
-  logic [11:0]          last_meta;
+  logic [12:0]          entry_meta;
+  logic [12:0]          derive_meta;
+  logic [12:0]          reduce_meta;
+  logic [12:0]          decide_meta;
+  logic [12:0]          next_meta_q;
+  logic [12:0]          fill_meta;
+  logic [12:0]          wait_meta;
+  logic [12:0]          last_meta;
 
   logic [NET-1:0]       entry_rows;            // stage 1 on, in split order
   logic [NET-1:0]       derive_rows;
@@ -111,12 +111,12 @@ module hnb_split_loop
   end
 
   // DERIVE: the new points of every row
-  // A pass over a whole new patch takes p1, p2 and p3 in place of q0, r0
-  // and the midpoint, so that the low half's bound is the patch's own.
+  // A pass over a whole net takes p1, p2 and p3 in place of q0, r0 and
+  // the midpoint, so that the low half's bound is the net's own.
   logic [40*COORD_W-1:0] entry_points;
   logic                  entry_whole;
 
-  assign entry_whole = entry_meta[11];
+  assign entry_whole = entry_meta[12];
 
   for (genvar v = 0; v < 4; v++) begin : g_derive_row
     for (genvar c = 0; c < 2; c++) begin : g_coordinate
