@@ -54,7 +54,8 @@ module hnb_split_loop
   logic [12:0]          last_meta;
 
   logic [NET-1:0]       entry_rows;            // stage 1 on, in split order
-  logic [NET-1:0]       derive_rows;
+  logic [16*COORD_W-1:0] derive_ends;         // p0 and p3 of each row and coordinate
+  logic [15:0]          derive_odd;            // low bits of p0 + p1 and p2 + p3
   logic [40*COORD_W-1:0] derive_points;        // q0, r0, mid, r1, q2 of each row and coordinate
   logic [NET-1:0]       reduce_rows;
   logic [PARTIAL-1:0]   reduce_low;
@@ -114,6 +115,8 @@ module hnb_split_loop
   // A pass over a whole net takes p1, p2 and p3 in place of q0, r0 and
   // the midpoint, so that the low half's bound is the net's own.
   logic [40*COORD_W-1:0] entry_points;
+  logic [16*COORD_W-1:0] entry_ends;
+  logic [15:0]           entry_odd;
   logic                  entry_whole;
 
   assign entry_whole = entry_meta[12];
@@ -131,6 +134,11 @@ module hnb_split_loop
       assign p1 = entry_rows[(4*v+1)*POINT + c*COORD_W +: COORD_W];
       assign p2 = entry_rows[(4*v+2)*POINT + c*COORD_W +: COORD_W];
       assign p3 = entry_rows[(4*v+3)*POINT + c*COORD_W +: COORD_W];
+
+      assign entry_ends[(2*v+c)*2*COORD_W +: COORD_W] = entry_rows[(4*v)*POINT + c*COORD_W +: COORD_W];
+      assign entry_ends[(2*v+c)*2*COORD_W + COORD_W +: COORD_W] = p3;
+      assign entry_odd[(2*v+c)*2] = entry_rows[(4*v)*POINT + c*COORD_W] ^ p1[0];
+      assign entry_odd[(2*v+c)*2+1] = p2[0] ^ p3[0];
 
       hnb_split_rows u_rows (
         .p0 (entry_rows[(4*v)*POINT + c*COORD_W +: COORD_W]),
@@ -151,12 +159,42 @@ module hnb_split_loop
   end
 
   // STAGE 2
+  // The stage keeps p1 and p2 only through q0 and q2 and the low bit that
+  // their averages drop, since p0 + p1 = 2 q0 + odd. A whole net keeps p1
+  // itself in the place of q0.
   logic derive_clk;
   hnb_cg u_cg_derive (.clk(clk), .enable(stage_valid[1]), .test_enable(scan_en), .gated_clk(derive_clk));
   always_ff @(posedge derive_clk) begin
     derive_meta <= entry_meta;
-    derive_rows <= entry_rows;
+    derive_ends <= entry_ends;
+    derive_odd <= entry_odd;
     derive_points <= entry_points;
+  end
+
+  logic [NET-1:0] derive_rows;
+  logic           derive_whole;
+
+  assign derive_whole = derive_meta[12];
+
+  for (genvar v = 0; v < 4; v++) begin : g_parent_row
+    for (genvar c = 0; c < 2; c++) begin : g_coordinate
+      localparam int BASE = (2 * v + c) * 5 * COORD_W;
+      logic [COORD_W-1:0] p0;
+      logic [COORD_W-1:0] p3;
+      logic [COORD_W-1:0] q0;
+      logic [COORD_W-2:0] q2;               // its sign bit drops out of 2 q2
+
+      assign p0 = derive_ends[(2*v+c)*2*COORD_W +: COORD_W];
+      assign p3 = derive_ends[(2*v+c)*2*COORD_W + COORD_W +: COORD_W];
+      assign q0 = derive_points[BASE +: COORD_W];
+      assign q2 = derive_points[BASE + 4*COORD_W +: COORD_W-1];
+
+      assign derive_rows[(4*v)*POINT + c*COORD_W +: COORD_W] = p0;
+      assign derive_rows[(4*v+1)*POINT + c*COORD_W +: COORD_W] =
+        derive_whole ? q0 : {q0[COORD_W-2:0], derive_odd[(2*v+c)*2]} - p0;
+      assign derive_rows[(4*v+2)*POINT + c*COORD_W +: COORD_W] = {q2, derive_odd[(2*v+c)*2+1]} - p3;
+      assign derive_rows[(4*v+3)*POINT + c*COORD_W +: COORD_W] = p3;
+    end
   end
 
   // REDUCE: the sixteen points of each half
