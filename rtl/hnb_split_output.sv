@@ -40,7 +40,6 @@ module hnb_split_output
 );
 
   localparam int SEGMENTS = 32;
-  localparam int ENTRIES = 128;
   localparam logic [BOUND_W-1:0] EMPTY_MIN = 18'h1ffff;    // 131071
   localparam logic [BOUND_W-1:0] EMPTY_MAX = 18'h20000;    // -131072
 
@@ -65,8 +64,8 @@ module hnb_split_output
   logic [5:0]          seg_count_q;
   logic [4:0]          seg_next [SEGMENTS];
   logic [SEGMENTS-1:0] seg_linked_q;
-  logic [ENTRIES-1:0]  entry_valid_q;
-  logic [ENTRIES-1:0]  entry_last;
+  logic [2:0]          seg_written_q [SEGMENTS]; // entries written, in address order
+  logic [SEGMENTS-1:0] seg_last_q;                // holds its patch's last descriptor
   logic [4:0]          order_seg [SEGMENTS];
   logic                order_eof [SEGMENTS];
   logic [4:0]          order_write_q;
@@ -129,9 +128,9 @@ module hnb_split_output
   assign reader_addr = {reader_seg_q, reader_pos_q[1:0]};
   assign reader_at_end = (reader_pos_q == 3'd3);
   assign next_linked = seg_linked_q[reader_seg_q];
-  assign can_read = reader_active_q & ~reader_pos_q[2] & entry_valid_q[reader_addr]
+  assign can_read = reader_active_q & ~reader_pos_q[2] & (seg_written_q[reader_seg_q] > reader_pos_q)
                   & (credits_q != 5'd0) & ~eof_pending_q;
-  assign read_last = entry_last[reader_addr];
+  assign read_last = seg_last_q[reader_seg_q] & (seg_written_q[reader_seg_q] == reader_pos_q + 3'd1);
   assign finish = can_read & read_last;
   assign move_on = reader_active_q & next_linked
                  & ((can_read & reader_at_end & ~read_last) | reader_pos_q[2]);
@@ -207,25 +206,31 @@ module hnb_split_output
     seg_next[link_from] <= seg_low;
   end
 
-  // ENTRY MAPS
-  logic valid_clk;
-  logic last_clk;
-  hnb_cg u_cg_valid (.clk(clk), .enable(write_enable | can_read | ~rst_n), .test_enable(scan_en), .gated_clk(valid_clk));
-  hnb_cg u_cg_last (.clk(clk), .enable(write_enable), .test_enable(scan_en), .gated_clk(last_clk));
+  // SEGMENT FILL
+  // A patch's descriptors leave the queue in the order of their addresses,
+  // so a count per segment tells which entries hold data. A segment starts
+  // empty when it is taken, which cannot coincide with a write to it.
+  logic fill_clk;
+  hnb_cg u_cg_fill (.clk(clk), .enable(write_enable | alloc_low | alloc_high | ~rst_n), .test_enable(scan_en), .gated_clk(fill_clk));
 
-  always_ff @(posedge valid_clk) begin
+  always_ff @(posedge fill_clk) begin
     if (!rst_n) begin
-      entry_valid_q <= '0;
+      seg_written_q <= '{default: '0};
+      seg_last_q <= '0;
     end else begin
-      if (write_enable)
-        entry_valid_q[write_addr] <= 1'b1;
-      if (can_read)
-        entry_valid_q[reader_addr] <= 1'b0;
+      if (alloc_low) begin
+        seg_written_q[seg_low] <= '0;
+        seg_last_q[seg_low] <= 1'b0;
+      end
+      if (alloc_high) begin
+        seg_written_q[seg_high] <= '0;
+        seg_last_q[seg_high] <= 1'b0;
+      end
+      if (write_enable) begin
+        seg_written_q[write_addr[6:2]] <= {1'b0, write_addr[1:0]} + 3'd1;
+        seg_last_q[write_addr[6:2]] <= queue_data[D_LAST];
+      end
     end
-  end
-
-  always_ff @(posedge last_clk) begin
-    entry_last[write_addr] <= queue_data[D_LAST];
   end
 
   // PATCH ORDER
