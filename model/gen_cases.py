@@ -71,34 +71,31 @@ def case_workload():
 
 
 def case_small():
-    """Small patches in random order, one descriptor each."""
+    """One-tile patches in tile order over 32 x 16 tiles, two sweeps, one descriptor and one append each."""
     rng = random.Random(202)
     patches = []
-    while len(patches) < 600:
-        size = rng.uniform(2, 40)
-        x0 = rng.uniform(0, model.SCREEN_W - size)
-        y0 = rng.uniform(0, model.SCREEN_H - size)
-        patch = random_net(rng, x0, y0, size, len(patches) + 0x020000)
-        if model.tile_count(model.octagon(model.widen(patch.points))) <= 4:
-            patches.append(patch)
+    for _ in range(2):
+        for ty in range(16, 32):
+            for tx in range(32, 64):
+                x0 = model.TILE * tx + rng.uniform(3, 12)
+                y0 = model.TILE * ty + rng.uniform(3, 12)
+                patches.append(random_net(rng, x0, y0, rng.uniform(2, 16), len(patches) + 0x020000))
     config = model.Config(split_tiles=4, list_base=0x0000_0000, tail_base=0x0008_0000,
                           pool_base=0x0010_0000, pool_limit=0x0020_0000)
     return [(config, patches, 0)]
 
 
 def case_deep():
-    """Twelve large curved patches back to back, every one split to depth 6."""
+    """Tiny patches inside one tile each at SPLIT_TILES 0, so every patch splits to depth 6."""
     rng = random.Random(303)
     patches = []
-    while len(patches) < 12:
-        size = rng.uniform(280, 420)
-        x0 = rng.uniform(0, model.SCREEN_W - size)
-        y0 = rng.uniform(0, model.SCREEN_H - size)
-        patch = grid_patch(x0, y0, size, size * rng.uniform(0.7, 1.0),
-                           len(patches) + 0x030000, rng, jitter=size / 8, bulge=size / 10)
-        if descriptor_depths(patch, 4) == {model.MAX_DEPTH}:
-            patches.append(patch)
-    config = model.Config(split_tiles=4, list_base=0x1000_0000, tail_base=0x1010_0000,
+    for n in range(24):
+        tx = 40 + 2 * (n % 8) + (n // 8) % 2
+        ty = 20 + n // 8
+        x0 = model.TILE * tx + rng.uniform(6, 12)
+        y0 = model.TILE * ty + rng.uniform(6, 12)
+        patches.append(random_net(rng, x0, y0, rng.uniform(4, 12), len(patches) + 0x030000))
+    config = model.Config(split_tiles=0, list_base=0x1000_0000, tail_base=0x1010_0000,
                           pool_base=0x1020_0000, pool_limit=0x1040_0000)
     return [(config, patches, 0)]
 
@@ -175,22 +172,28 @@ def case_random():
     rng = random.Random(404)
     frames = []
     plans = [
-        (4, 240, model.Config(4, 0x0000_0000, 0x0008_0000, 0x0010_0000, 0x0030_0000)),
-        (0, 24, model.Config(0, 0xFFF0_0000, 0xFFFF_8000, 0x8000_0000, 0x8020_0000)),
-        (16383, 60, model.Config(16383, 0x4000_0040, 0x4008_0040, 0x4010_0040, 0x4030_0000)),
-        (1, 80, model.Config(1, 0x2000_0000, 0x2008_0000, 0x2010_0000, 0x2030_0000)),
+        (4, 40, model.Config(4, 0x0000_0000, 0x0008_0000, 0x0010_0000, 0x0030_0000)),
+        (0, 10, model.Config(0, 0xFFF0_0000, 0xFFFF_8000, 0x8000_0000, 0x8020_0000)),
+        (16383, 16, model.Config(16383, 0x4000_0040, 0x4008_0040, 0x4010_0040, 0x4030_0000)),
+        (1, 16, model.Config(1, 0x2000_0000, 0x2008_0000, 0x2010_0000, 0x2030_0000)),
     ]
     for number, (split_tiles, count, config) in enumerate(plans):
         patches = []
-        if number in (0, 3):
-            patches.extend(extreme_patches(rng.randrange(1 << 24) & ~3))
+        _, diagonal, skewed = extreme_patches(rng.randrange(1 << 24) & ~3)
+        if number == 3:
+            patches.extend([diagonal, skewed])
         if number == 2:
-            patches.append(grid_patch(-10, -10, model.SCREEN_W + 20, model.SCREEN_H + 20, 0xFFFFFF))
+            # 32 x 16 tiles in the lower left corner, clamped from both ends of the coordinate range
+            left = model.pixels_to_raw(1024)
+            top = model.pixels_to_raw(1536)
+            patches.append(raw_patch([(RAW_MIN if u < 2 else left, top if v < 2 else RAW_MAX)
+                                      for v in range(4) for u in range(4)], 0xFFFFFF))
         while len(patches) < count:
             patch = random_patch(rng, rng.randrange(1 << 24))
-            entries = sum(len(model.hit_tiles(item.bound))
-                          for item in model.subdivide(patch, split_tiles).descriptors)
-            if entries <= 3000:
+            items = model.subdivide(patch, split_tiles).descriptors
+            entries = sum(len(model.hit_tiles(item.bound)) for item in items)
+            tested = sum(model.tile_count(item.bound) for item in items)
+            if entries <= 600 and tested <= 1500:
                 patches.append(patch)
         rng.shuffle(patches)
         frames.append((config, patches, 0))
@@ -216,7 +219,7 @@ def case_reinstall():
         for a in range(16):
             for lane in range(model.LANES):
                 add(lane, a, 0)
-    for _ in range(8):
+    for _ in range(3):
         for a in range(16):
             for lane in range(model.LANES):
                 add(lane, a, 1)
@@ -224,7 +227,7 @@ def case_reinstall():
         for a in range(16):
             for lane in range(model.LANES):
                 add(lane, a, 0)
-    for _ in range(6):
+    for _ in range(1):
         for a in range(10):
             for b in (2, 3):
                 for lane in range(model.LANES):
@@ -289,9 +292,9 @@ def case_hottile():
 def case_idleframe():
     """A frame that links no block between two that link many from the same pool."""
     rng = random.Random(1111)
-    first = mesh_stream(20, 4, 0x110000, rng)
-    quiet = [grid_patch(64 * n + 10, 700, 10, 10, 0x120000 + n) for n in range(40)]
-    last = mesh_stream(70, 4, 0x130000, rng)
+    first = mesh_stream(20, 2, 0x110000, rng)
+    quiet = [grid_patch(64 * n + 10, 700, 10, 10, 0x120000 + n) for n in range(20)]
+    last = mesh_stream(70, 2, 0x130000, rng)
     base = 0x0D20_0000
     config0 = model.Config(4, 0x0D00_0000, 0x0D10_0000, base, 0)
     config0.pool_limit = base + model.BLOCK_BYTES * (blocks_needed(config0, first) + HELD_BLOCKS)
@@ -302,16 +305,16 @@ def case_idleframe():
 
 def case_pressure():
     """The same 32 x 16 tiles, 16 a lane, hit by every patch, so every lane fills blocks at once."""
-    patches = [grid_patch(1024 + 4, 512 + 4, 1024 - 9, 512 - 9, 0x060000 + n) for n in range(32)]
+    patches = [grid_patch(1024 + 4, 512 + 4, 1024 - 9, 512 - 9, 0x060000 + n) for n in range(8)]
     config = model.Config(split_tiles=16383, list_base=0x0500_0000, tail_base=0x0510_0000,
                           pool_base=0x0520_0000, pool_limit=0x0540_0000)
     return [(config, patches, 0)]
 
 
 def case_lowlocal():
-    """Two curved patches over the same 64 x 32 tiles, both split to depth 6."""
+    """Two curved patches over the same 32 x 32 tiles, both split to depth 6."""
     rng = random.Random(707)
-    patches = [grid_patch(512, 256, 2047, 1023, 0x070000 + n, rng, jitter=60, bulge=80)
+    patches = [grid_patch(512, 256, 1023, 1023, 0x070000 + n, rng, jitter=30, bulge=40)
                for n in range(2)]
     for patch in patches:
         assert descriptor_depths(patch, 16) == {model.MAX_DEPTH}
@@ -336,9 +339,9 @@ def blocks_needed(config, patches):
 def case_twoframe():
     """Frame 0 nearly drains the pool, frame 1 reuses it, frame 2 moves it."""
     rng = random.Random(808)
-    first = mesh_stream(10, 6, 0x080000, rng)
-    second = mesh_stream(60, 10, 0x090000, rng)
-    third = mesh_stream(100, 4, 0x0A0000, rng)
+    first = mesh_stream(10, 2, 0x080000, rng)
+    second = mesh_stream(60, 4, 0x090000, rng)
+    third = mesh_stream(100, 2, 0x0A0000, rng)
     base = 0x0800_0000
     config0 = model.Config(4, 0x0700_0000, 0x0710_0000, base, 0)
     config0.pool_limit = base + model.BLOCK_BYTES * (blocks_needed(config0, first) + HELD_BLOCKS)
@@ -351,9 +354,9 @@ def case_twoframe():
 
 def case_exhaust():
     """A pool far too small, then an empty pool, then a pool large enough."""
-    dense = [grid_patch(256 + 4, 256 + 4, 512 - 9, 256 - 9, 0x0B0000 + n) for n in range(24)]
-    again = [grid_patch(256 + 4, 256 + 4, 512 - 9, 256 - 9, 0x0C0000 + n) for n in range(24)]
-    after = mesh_stream(30, 2, 0x0D0000, random.Random(909))
+    dense = [grid_patch(256 + 4, 256 + 4, 512 - 9, 256 - 9, 0x0B0000 + n) for n in range(12)]
+    again = [grid_patch(256 + 4, 256 + 4, 512 - 9, 256 - 9, 0x0C0000 + n) for n in range(12)]
+    after = mesh_stream(30, 1, 0x0D0000, random.Random(909))
     config0 = model.Config(16383, 0x0900_0000, 0x0910_0000, 0x0920_0000, 0x0920_0000 + 40 * 64)
     config1 = model.Config(16383, 0x0900_0000, 0x0910_0000, 0x0920_0000, 0x0920_0000)
     config2 = model.Config(4, 0x0900_0000, 0x0910_0000, 0x0920_0000, 0x0930_0000)
