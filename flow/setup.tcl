@@ -32,7 +32,7 @@ proc corner_libraries {corner} {
   set files {}
   foreach vt $vts {
     foreach group {INVBUF SIMPLE AO OA} {
-      lappend files {*}[lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_2*.lib.gz]]
+      lappend files [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_2*.lib.gz]] 0]
     }
     lappend files $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
   }
