@@ -2,12 +2,16 @@ module hnb_tb;
   import hnb_tb_pkg::*;
 
   // CLOCKS, RESETS AND MODE PINS
-  real period_ns = 0.952;
   logic core_clk = 1'b0;
   logic lite_clk = 1'b0;
+  logic sample_clk = 1'b0;
+  logic lite_sample = 1'b0;
   logic core_rst_n = 1'b0;
   logic lite_rst_n = 1'b0;
   logic mbist_mode = 1'b0;
+  logic core_rst_next = 1'b0;
+  logic lite_rst_next = 1'b0;
+  logic mbist_next = 1'b0;
   logic scan_en = 1'b0;
   logic [63:0] scan_in = '0;
   logic [63:0] scan_out;
@@ -61,6 +65,7 @@ module hnb_tb;
   string test_name = "";
   string cases_folder = "tests/cases";
   string case_folder = "";
+  string case_list [$];                          // cases run one after the other
   bit frame_test = 1'b1;
   action_t action = ACT_NONE;                    // done in parallel with the first frame
   string figure = "";
@@ -69,7 +74,7 @@ module hnb_tb;
   int clear_after = -1;                          // bit k: CLEAR_ERROR after frame k
   bit need_exhaust = 1'b0;
   bit test_done = 1'b0;
-  longint watchdog_edges = 400000;
+  longint watchdog_edges = 60000;
   longint frame_start_edge = 0;
   longint frame_done_edge = -1;
   bit frame_done_armed = 1'b0;
@@ -80,15 +85,26 @@ module hnb_tb;
   real measured_rate = 0.0;
   bit busy_probes_done = 1'b0;
 
-  // The lite clock toggles on every core rising edge, so its rising edges fall on odd core edges.
+  // The lite clock toggles on every core rising edge, so its rising edges fall on odd core edges. The pins that
+  // the flow drives change here, an eighth of a period after the edge, like every other input.
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
-      #(period_ns / 2.0);
+      #(period_ns / 4.0);
       core_edge++;
+      sample_clk = 1'b1;
+      lite_sample = core_edge % 2 == 1;
+      #(period_ns / 4.0);
       core_clk = 1'b1;
       lite_clk = ~lite_clk;
-      #(period_ns / 2.0);
+      sample_clk = 1'b0;
+      lite_sample = 1'b0;
+      #(drive_delay());
+      core_rst_n = core_rst_next;
+      mbist_mode = mbist_next;
+      if (lite_clk)
+        lite_rst_n = lite_rst_next;
+      #(period_ns / 2.0 - drive_delay());
       core_clk = 1'b0;
     end
   end
@@ -147,6 +163,7 @@ module hnb_tb;
 
   hnb_tb_l2 u_l2 (
     .core_clk    (core_clk),
+    .sample_clk  (sample_clk),
     .core_rst_n  (core_rst_n),
     .axi_awvalid (axi_awvalid),
     .axi_awready (axi_awready),
@@ -168,6 +185,7 @@ module hnb_tb;
 
   hnb_tb_lite u_lite (
     .lite_clk     (lite_clk),
+    .lite_sample  (lite_sample),
     .lite_rst_n   (lite_rst_n),
     .lite_awvalid (lite_awvalid),
     .lite_awready (lite_awready),
@@ -190,6 +208,7 @@ module hnb_tb;
 
   hnb_tb_patch u_patch (
     .core_clk    (core_clk),
+    .sample_clk  (sample_clk),
     .patch_valid (patch_valid),
     .patch_ready (patch_ready),
     .patch_data  (patch_data)
@@ -198,7 +217,7 @@ module hnb_tb;
   hnb_tb_lists u_lists ();
 
   // PORT RULES AROUND RESET
-  always @(posedge core_clk) begin
+  always @(posedge sample_clk) begin
     if (core_checks_on(core_edge)) begin
       checks++;
       if (core_in_reset(core_edge)) begin
@@ -217,14 +236,14 @@ module hnb_tb;
   end
 
   // FRAME_DONE of the previous frame stays high until FRAME_START acts, so the new one counts only after it fell.
-  always @(posedge core_clk) begin
+  always @(posedge sample_clk) begin
     if (!stat_frame_done)
       frame_done_armed = 1'b1;
     else if (frame_done_armed && frame_done_edge < 0 && frame_open && core_checks_on(core_edge) && !core_in_reset(core_edge))
       frame_done_edge = core_edge;
   end
 
-  always @(posedge core_clk) begin
+  always @(posedge sample_clk) begin
     if (core_edge > watchdog_edges) begin
       fail($sformatf("watchdog: the run passed %0d core cycles", watchdog_edges));
       verdict();
@@ -255,6 +274,11 @@ module hnb_tb;
   task automatic wait_edge(input longint number);
     while (core_edge < number)
       @(posedge core_clk);
+  endtask
+
+  // Status outputs are read at the falling edge, where they are stable.
+  task automatic settle();
+    @(negedge core_clk);
   endtask
 
   task automatic axi_profile(input int aw_pct, input int w_pct, input int delay_min, input int delay_max);
@@ -336,12 +360,12 @@ module hnb_tb;
     reset_high_edge = 21;
     core_checks_from = 6;
     wait_edge(20);
-    core_rst_n <= 1'b1;
-    lite_rst_n <= 1'b1;
+    core_rst_next = 1'b1;
+    lite_rst_next = 1'b1;
     wait_edge(reset_high_edge + 5);
   endtask
 
-  // Called between edges e and e + 1: core_rst_n is sampled low at edges e + 1 to e + length.
+  // Called at rising edge e: core_rst_n is sampled low at edges e + 1 to e + length.
   task automatic core_reset(input int length);
     reset_low_edge = core_edge + 1;
     reset_high_edge = core_edge + 1 + length;
@@ -349,9 +373,9 @@ module hnb_tb;
     patches_open = 1'b0;
     patch_run = 1'b0;
     sticky = '0;
-    core_rst_n <= 1'b0;
+    core_rst_next = 1'b0;
     wait_edge(reset_high_edge - 1);
-    core_rst_n <= 1'b1;
+    core_rst_next = 1'b1;
   endtask
 
   task automatic out_of_reset();
@@ -359,6 +383,7 @@ module hnb_tb;
   endtask
 
   task automatic check_reset_values(input string what);
+    settle();
     checks++;
     if (stat_busy || stat_frame_done || stat_error || stat_mbist_done || stat_mbist_fail)
       fail($sformatf("%s: a status output is high", what));
@@ -409,6 +434,7 @@ module hnb_tb;
 
     // busy, and counters clear, before any patch is offered
     reg_read(R_STATUS, status);
+    settle();
     checks += 2;
     if (status[S_BUSY] != 1'b1 || status[S_FRAME_DONE] != 1'b0)
       fail($sformatf("STATUS after FRAME_START is %h", status));
@@ -461,6 +487,7 @@ module hnb_tb;
     sticky = '0;
     edges(2);
     reg_expect(R_STATUS, 32'h0, (1 << S_ERROR) | (1 << S_POOL_EXHAUSTED) | (1 << S_AXI_ERROR), "STATUS after CLEAR_ERROR");
+    settle();
     checks++;
     if (stat_error)
       fail("stat_error is still high after CLEAR_ERROR");
@@ -486,6 +513,7 @@ module hnb_tb;
     want_status = sticky | (1 << S_FRAME_DONE);
     want_status[S_ERROR] = sticky[S_POOL_EXHAUSTED] | sticky[S_AXI_ERROR];
     reg_read(R_STATUS, status);
+    settle();
     checks += 2;
     if (status[6:0] != want_status)
       fail($sformatf("STATUS at frame end is %h, expected %h", status[6:0], want_status));
@@ -605,10 +633,11 @@ module hnb_tb;
     $display("window: edges %0d to %0d, counter %h from %0d to %0d", edge0, u_lite.accept_edge, addr, value0, value);
   endtask
 
-  // Lite reset alone in the middle of a frame: a read in flight is dropped, and a read offered just after the last
-  // edge of the reset is answered with the register unchanged.
+  // Lite reset alone in the middle of a frame: a read in flight is dropped, and a read offered at the first lite edge
+  // that samples lite_rst_n high is accepted at the next one and answered with the register unchanged.
   task automatic lite_reset_in_frame();
-    longint last_low;
+    longint high_edge;
+    bit in_flight_dropped;
     logic [1:0] resp;
     logic [31:0] data;
     bit done;
@@ -616,19 +645,22 @@ module hnb_tb;
       @(posedge lite_clk);
     u_lite.start(1'b0, R_STATUS, '0);
     @(posedge lite_clk);
-    lite_rst_n <= 1'b0;
+    lite_rst_next = 1'b0;
     repeat (3)
       @(posedge lite_clk);
-    last_low = core_edge;
-    $display("lite reset: the read in flight was %s", u_lite.dropped ? "dropped" : "answered");
-    lite_rst_n <= 1'b1;
+    high_edge = core_edge + 2;
+    lite_rst_next = 1'b1;
+    in_flight_dropped = u_lite.dropped;
     u_lite.start(1'b0, R_SPLIT_TILES, '0);
     u_lite.finish_wait(resp, data, done);
-    checks++;
+    checks += 2;
     if (!done || resp != OKAY || data[13:0] != c_split_tiles())
       fail($sformatf("read in the first cycle after the lite reset gave response %0d, data %h", resp, data));
-    $display("lite reset: sampled low at 3 lite edges up to edge %0d, the first read after it accepted at edge %0d",
-             last_low, u_lite.accept_edge);
+    if (u_lite.accept_edge != high_edge + 2)
+      fail($sformatf("lite_rst_n first sampled high at edge %0d: the read offered there was accepted at edge %0d, not %0d",
+                     high_edge, u_lite.accept_edge, high_edge + 2));
+    $display("lite reset: sampled low at 3 lite edges up to edge %0d, the read in flight was %s, the first read after it accepted at edge %0d",
+             high_edge - 2, in_flight_dropped ? "dropped" : "answered", u_lite.accept_edge);
   endtask
 
   // ONE FRAME
@@ -650,35 +682,38 @@ module hnb_tb;
       check_frame_end();
   endtask
 
-  // Runs every frame of the case in turn.
-  task automatic run_case();
+  // Runs every frame of a case in turn. Only the first frame of the run's first case gets the run's action.
+  task automatic run_case(input string name, input bit first, output bit ok);
     string folder;
-    bit ok;
     int frame;
     frame = 0;
+    ok = 1'b0;
     forever begin
-      folder = frame == 0 ? {cases_folder, "/", case_folder} : $sformatf("%s/%s/frame%0d", cases_folder, case_folder, frame);
+      folder = frame == 0 ? {cases_folder, "/", name} : $sformatf("%s/%s/frame%0d", cases_folder, name, frame);
       load_case(folder, ok);
       if (!ok)
         return;
       checks++;
-      if (frame == 0 && need_exhaust && !case_exhaust) begin
+      if (first && frame == 0 && need_exhaust && !case_exhaust) begin
         fail("the case's first frame does not expect the pool to run out");
+        ok = 1'b0;
         return;
       end
       measure_ok = 1'b0;
-      run_frame(frame == 0 ? action : ACT_NONE, ok);
+      run_frame(first && frame == 0 ? action : ACT_NONE, ok);
       if (!ok)
         return;
-      if (frame == 0 && figure != "") begin
-        if (!measure_ok)
+      if (first && frame == 0 && figure != "") begin
+        if (!measure_ok) begin
+          ok = 1'b0;
           return;
+        end
         $display("FIGURE %s %0d", figure, longint'(measured_rate + 0.5));
         checks++;
         if (goal > 0.0 && measured_rate < goal)
           fail($sformatf("%s is %0.1f, below the goal of %0.0f", figure, measured_rate, goal));
       end
-      if (frame == 0 && action == ACT_PROBES) begin
+      if (first && frame == 0 && action == ACT_PROBES) begin
         checks++;
         if (!busy_probes_done)
           fail("the busy probes did not run");
@@ -689,7 +724,6 @@ module hnb_tb;
       if (!case_config[6][1] || frame >= max_frames)
         break;
     end
-    test_done = 1'b1;
   endtask
 
   // REGISTER MAP
@@ -731,7 +765,8 @@ module hnb_tb;
   endtask
 
   // CORE RESETS
-  // Reads STATUS so that the read meets the first lite edge at or after edge m + 5.
+  // Offers a STATUS read from the lite edge before the first one after edge m + 4, so that a slave that answers
+  // valid with ready a cycle later is held to the same edge, and expects it accepted at that first edge.
   task automatic first_access_after_core_reset(input string what);
     longint first;
     logic [1:0] resp;
@@ -740,7 +775,7 @@ module hnb_tb;
     first = reset_high_edge + 5;
     if (first % 2 == 0)
       first++;
-    wait_edge(first - 2);
+    wait_edge(first - 4);
     if (u_lite.active) begin
       // offered as the reset began: answered under it, or taken only after it
       checks++;
@@ -748,20 +783,26 @@ module hnb_tb;
         fail($sformatf("%s: the transfer accepted before the core reset was not answered during it", what));
       u_lite.finish_wait(resp, data, done);
       if (u_lite.accept_edge > reset_high_edge + 4) begin
-        checks++;
+        checks += 2;
         if (!done || resp != OKAY)
           fail($sformatf("%s: the transfer offered at the reset and taken after it got response %0d", what, resp));
+        if (u_lite.accept_edge != first)
+          fail($sformatf("%s: the transfer waiting since the reset was accepted at edge %0d, not at the first lite edge %0d",
+                         what, u_lite.accept_edge, first));
         $display("%s: the transfer offered at the reset was accepted after it, at edge %0d", what, u_lite.accept_edge);
         return;
       end
     end
     u_lite.start(1'b0, R_STATUS, '0);
     u_lite.finish_wait(resp, data, done);
-    checks++;
+    checks += 2;
     if (!done || resp != OKAY || data[6:0] != 0)
       fail($sformatf("%s: STATUS read in the first cycle after the reset gave response %0d, data %h", what, resp, data));
+    if (u_lite.accept_edge != first)
+      fail($sformatf("%s: the read waiting from edge %0d was accepted at edge %0d, not at the first lite edge after the reset (%0d)",
+                     what, first - 2, u_lite.accept_edge, first));
     $display("%s: reset sampled at edges %0d to %0d, first read offered at edge %0d, accepted at %0d",
-             what, reset_low_edge, reset_high_edge - 1, first, u_lite.accept_edge);
+             what, reset_low_edge, reset_high_edge - 1, first - 2, u_lite.accept_edge);
   endtask
 
   // Two core resets in the middle of frames, before the frame that run_case checks.
@@ -771,7 +812,6 @@ module hnb_tb;
     logic [31:0] data;
     bit done;
     longint seen;
-    longint low_edge;
     longint deadline;
 
     load_case({cases_folder, "/", case_folder}, ok);
@@ -785,10 +825,8 @@ module hnb_tb;
     while (patches_accepted < case_patch_count / 3 && eof_edge < 0 && core_edge < deadline)
       @(posedge core_clk);
     seen = first_beat_edge;
-    while (first_beat_edge == seen && frame_done_edge < 0 && core_edge < deadline) begin
+    while (first_beat_edge == seen && frame_done_edge < 0 && core_edge < deadline)
       @(posedge core_clk);
-      #(period_ns / 8.0);
-    end
     checks++;
     if (first_beat_edge == seen || first_beat_edge != core_edge) begin
       fail("no two-beat burst was seen to reset in the middle of");
@@ -800,7 +838,7 @@ module hnb_tb;
     first_access_after_core_reset("core reset in a burst");
     check_reset_values("after the core reset in a burst");
 
-    // longer, with a read offered so that it is accepted at edge n + 3 and answered under the reset
+    // longer, with a read offered so that it can be accepted at edge n - 1 and is answered under the reset
     program_case();
     frame_start();
     deadline = core_edge + 20000;
@@ -810,13 +848,11 @@ module hnb_tb;
     if (patches_accepted < case_patch_count / 3 && eof_edge < 0)
       fail("the second frame of the reset test took too few patches");
     @(posedge lite_clk);
-    #(period_ns / 8.0);
-    low_edge = core_edge + 1;
+    u_lite.start(1'b0, R_STATUS, '0);
+    @(posedge lite_clk);
     fork
       core_reset(37);
       begin
-        wait_edge(low_edge + 1);
-        u_lite.start(1'b0, R_STATUS, '0);
         u_lite.finish_wait(resp, data, done);
         checks++;
         if (!done)
@@ -842,15 +878,16 @@ module hnb_tb;
     longint start;
     longint limit;
     @(posedge core_clk);
-    mbist_mode <= 1'b1;
+    mbist_next = 1'b1;
     start = core_edge + 1;
     limit = start + 20000;
     edges(64);
+    settle();
     checks++;
     if (!stat_busy)
       fail("stat_busy is low during the BIST run");
     while (!stat_mbist_done && core_edge < limit)
-      @(posedge core_clk);
+      settle();
     ok = stat_mbist_done;
     cycles = core_edge - start;
     checks++;
@@ -901,6 +938,7 @@ module hnb_tb;
     if (!ok)
       return;
     edges(4);
+    settle();
     checks++;
     if (stat_busy || stat_mbist_fail)
       fail("stat_busy or stat_mbist_fail is high after a passing BIST run");
@@ -919,21 +957,22 @@ module hnb_tb;
     reg_write(R_CTRL, MBIST_START, OKAY, "MBIST_START");
     limit = core_edge + 100;
     while (!stat_busy && core_edge < limit)
-      @(posedge core_clk);
+      settle();
     checks++;
     if (!stat_busy)
       fail("MBIST_START did not start a run");
     limit = core_edge + 20000;
     while (stat_busy && core_edge < limit)
-      @(posedge core_clk);
+      settle();
     edges(4);
+    settle();
     checks++;
     if (stat_busy || !stat_mbist_done || stat_mbist_fail)
       fail("the run started by MBIST_START did not end with MBIST_DONE and no failure");
     expect_fail_bits(-1, "run started by MBIST_START");
 
     patch_run = 1'b0;
-    mbist_mode <= 1'b0;
+    mbist_next = 1'b0;
     edges(4);
     test_done = 1'b1;
   endtask
@@ -961,6 +1000,7 @@ module hnb_tb;
       if (!ok)
         return;
       edges(4);
+      settle();
       checks++;
       if (!stat_mbist_fail)
         fail($sformatf("stuck-at fault in %s: stat_mbist_fail is low", names[k]));
@@ -968,7 +1008,7 @@ module hnb_tb;
       expect_fail_bits(numbers[k], $sformatf("stuck-at-%0d on bit %0d of %s (macro %0d)", values[k], bits[k], names[k], numbers[k]));
       $display("fault in %s: BIST took %0d cycles", names[k], cycles);
       hnb_fault_pkg::fault_on = 1'b0;
-      mbist_mode <= 1'b0;
+      mbist_next = 1'b0;
       edges(4);
     end
     test_done = 1'b1;
@@ -981,7 +1021,16 @@ module hnb_tb;
     case_folder = test_name;
     if (test_name == "resets" && !file_exists({cases_folder, "/resets/config.hex"}))
       case_folder = "twoframe";
-    void'($value$plusargs("case=%s", case_folder));
+    case_list = '{case_folder};
+    case (test_name)
+      "small": case_list.push_back("hottile");
+      "deep": case_list.push_back("fullslots");
+      "reinstall": case_list.push_back("lastposition");
+      "twoframe": case_list.push_back("idleframe");
+      default: ;
+    endcase
+    if ($value$plusargs("case=%s", case_folder))
+      case_list = '{case_folder};
     $display("test %s, core clock %0.3f ns", test_name, period_ns);
 
     power_on();
@@ -1063,8 +1112,15 @@ module hnb_tb;
     void'($value$plusargs("w_ready_pct=%d", w_ready_pct));
     void'($value$plusargs("stall_every=%d", stall_every));
     void'($value$plusargs("stall_length=%d", stall_length));
-    if (frame_test)
-      run_case();
+    if (frame_test) begin
+      bit ok;
+      foreach (case_list[k]) begin
+        run_case(case_list[k], k == 0, ok);
+        if (!ok)
+          break;
+      end
+      test_done = ok;
+    end
     verdict();
   end
 

@@ -2,6 +2,7 @@ module hnb_tb_l2
   import hnb_tb_pkg::*;
 (
   input  logic         core_clk,
+  input  logic         sample_clk,
   input  logic         core_rst_n,
   input  logic         axi_awvalid,
   output logic         axi_awready,
@@ -48,12 +49,27 @@ module hnb_tb_l2
   logic w_held = 1'b0;
   logic [288:0] w_held_value = '0;
 
+  logic awready_next = 1'b0;
+  logic wready_next = 1'b0;
+  logic bvalid_next = 1'b0;
+  logic [1:0] bid_next = 2'd0;
+  logic [1:0] bresp_next = 2'd0;
+
   initial begin
     axi_awready = 1'b0;
     axi_wready = 1'b0;
     axi_bvalid = 1'b0;
     axi_bid = 2'd0;
     axi_bresp = 2'd0;
+  end
+
+  always @(posedge core_clk) begin
+    #(drive_delay());
+    axi_awready = awready_next;
+    axi_wready = wready_next;
+    axi_bvalid = bvalid_next;
+    axi_bid = bid_next;
+    axi_bresp = bresp_next;
   end
 
   function automatic int region_of(logic [31:0] addr);
@@ -172,7 +188,7 @@ module hnb_tb_l2
   endtask
 
   // SLAVE
-  always @(posedge core_clk) begin
+  always @(posedge sample_clk) begin
     logic stalled;
 
     if (!core_rst_n) begin
@@ -182,9 +198,9 @@ module hnb_tb_l2
       outstanding = 0;
       aw_held = 1'b0;
       w_held = 1'b0;
-      axi_awready <= 1'b0;
-      axi_wready <= 1'b0;
-      axi_bvalid <= 1'b0;
+      awready_next = 1'b0;
+      wready_next = 1'b0;
+      bvalid_next = 1'b0;
     end else begin
       if (axi_bvalid && axi_bready)
         outstanding--;
@@ -213,12 +229,12 @@ module hnb_tb_l2
       // write responses in order
       if (!axi_bvalid || axi_bready) begin
         if (responses.size() > 0 && responses[0].due <= core_edge) begin
-          axi_bvalid <= 1'b1;
-          axi_bid <= responses[0].id;
-          axi_bresp <= responses[0].resp;
+          bvalid_next = 1'b1;
+          bid_next = responses[0].id;
+          bresp_next = responses[0].resp;
           void'(responses.pop_front());
         end else begin
-          axi_bvalid <= 1'b0;
+          bvalid_next = 1'b0;
         end
       end
 
@@ -235,8 +251,8 @@ module hnb_tb_l2
       stalled = stall_left > 0;
       if (stalled)
         stall_left--;
-      axi_awready <= !(stalled && stall_which[0]) && $urandom_range(99, 0) < aw_ready_pct;
-      axi_wready <= !(stalled && stall_which[1]) && $urandom_range(99, 0) < w_ready_pct;
+      awready_next = !(stalled && stall_which[0]) && $urandom_range(99, 0) < aw_ready_pct;
+      wready_next = !(stalled && stall_which[1]) && $urandom_range(99, 0) < w_ready_pct;
     end
   end
 

@@ -2,6 +2,7 @@ module hnb_tb_lite
   import hnb_tb_pkg::*;
 (
   input  logic        lite_clk,
+  input  logic        lite_sample,
   input  logic        lite_rst_n,
   output logic        lite_awvalid,
   input  logic        lite_awready,
@@ -41,6 +42,17 @@ module hnb_tb_lite
   longint response_edge = -1;
   bit low_before = 1'b0;
 
+  // values for the next lite edge
+  logic awvalid_next = 1'b0;
+  logic [11:0] awaddr_next = '0;
+  logic wvalid_next = 1'b0;
+  logic [31:0] wdata_next = '0;
+  logic [3:0] wstrb_next = '0;
+  logic bready_next = 1'b0;
+  logic arvalid_next = 1'b0;
+  logic [11:0] araddr_next = '0;
+  logic rready_next = 1'b0;
+
   initial begin
     lite_awvalid = 1'b0;
     lite_awaddr = '0;
@@ -53,8 +65,21 @@ module hnb_tb_lite
     lite_rready = 1'b0;
   end
 
+  always @(posedge lite_clk) begin
+    #(drive_delay());
+    lite_awvalid = awvalid_next;
+    lite_awaddr = awaddr_next;
+    lite_wvalid = wvalid_next;
+    lite_wdata = wdata_next;
+    lite_wstrb = wstrb_next;
+    lite_bready = bready_next;
+    lite_arvalid = arvalid_next;
+    lite_araddr = araddr_next;
+    lite_rready = rready_next;
+  end
+
   // REQUESTS
-  // A request drives its valid at once, so called just after lite edge k it is first sampled at edge k + 1.
+  // A request made between two lite edges is first sampled at the lite edge after the next one.
   task automatic start(input bit write_request, input logic [11:0] addr, input logic [31:0] data);
     if (active && !finished)
       fail("lite master asked for a second transfer while one is active");
@@ -71,20 +96,19 @@ module hnb_tb_lite
     accept_edge = -1;
     response_edge = -1;
     if (write_request) begin
-      lite_awvalid <= 1'b1;
-      lite_awaddr <= addr;
-      lite_wdata <= data;
-      lite_wstrb <= strobe;
-      lite_wvalid <= 1'b1;
+      awvalid_next = 1'b1;
+      awaddr_next = addr;
+      wdata_next = data;
+      wstrb_next = strobe;
+      wvalid_next = 1'b1;
     end else begin
-      lite_arvalid <= 1'b1;
-      lite_araddr <= addr;
+      arvalid_next = 1'b1;
+      araddr_next = addr;
     end
   endtask
 
   task automatic finish_wait(output logic [1:0] resp, output logic [31:0] data, output bit done);
-    while (!finished)
-      @(posedge lite_clk);
+    wait (finished);
     active = 1'b0;
     resp = result_resp;
     data = result_data;
@@ -122,16 +146,16 @@ module hnb_tb_lite
     write_resp = 2'b11;
     read_resp = 2'b11;
     read_data = '0;
-    lite_awvalid <= 1'b1;
-    lite_awaddr <= write_addr;
-    lite_wvalid <= 1'b1;
-    lite_wdata <= data;
-    lite_wstrb <= strobe;
-    lite_arvalid <= 1'b1;
-    lite_araddr <= read_addr;
+    awvalid_next = 1'b1;
+    awaddr_next = write_addr;
+    wvalid_next = 1'b1;
+    wdata_next = data;
+    wstrb_next = strobe;
+    arvalid_next = 1'b1;
+    araddr_next = read_addr;
     waited = 0;
     while (!(b_done && r_done) && waited < TIMEOUT && lite_rst_n) begin
-      @(posedge lite_clk);
+      @(posedge lite_sample);
       waited++;
       if (lite_bvalid && lite_bready && aw_done && w_done && !b_done) begin
         b_done = 1'b1;
@@ -144,25 +168,25 @@ module hnb_tb_lite
       end
       if (lite_awvalid && lite_awready && !aw_done) begin
         aw_done = 1'b1;
-        lite_awvalid <= 1'b0;
+        awvalid_next = 1'b0;
       end
       if (lite_wvalid && lite_wready && !w_done) begin
         w_done = 1'b1;
-        lite_wvalid <= 1'b0;
+        wvalid_next = 1'b0;
       end
       if (lite_arvalid && lite_arready && !ar_done) begin
         ar_done = 1'b1;
-        lite_arvalid <= 1'b0;
+        arvalid_next = 1'b0;
       end
     end
     if (!(b_done && r_done))
       fail("a write and a read offered together did not both get a response");
-    @(negedge lite_clk);
+    @(posedge lite_clk);
     pair = 1'b0;
   endtask
 
   // HANDSHAKES AND CHECKS
-  always @(posedge lite_clk) begin
+  always @(posedge lite_sample) begin
     if (!lite_rst_n) begin
       if (lite_checks_on) begin
         checks++;
@@ -174,19 +198,19 @@ module hnb_tb_lite
       end
       lite_checks_on = 1'b1;
       low_before = 1'b1;
-      lite_bready <= 1'b0;
-      lite_rready <= 1'b0;
+      bready_next = 1'b0;
+      rready_next = 1'b0;
       if (active && !finished) begin
         dropped = 1'b1;
         finished = 1'b1;
-        lite_awvalid <= 1'b0;
-        lite_wvalid <= 1'b0;
-        lite_arvalid <= 1'b0;
+        awvalid_next = 1'b0;
+        wvalid_next = 1'b0;
+        arvalid_next = 1'b0;
       end
     end else begin
       low_before = 1'b0;
-      lite_bready <= 1'b1;
-      lite_rready <= 1'b1;
+      bready_next = 1'b1;
+      rready_next = 1'b1;
 
       if (lite_checks_on) begin
         // no new address while the core side is in reset
@@ -210,12 +234,12 @@ module hnb_tb_lite
           if (lite_awvalid && lite_awready && !address_done) begin
             address_done = 1'b1;
             accept_edge = core_edge;
-            lite_awvalid <= 1'b0;
+            awvalid_next = 1'b0;
           end
           if (lite_wvalid && lite_wready && !data_done) begin
             data_done = 1'b1;
             data_in_core_reset = core_in_reset(core_edge);
-            lite_wvalid <= 1'b0;
+            wvalid_next = 1'b0;
           end
           if (lite_bvalid && lite_bready && address_before && data_before) begin
             result_resp = lite_bresp;
@@ -232,7 +256,7 @@ module hnb_tb_lite
           if (lite_arvalid && lite_arready && !address_done) begin
             address_done = 1'b1;
             accept_edge = core_edge;
-            lite_arvalid <= 1'b0;
+            arvalid_next = 1'b0;
           end else if (lite_rvalid && lite_rready && address_before) begin
             result_resp = lite_rresp;
             result_data = lite_rdata;
@@ -250,9 +274,9 @@ module hnb_tb_lite
           fail($sformatf("AXI4-Lite %s to %h got no response", is_write ? "write" : "read", is_write ? lite_awaddr : lite_araddr));
           dropped = 1'b1;
           finished = 1'b1;
-          lite_awvalid <= 1'b0;
-          lite_wvalid <= 1'b0;
-          lite_arvalid <= 1'b0;
+          awvalid_next = 1'b0;
+          wvalid_next = 1'b0;
+          arvalid_next = 1'b0;
         end
       end
     end

@@ -2,12 +2,15 @@ module hnb_tb_patch
   import hnb_tb_pkg::*;
 (
   input  logic         core_clk,
+  input  logic         sample_clk,
   output logic         patch_valid,
   input  logic         patch_ready,
   output logic [671:0] patch_data
 );
 
   bit offering = 1'b0;
+  logic valid_next = 1'b0;
+  logic [671:0] data_next = '0;
 
   initial begin
     patch_valid = 1'b0;
@@ -15,6 +18,12 @@ module hnb_tb_patch
   end
 
   always @(posedge core_clk) begin
+    #(drive_delay());
+    patch_valid = valid_next;
+    patch_data = data_next;
+  end
+
+  always @(posedge sample_clk) begin
     // readiness rules
     if (core_checks_on(core_edge) && !core_reset_pending(core_edge)) begin
       checks++;
@@ -40,14 +49,14 @@ module hnb_tb_patch
     // next offer, held until taken
     if (!patch_run) begin
       offering = 1'b0;
-      patch_valid <= 1'b0;
+      valid_next = 1'b0;
     end else if (!offering && patch_next < patch_total) begin
       if (patch_gap_pct == 0 || $urandom_range(99, 0) >= patch_gap_pct) begin
         offering = 1'b1;
-        patch_valid <= 1'b1;
-        patch_data <= case_patches[patch_next];
+        valid_next = 1'b1;
+        data_next = case_patches[patch_next];
       end else begin
-        patch_valid <= 1'b0;
+        valid_next = 1'b0;
       end
     end
   end

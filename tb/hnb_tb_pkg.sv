@@ -46,9 +46,16 @@ package hnb_tb_pkg;
   int errors = 0;
   int checks = 0;
 
-  // Numbers the rising edges of core_clk. It is advanced just before each edge, so every process woken by an
-  // edge sees that edge's number.
+  // CLOCKING
+  // Outputs are sampled at three quarters of the period, where nothing in the design moves, and inputs change an
+  // eighth of a period after each rising edge. core_edge numbers the rising edges of core_clk and is advanced at
+  // the sample point, so a sampling process sees the number of the edge that its values meet.
+  real period_ns = 0.952;
   longint core_edge = 0;
+
+  function automatic real drive_delay();
+    return period_ns / 8.0;
+  endfunction
 
   function automatic void fail(string text);
     errors++;
