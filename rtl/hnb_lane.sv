@@ -552,6 +552,7 @@ module hnb_lane
   // READ-OUT CHOICE
   logic [SLOTS-1:0]        read_mask;             // slots at or after the round-robin pointer
   logic [SLOTS-1:0]        read_masked;
+  logic [SLOTS-1:0]        read_pick_q;
   logic [SLOTS-1:0]        read_pick;
   logic                    next_load;
   logic                    next_valid;
@@ -568,8 +569,17 @@ module hnb_lane
   logic                    read_start;
 
   assign read_masked = full_slots & read_mask;
-  assign read_pick = first_one((read_masked != '0) ? read_masked : full_slots);
-  assign next_load = (!next_valid || read_start) && full_slots != '0;
+
+  // The choice is made a cycle ahead and used only if its slot still waits.
+  always_ff @(posedge clk) begin
+    if (clear)
+      read_pick_q <= '0;
+    else
+      read_pick_q <= first_one((read_masked != '0) ? read_masked : full_slots);
+  end
+
+  assign read_pick = read_pick_q & full_slots;
+  assign next_load = (!next_valid || read_start) && read_pick != '0;
 
   always_comb begin
     pick_install = '0;

@@ -67,7 +67,7 @@ module hnb_slice_flush
       eof_sent <= 1'b0;
       priority_mask <= '1;
     end else begin
-      credits <= credits + {3'd0, flush_credit} - (start ? {2'd0, start_beats} : {3'd0, marker});
+      credits <= credits + {3'd0, flush_credit} - {3'd0, send};
       high_pending <= start && (pick & two_beats) != '0;
       if (start) begin
         current <= pick;
@@ -135,6 +135,7 @@ module hnb_slice_flush
   // CHECKS
   credits_bounded: assert property (@(posedge clk) disable iff (!rst_n) credits <= 4'(FLUSH_CREDITS));
   credit_held: assert property (@(posedge clk) disable iff (!rst_n) !(start && credits < {2'd0, start_beats}));
+  credit_for_every_beat: assert property (@(posedge clk) disable iff (!rst_n) send |-> credits != 4'd0);
   one_burst_source: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(select_low | select_high));
 
 endmodule

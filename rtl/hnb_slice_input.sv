@@ -17,8 +17,8 @@ module hnb_slice_input
   output logic              empty
 );
 
-  localparam int DEPTH = DESC_CREDITS;
-  localparam int PTR_W = $clog2(DEPTH);
+  localparam int ARRAY = DESC_CREDITS - 1;       // the head register holds one more
+  localparam int PTR_W = $clog2(ARRAY);
 
   // BOUND FIELDS
   logic signed [BOUND_W-1:0] xmin;
@@ -114,32 +114,50 @@ module hnb_slice_input
     conv_q <= conv;
 
   // QUEUE
+  // The oldest descriptor waits in a head register, so the lanes convert it without the array's read multiplexer
+  // in front.
   logic [PTR_W-1:0] write_ptr;
   logic [PTR_W-1:0] read_ptr;
   logic [PTR_W:0]   count;
-  slice_desc_t      entry [DEPTH];
+  slice_desc_t      entry [ARRAY];
+  logic             array_empty;
+  logic             bypass;
+  logic             array_push;
+  logic             refill;
+  logic             head_load;
+  logic             head_clk;
+
+  assign array_empty = count == '0;
+  assign bypass = conv_valid && array_empty && (!head_valid || pop);
+  assign array_push = conv_valid && !bypass;
+  assign refill = (!head_valid || pop) && !array_empty;
+  assign head_load = bypass || refill;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr <= '0;
       read_ptr <= '0;
       count <= '0;
+      head_valid <= 1'b0;
     end else begin
-      if (conv_valid)
-        write_ptr <= (write_ptr == PTR_W'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
-      if (pop)
-        read_ptr <= (read_ptr == PTR_W'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
-      count <= count + {{PTR_W{1'b0}}, conv_valid} - {{PTR_W{1'b0}}, pop};
+      if (array_push)
+        write_ptr <= (write_ptr == PTR_W'(ARRAY - 1)) ? '0 : write_ptr + 1'b1;
+      if (refill)
+        read_ptr <= (read_ptr == PTR_W'(ARRAY - 1)) ? '0 : read_ptr + 1'b1;
+      count <= count + {{PTR_W{1'b0}}, array_push} - {{PTR_W{1'b0}}, refill};
+      if (head_load)
+        head_valid <= 1'b1;
+      else if (pop)
+        head_valid <= 1'b0;
     end
   end
 
-  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+  for (genvar e = 0; e < ARRAY; e++) begin : g_entry
     logic load;
     logic entry_clk;
-
-    assign load = conv_valid && write_ptr == PTR_W'(e);
-
     slice_desc_t stored;
+
+    assign load = array_push && write_ptr == PTR_W'(e);
 
     hnb_cg u_cg (.clk(clk), .enable(load), .test_enable(scan_en), .gated_clk(entry_clk));
 
@@ -149,12 +167,24 @@ module hnb_slice_input
     assign entry[e] = stored;
   end
 
-  assign head_valid = count != '0;
-  assign head = entry[read_ptr];
-  assign empty = !in_valid && !conv_valid && count == '0;
+  slice_desc_t oldest;
+
+  always_comb begin
+    oldest = '0;
+    for (int e = 0; e < ARRAY; e++)
+      if (read_ptr == PTR_W'(e))
+        oldest = oldest | entry[e];
+  end
+
+  hnb_cg u_cg_head (.clk(clk), .enable(head_load), .test_enable(scan_en), .gated_clk(head_clk));
+
+  always_ff @(posedge head_clk)
+    head <= refill ? oldest : conv_q;
+
+  assign empty = !in_valid && !conv_valid && array_empty && !head_valid;
 
   // CHECKS
-  queue_no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(conv_valid && !pop && count == (PTR_W + 1)'(DEPTH)));
-  queue_no_underflow: assert property (@(posedge clk) disable iff (!rst_n) !(pop && count == '0));
+  queue_no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(array_push && !refill && count == (PTR_W + 1)'(ARRAY)));
+  queue_no_underflow: assert property (@(posedge clk) disable iff (!rst_n) !(pop && !head_valid));
 
 endmodule

@@ -316,6 +316,41 @@ module hnb_slice_unit_tb;
     end
   end
 
+  // LANE STALL COUNTS
+  longint starved [LANES];
+  longint walk_blocked [LANES];
+  longint miss_stall [LANES];
+  longint fill_stall [LANES];
+  longint walk_steps [LANES];
+  longint pop_blocked = 0;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_stats
+    always @(posedge core_clk) begin
+      if (dut.g_lane[l].u_lane.run && !dut.g_lane[l].u_lane.head_valid)
+        starved[l]++;
+      if (dut.g_lane[l].u_lane.walk_step)
+        walk_steps[l]++;
+      if (dut.g_lane[l].u_lane.run && dut.g_lane[l].u_lane.head_valid && !dut.g_lane[l].u_lane.head.eof &&
+          !dut.g_lane[l].u_lane.walk_step)
+        walk_blocked[l]++;
+      if (dut.g_lane[l].u_lane.a_valid && !dut.g_lane[l].u_lane.a_hit)
+        miss_stall[l]++;
+      if (dut.g_lane[l].u_lane.a_valid && dut.g_lane[l].u_lane.a_hit && !dut.g_lane[l].u_lane.a_free)
+        fill_stall[l]++;
+    end
+  end
+
+  always @(posedge core_clk)
+    if (dut.head_valid && !dut.hold && dut.lane_room != '1)
+      pop_blocked++;
+
+  task automatic print_stalls();
+    for (int l = 0; l < LANES; l++)
+      $display("lane %0d: %0d steps, %0d starved, %0d walk blocked, %0d miss, %0d fill wait", l, walk_steps[l],
+               starved[l], walk_blocked[l], miss_stall[l], fill_stall[l]);
+    $display("input pops blocked by a full lane queue: %0d", pop_blocked);
+  endtask
+
   // CHECK OF ONE FRAME
   function automatic logic [63:0] read_entry(input int unsigned block, input int pos, output bit present);
     int unsigned key;
@@ -436,12 +471,18 @@ module hnb_slice_unit_tb;
     end else if (test_name == "exhaust") begin
       pool_blocks = 40;
     end else if (test_name == "rate") begin
-      region_tiles = 12;
-      max_box = 40;
-      descriptors = 8000;
+      region_tiles = 8;
+      max_box = 128;
+      descriptors = 4000;
+    end else if (test_name == "lowlocal") begin
+      region_tiles = 40;
+      max_box = 128;
+      descriptors = 4000;
     end
 
     void'($value$plusargs("descriptors=%d", descriptors));
+    void'($value$plusargs("region=%d", region_tiles));
+    void'($value$plusargs("box=%d", max_box));
     repeat (20) @(posedge core_clk) #0.2;
     $display("reset released at cycle %0d", cycle);
     $fflush;
@@ -473,7 +514,7 @@ module hnb_slice_unit_tb;
         logic [32:0] payload;
         random_bound(b);
         payload = {6'($urandom), 3'($urandom), 24'(n + 65536 * frame)};
-        for (int ly = 0; ly < rows; ly++)
+        for (int ly = 0; ly < rows && !$test$plusargs("nomodel"); ly++)
           for (int lx = 0; lx < columns; lx++)
             if (tile_hit(2 * lx + phase_arg % 2, 2 * ly + phase_arg / 2, b))
               expected[lx + 64 * ly].push_back(payload);
@@ -481,6 +522,10 @@ module hnb_slice_unit_tb;
           $display("desc id %h bound %p", payload[23:0], b);
         send_desc(make_desc(b, payload, 1'b0));
       end
+      $display("rate: %0d entries and %0d beats in %0d cycles of descriptors", appends_seen, beats_seen,
+               cycle - start_cycle);
+      if ($test$plusargs("stalls"))
+        print_stalls();
       b = '{131071, -131072, 131071, -131072, 131071, -131072, 131071, -131072};
       send_desc(make_desc(b, '0, 1'b1));
 
