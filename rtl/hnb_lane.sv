@@ -268,8 +268,10 @@ module hnb_lane
   logic [SLOTS-1:0]        fill_slots;
   logic [SLOTS-1:0]        full_slots;
   logic [SLOTS-1:0]        read_slots;
+  logic [SLOTS-1:0]        free_pick_q;
   logic [SLOTS-1:0]        free_first;
   logic                    free_any;
+  logic                    free_none;
 
   for (genvar k = 0; k < SLOTS; k++) begin : g_state_vectors
     assign free_slots[k] = tag_state[k] == FREE;
@@ -278,8 +280,18 @@ module hnb_lane
     assign read_slots[k] = tag_state[k] == READ;
   end
 
-  assign free_first = first_one(free_slots);
-  assign free_any = free_slots != '0;
+  // The free slot to take next is chosen a cycle ahead. Just after that slot was taken the choice is empty for a
+  // cycle, which delays a fill or a miss by one cycle but keeps the priority chain off the tag update path.
+  always_ff @(posedge clk) begin
+    if (clear)
+      free_pick_q <= '0;
+    else
+      free_pick_q <= first_one(free_slots);
+  end
+
+  assign free_first = free_pick_q & free_slots;
+  assign free_any = free_first != '0;
+  assign free_none = free_slots == '0;
 
   // LOOKUP STAGE
   logic                 l_valid;
@@ -476,7 +488,7 @@ module hnb_lane
   end
 
   assign victim = victim_q & fill_slots & ~a_exclude;
-  assign want_slot = a_valid && !miss_wait && !free_any && (!a_hit || (!a_closed && a_last_entry));
+  assign want_slot = a_valid && !miss_wait && free_none && (!a_hit || (!a_closed && a_last_entry));
   assign evict = (want_slot || state == S_FLUSH) && victim != '0;
 
   always_comb begin
@@ -861,6 +873,8 @@ module hnb_lane
   logic [7:0]              tcmd_next_addr;
   logic [TAIL_W-1:0]       tcmd_next_wdata [TAILS];
 
+  // Each state issues one kind of command, so the state selects the fields and the late eviction decision only
+  // enables the load.
   always_comb begin
     tcmd_next_write = 1'b1;
     tcmd_next_select = '1;
@@ -868,12 +882,12 @@ module hnb_lane
     tcmd_next_addr = init_count;
     for (int m = 0; m < TAILS; m++)
       tcmd_next_wdata[m] = init_word[m];
-    if (evict) begin
+    if (state != S_INIT && state != S_TABLE) begin
       tcmd_next_select = v_tail_select;
       tcmd_next_addr = v_tail_addr;
       for (int m = 0; m < TAILS; m++)
         tcmd_next_wdata[m] = {v_addr, 2'b00, v_closed ? 4'd8 : v_count};
-    end else if (table_active) begin
+    end else if (state == S_TABLE) begin
       tcmd_next_write = 1'b0;
       tcmd_next_select = '0;
       tcmd_next_select[table_macro ? TAILS - 1 : 0] = 1'b1;

@@ -45,6 +45,12 @@ module hnb_slice_unit_tb;
   logic [3:0]              stat_appends;
   logic [3:0]              stat_drops;
   logic                    stat_idle;
+  logic                    bist_en = 1'b0;
+  logic                    bist_we = 1'b0;
+  logic                    bist_re = 1'b0;
+  logic [7:0]              bist_addr = '0;
+  logic                    bist_wdata = 1'b0;
+  logic                    bist_clear = 1'b0;
   logic [15:0]             bist_fail;
   logic [11:0]             scan_out;
 
@@ -75,12 +81,12 @@ module hnb_slice_unit_tb;
     .stat_appends(stat_appends),
     .stat_drops  (stat_drops),
     .stat_idle   (stat_idle),
-    .bist_en     (1'b0),
-    .bist_we     (1'b0),
-    .bist_re     (1'b0),
-    .bist_addr   (8'd0),
-    .bist_wdata  (1'b0),
-    .bist_clear  (1'b0),
+    .bist_en     (bist_en),
+    .bist_we     (bist_we),
+    .bist_re     (bist_re),
+    .bist_addr   (bist_addr),
+    .bist_wdata  (bist_wdata),
+    .bist_clear  (bist_clear),
     .bist_fail   (bist_fail),
     .scan_en     (1'b0),
     .scan_in     (12'd0),
@@ -439,6 +445,34 @@ module hnb_slice_unit_tb;
              beats_seen, pool_next - 4096 * 64);
   endtask
 
+  // MBIST
+  task automatic bist_pass(input bit write, input bit value);
+    for (int a = 0; a < 256; a++) begin
+      bist_we = write;
+      bist_re = !write;
+      bist_addr = 8'(a);
+      bist_wdata = value;
+      @(posedge core_clk) #0.2;
+    end
+    bist_we = 1'b0;
+    bist_re = 1'b0;
+  endtask
+
+  task automatic bist_run(input logic [15:0] expected);
+    bist_clear = 1'b1;
+    @(posedge core_clk) #0.2;
+    bist_clear = 1'b0;
+    bist_pass(1'b1, 1'b0);
+    bist_pass(1'b0, 1'b0);
+    bist_pass(1'b1, 1'b1);
+    bist_pass(1'b0, 1'b1);
+    repeat (16) @(posedge core_clk) #0.2;
+    if (bist_fail != expected)
+      fail($sformatf("bist_fail %h, expected %h", bist_fail, expected));
+    else
+      $display("mbist: fail bits %h as expected", bist_fail);
+  endtask
+
   // STIMULUS
   initial begin
     int list_base;
@@ -488,6 +522,27 @@ module hnb_slice_unit_tb;
     $fflush;
     core_rst_n = 1'b1;
     repeat (10) @(posedge core_clk) #0.2;
+
+    if (test_name == "mbist") begin
+      bist_en = 1'b1;
+      @(posedge core_clk) #0.2;
+      bist_run('0);
+      hnb_fault_pkg::fault_inst = "g_lane[3].u_lane.u_tail";
+      hnb_fault_pkg::fault_bit = 5;
+      hnb_fault_pkg::fault_value = 1'b0;
+      hnb_fault_pkg::fault_on = 1'b1;
+      bist_run(LANES == 8 ? 16'h0080 : 16'h0080);
+      hnb_fault_pkg::fault_inst = "g_lane[2].u_lane.u_cache";
+      hnb_fault_pkg::fault_value = 1'b1;
+      bist_run(16'h0010);
+      if (LANES == 4) begin
+        hnb_fault_pkg::fault_inst = "g_lane[1].u_lane.g_tail_odd.u_tail";
+        bist_run(16'h0200);
+      end
+      hnb_fault_pkg::fault_on = 1'b0;
+      bist_en = 1'b0;
+      frames = 0;
+    end
 
     for (int frame = 0; frame < frames; frame++) begin
       list_base = 1024 + 16384 * frame;
