@@ -43,7 +43,7 @@ module hnb_split
 );
 
   localparam int NET = 32 * COORD_W;
-  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_DEPTH = 7;
   localparam int SPACE_W = $clog2(QUEUE_DEPTH + 1);
 
   // PIN REGISTERS
@@ -144,10 +144,11 @@ module hnb_split
   logic         head_push;
   logic         head_eof;
   logic [SPACE_W-1:0] queue_space;
+  logic         order_room;
   logic         push_first;
-  logic [184:0] data_first;
+  logic [180:0] data_first;
   logic         push_second;
-  logic [184:0] data_second;
+  logic [180:0] data_second;
   logic         split_pass;
   logic         commit_active;
 
@@ -185,6 +186,7 @@ module hnb_split
     .head_push      (head_push),
     .head_eof       (head_eof),
     .queue_space    (queue_space),
+    .order_room     (order_room),
     .push_first     (push_first),
     .data_first     (data_first),
     .push_second    (push_second),
@@ -195,9 +197,9 @@ module hnb_split
 
   // DESCRIPTOR QUEUE
   logic         head_valid;
-  logic [184:0] head_data;
+  logic [180:0] head_data;
 
-  hnb_split_queue #(.WIDTH(185), .DEPTH(QUEUE_DEPTH)) u_queue (
+  hnb_split_queue #(.WIDTH(181), .DEPTH(QUEUE_DEPTH)) u_queue (
     .clk        (core_clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
@@ -232,6 +234,7 @@ module hnb_split
     .link_from     (link_from),
     .head_push     (head_push),
     .head_eof      (head_eof),
+    .order_room    (order_room),
     .queue_valid   (head_valid),
     .queue_data    (head_data),
     .write_enable  (dbuf_write),

@@ -49,10 +49,11 @@ module hnb_split_commit
 
   // DESCRIPTOR QUEUE
   input  logic [SPACE_W-1:0]   queue_space,
+  input  logic                 order_room,       // the patch order queue can take a patch
   output logic                 push_first,
-  output logic [184:0]         data_first,
+  output logic [180:0]         data_first,
   output logic                 push_second,
-  output logic [184:0]         data_second,
+  output logic [180:0]         data_second,
 
   output logic                 split_pass,
   output logic                 active
@@ -84,7 +85,8 @@ module hnb_split_commit
   // SLOT STATE
   logic [SLOTS-1:0] busy_q;
   logic [SLOTS-1:0] pend_any_q;
-  logic [SLOTS-1:0] older_q [SLOTS];        // bit j of row i: slot j started before slot i
+  logic [SLOTS-1:0] before_q [SLOTS];       // bit j < i of row i: slot j started before slot i
+  logic [SLOTS-1:0] older [SLOTS];          // bit j of row i: slot j started before slot i
   logic [ID_W-1:0]  slot_id [SLOTS];
   logic [6:0]       slot_work [SLOTS];       // sub-patches in contexts or in the pool
   logic [5:0]       slot_pend [SLOTS];       // last pending half pushed
@@ -161,8 +163,16 @@ module hnb_split_commit
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      oldest_busy[i] = busy_q[i] & ~|(busy_q & older_q[i]);
-      oldest_pending[i] = pend_any_q[i] & ~|(pend_any_q & older_q[i]);
+      for (int j = 0; j < SLOTS; j++) begin
+        if (j < i)
+          older[i][j] = before_q[i][j];
+        else if (j > i)
+          older[i][j] = ~before_q[j][i];
+        else
+          older[i][j] = 1'b0;
+      end
+      oldest_busy[i] = busy_q[i] & ~|(busy_q & older[i]);
+      oldest_pending[i] = pend_any_q[i] & ~|(pend_any_q & older[i]);
     end
   end
 
@@ -219,37 +229,36 @@ module hnb_split_commit
   assign patch_seg_ok = (seg_left >= (any_busy ? 6'd2 : 6'd1));
   assign free_slots = ~busy_q | (done ? SLOTS'(1) << pass_slot : '0);
   assign new_slot = first_of_eight(free_slots[6:0]);
-  assign start = free_context & ~any_pending & patch_valid & (|free_slots) & patch_seg_ok;
+  assign start = free_context & ~any_pending & patch_valid & (|free_slots) & patch_seg_ok & order_room;
   assign patch_take = start;
 
   // DESCRIPTORS
   logic [6:0]   addr_first;
   logic [6:0]   addr_second;
-  logic [184:0] desc_whole;
-  logic [184:0] desc_low;
-  logic [184:0] desc_high_first;
-  logic [184:0] desc_high_second;
+  logic [180:0] desc_whole;
+  logic [180:0] desc_low;
+  logic [180:0] desc_high_first;
+  logic [180:0] desc_high_second;
 
   assign addr_first = (fill < 3'd4) ? {tail, fill[1:0]} : {seg_low, 2'd0};
   assign addr_second = (fill < 3'd3) ? {tail, fill[1:0] + 2'd1}
                      : ((fill == 3'd3) ? {seg_low, 2'd0} : {seg_low, 2'd1});
 
-  // Queue entry: descriptor bits up to D_LAST, then the buffer address.
-  function automatic logic [184:0] entry(input logic [6:0] addr,
+  // Queue entry: descriptor bits up to D_LAST without the top bit of the
+  // four x and y fields, then the buffer address. Those fields lie within
+  // one pixel of the 16-bit input range, so their top two bits are equal.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [180:0] entry(input logic [6:0] addr,
                                          input logic last,
                                          input logic [5:0] path,
                                          input logic [2:0] depth,
                                          input logic [ID_W-1:0] id,
                                          input logic [8*BOUND_W-1:0] bound);
-    logic [184:0] value;
-    value[D_XMIN +: 8*BOUND_W] = bound;
-    value[D_ID +: ID_W] = id;
-    value[D_DEPTH +: 3] = depth;
-    value[D_PATH +: 6] = path;
-    value[D_LAST] = last;
-    value[D_LAST+1 +: 7] = addr;
-    return value;
+    return {addr, last, path, depth, id, bound[8*BOUND_W-1:D_SMIN],
+            bound[D_YMAX +: BOUND_W-1], bound[D_YMIN +: BOUND_W-1],
+            bound[D_XMAX +: BOUND_W-1], bound[D_XMIN +: BOUND_W-1]};
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // A single descriptor never ends a split pass's patch, since the pass
   // leaves a half to split, so only the whole patch's one is marked last.
@@ -341,10 +350,12 @@ module hnb_split_commit
   hnb_cg u_cg_age (.clk(clk), .enable(start), .test_enable(scan_en), .gated_clk(age_clk));
   always_ff @(posedge age_clk) begin
     for (int i = 0; i < SLOTS; i++) begin
-      if (i == int'(new_slot))
-        older_q[i] <= ~(SLOTS'(1) << i);
-      else
-        older_q[i][new_slot] <= 1'b0;
+      for (int j = 0; j < i; j++) begin
+        if (i == int'(new_slot))
+          before_q[i][j] <= 1'b1;
+        else if (j == int'(new_slot))
+          before_q[i][j] <= 1'b0;
+      end
     end
   end
 

@@ -18,10 +18,11 @@ module hnb_split_output
   // PATCH ORDER
   input  logic              head_push,         // next patch in order, first segment seg_high
   input  logic              head_eof,
+  output logic              order_room,
 
   // DESCRIPTOR QUEUE HEAD
   input  logic              queue_valid,
-  input  logic [184:0]      queue_data,        // descriptor bits 177:0, buffer address above
+  input  logic [180:0]      queue_data,        // packed descriptor bits 177:0, buffer address above
 
   // BUFFER MACROS
   output logic              write_enable,
@@ -40,6 +41,8 @@ module hnb_split_output
 );
 
   localparam int SEGMENTS = 32;
+  localparam int ORDER = 24;                   // patches started and not yet being read
+  localparam int PACKED = D_LAST - 3;          // queue entry bits below the address
   localparam logic [BOUND_W-1:0] EMPTY_MIN = 18'h1ffff;    // 131071
   localparam logic [BOUND_W-1:0] EMPTY_MAX = 18'h20000;    // -131072
 
@@ -62,12 +65,11 @@ module hnb_split_output
 
   logic [SEGMENTS-1:0] seg_free_q;
   logic [5:0]          seg_count_q;
-  logic [4:0]          seg_next [SEGMENTS];
-  logic [SEGMENTS-1:0] seg_linked_q;
+  logic [4:0]          seg_next [SEGMENTS];   // itself until the patch goes on in another
   logic [2:0]          seg_written_q [SEGMENTS]; // entries written, in address order
   logic [SEGMENTS-1:0] seg_last_q;                // holds its patch's last descriptor
-  logic [4:0]          order_seg [SEGMENTS];
-  logic                order_eof [SEGMENTS];
+  logic [4:0]          order_seg [ORDER];
+  logic                order_eof [ORDER];
   logic [4:0]          order_write_q;
   logic [4:0]          order_read_q;
   logic [5:0]          order_count_q;
@@ -110,8 +112,16 @@ module hnb_split_output
 
   // BUFFER WRITE
   assign write_enable = queue_valid;
-  assign write_addr = queue_data[D_LAST+1 +: 7];
-  assign write_data = {14'd0, queue_data[D_LAST:0]};
+  // The x and y fields come back to full width by their sign.
+  logic [PACKED-1:0] packed_desc;
+
+  assign packed_desc = queue_data[PACKED-1:0];
+  assign write_addr = queue_data[PACKED +: 7];
+  assign write_data = {14'd0, packed_desc[PACKED-1:D_SMIN-4],
+                       packed_desc[3*(BOUND_W-1)+BOUND_W-2], packed_desc[3*(BOUND_W-1) +: BOUND_W-1],
+                       packed_desc[2*(BOUND_W-1)+BOUND_W-2], packed_desc[2*(BOUND_W-1) +: BOUND_W-1],
+                       packed_desc[BOUND_W-1+BOUND_W-2], packed_desc[BOUND_W-1 +: BOUND_W-1],
+                       packed_desc[BOUND_W-2], packed_desc[0 +: BOUND_W-1]};
 
   // READER
   logic [6:0] reader_addr;
@@ -127,7 +137,7 @@ module hnb_split_output
 
   assign reader_addr = {reader_seg_q, reader_pos_q[1:0]};
   assign reader_at_end = (reader_pos_q == 3'd3);
-  assign next_linked = seg_linked_q[reader_seg_q];
+  assign next_linked = (seg_next[reader_seg_q] != reader_seg_q);
   assign can_read = reader_active_q & ~reader_pos_q[2] & (seg_written_q[reader_seg_q] > reader_pos_q)
                   & (credits_q != 5'd0) & ~eof_pending_q;
   assign read_last = seg_last_q[reader_seg_q] & (seg_written_q[reader_seg_q] == reader_pos_q + 3'd1);
@@ -136,6 +146,7 @@ module hnb_split_output
                  & ((can_read & reader_at_end & ~read_last) | reader_pos_q[2]);
   assign release_seg = finish | move_on;
   assign order_pop = (order_count_q != 6'd0) & (~reader_active_q | finish);
+  assign order_room = (order_count_q != 6'(ORDER));
   assign eof_issue = eof_pending_q & (credits_q != 5'd0);
 
   assign read_enable = can_read;
@@ -182,28 +193,37 @@ module hnb_split_output
     if (!rst_n) begin
       seg_free_q <= '1;
       seg_count_q <= 6'(SEGMENTS);
-      seg_linked_q <= '0;
     end else begin
-      if (alloc_low) begin
+      if (alloc_low)
         seg_free_q[seg_low] <= 1'b0;
-        seg_linked_q[seg_low] <= 1'b0;
-      end
-      if (alloc_high) begin
+      if (alloc_high)
         seg_free_q[seg_high] <= 1'b0;
-        seg_linked_q[seg_high] <= 1'b0;
-      end
-      if (link)
-        seg_linked_q[link_from] <= 1'b1;
       if (release_seg)
         seg_free_q[reader_seg_q] <= 1'b1;
       seg_count_q <= seg_count_q + 6'(release_seg) - 6'(alloc_low) - 6'(alloc_high);
     end
   end
 
-  logic link_clk;
-  hnb_cg u_cg_link (.clk(clk), .enable(link), .test_enable(scan_en), .gated_clk(link_clk));
-  always_ff @(posedge link_clk) begin
-    seg_next[link_from] <= seg_low;
+  // A segment points to itself when it is taken, and to the next one of
+  // its patch once that is linked. The link always comes from a segment
+  // already taken, so it never meets the start of the same segment.
+  for (genvar g = 0; g < SEGMENTS; g++) begin : g_seg_next
+    logic start_low;
+    logic start_high;
+    logic link_here;
+    logic next_clk;
+    logic [4:0] next_q;
+
+    assign start_low = alloc_low & (seg_low == 5'(g));
+    assign start_high = alloc_high & (seg_high == 5'(g));
+    assign link_here = link & (link_from == 5'(g));
+
+    hnb_cg u_cg_next (.clk(clk), .enable(start_low | start_high | link_here), .test_enable(scan_en), .gated_clk(next_clk));
+    always_ff @(posedge next_clk) begin
+      next_q <= link_here ? seg_low : 5'(g);
+    end
+
+    assign seg_next[g] = next_q;
   end
 
   // SEGMENT FILL
@@ -228,7 +248,7 @@ module hnb_split_output
       end
       if (write_enable) begin
         seg_written_q[write_addr[6:2]] <= {1'b0, write_addr[1:0]} + 3'd1;
-        seg_last_q[write_addr[6:2]] <= queue_data[D_LAST];
+        seg_last_q[write_addr[6:2]] <= packed_desc[PACKED-1];
       end
     end
   end
@@ -247,8 +267,10 @@ module hnb_split_output
       order_read_q <= '0;
       order_count_q <= '0;
     end else begin
-      order_write_q <= order_write_q + 5'(head_push);
-      order_read_q <= order_read_q + 5'(order_pop);
+      if (head_push)
+        order_write_q <= (order_write_q == 5'(ORDER - 1)) ? 5'd0 : order_write_q + 5'd1;
+      if (order_pop)
+        order_read_q <= (order_read_q == 5'(ORDER - 1)) ? 5'd0 : order_read_q + 5'd1;
       order_count_q <= order_count_q + 6'(head_push) - 6'(order_pop);
     end
   end
@@ -281,7 +303,7 @@ module hnb_split_output
       assert (!(alloc_low & ~low_found)) else $error("descriptor segment taken while none is free");
       assert (!(alloc_high & ~high_found)) else $error("descriptor segment taken while none is free");
       assert (!(alloc_low & alloc_high & (seg_low == seg_high))) else $error("one descriptor segment taken twice");
-      assert (!(head_push & (order_count_q == 6'(SEGMENTS)) & ~order_pop)) else $error("patch order queue overflow");
+      assert (!(head_push & ~order_room)) else $error("patch order queue overflow");
     end
   end
 

@@ -1,6 +1,6 @@
 // Descriptor queue in front of the buffer's write port: two pushes and one pop a cycle.
 module hnb_split_queue #(
-  parameter int WIDTH = 185,
+  parameter int WIDTH = 181,
   parameter int DEPTH = 8,
   localparam int PW = $clog2(DEPTH),
   localparam int CW = $clog2(DEPTH + 1)
@@ -29,8 +29,15 @@ module hnb_split_queue #(
   assign head_valid = (count != '0);
   assign head_data = entry[read_ptr];
   assign space = CW'(DEPTH) - count + CW'(head_valid);
-  assign write_ptr_second = write_ptr + PW'(1);
+  assign write_ptr_second = step(write_ptr, 1'b1);
   assign pushes = CW'(push_first) + CW'(push_second);
+
+  // Pointers wrap at the depth, which need not be a power of two.
+  function automatic logic [PW-1:0] step(input logic [PW-1:0] pointer, input logic by);
+    logic [PW:0] next;
+    next = {1'b0, pointer} + (PW+1)'(by);
+    return (next >= (PW+1)'(DEPTH)) ? PW'(next - (PW+1)'(DEPTH)) : PW'(next);
+  endfunction
 
   // ENTRIES
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -57,8 +64,8 @@ module hnb_split_queue #(
       read_ptr <= '0;
       count <= '0;
     end else begin
-      write_ptr <= write_ptr + PW'(pushes);
-      read_ptr <= read_ptr + PW'(head_valid);
+      write_ptr <= push_second ? step(write_ptr_second, 1'b1) : step(write_ptr, push_first);
+      read_ptr <= step(read_ptr, head_valid);
       count <= count + pushes - CW'(head_valid);
     end
   end
