@@ -6,10 +6,10 @@ source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers
 
 # LANE MACROS
-# A lane's column (block cache over tile tails) is 75.6 um, more than half the slice, so north
+# A lane's column (block cache over tile tails) is 75.6 um, about half the slice, so north
 # columns (lanes 0-3) and south columns (lanes 4-7) alternate in x. Pins face west, to the lane's logic.
 set column_first 21.6
-set column_pitch 17.928
+set column_pitch 18.576
 set row 0.27
 set core_top [expr {$slice_height - $core_margin}]
 

@@ -71,7 +71,7 @@ $(BUILD)/$(1)/timing_model.sum: FORCE $(BUILD)/$(1)/6_place.odb
 $(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/timing_model.sum
 	CORNER=$$* SDC_NO_DRIVERS=1 $(call pnr_run,$(1),timing_model_$$*) flow/timing_model.tcl
 
-flow-$(1)-views: $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_fast.lib
+flow-$(1)-views: $(BUILD)/$(1)/$(1).lef $(foreach corner,slow typical fast,$(BUILD)/$(1)/$(1)_$(corner).lib)
 endef
 
 $(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))

@@ -21,3 +21,7 @@ source $flow_dir/report.tcl
 write_placement_report $results/6_place.rpt
 
 save_stage 6_place
+
+# NETLIST
+# Taps have no function and no model, so the netlist leaves them out.
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $results/6_place.v

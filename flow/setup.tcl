@@ -28,7 +28,7 @@ if {$level eq "hanover_bin"} {
 
 proc corner_libraries {corner} {
   global platform vts macros level partitions results
-  set tag [dict get {slow SS fast FF} $corner]
+  set tag [dict get {slow SS typical TT fast FF} $corner]
   set files {}
   foreach vt $vts {
     foreach group {INVBUF SIMPLE AO OA} {
@@ -36,7 +36,7 @@ proc corner_libraries {corner} {
     }
     lappend files $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
   }
-  # The kit ships typical views only, so both corners read them (derated below).
+  # The kit ships typical views only, so every corner reads them (derated in the SDC).
   foreach macro $macros {
     lappend files $platform/lib/NLDM/$macro.lib
   }
