@@ -78,6 +78,7 @@ module hnb_split_unit_tb;
   typedef struct {
     int          id;
     bit          eof;
+    int          splits;
     logic [191:0] expected [$];
   } patch_t;
 
@@ -180,6 +181,7 @@ module hnb_split_unit_tb;
     int count;
     patch.id = id;
     patch.eof = eof;
+    patch.splits = 0;
     patch.expected = {};
     bound_of(root, b, count);
     if (count <= split_tiles) begin
@@ -192,6 +194,7 @@ module hnb_split_unit_tb;
     stack.push_back(node);
     while (stack.size() > 0) begin
       node = stack.pop_back();
+      patch.splits++;
       split_net(node.net, node.depth, low, high);
       for (int h = 0; h < 2; h++) begin
         child.net = (h == 0) ? low : high;
@@ -292,6 +295,10 @@ module hnb_split_unit_tb;
   int replays;
   int replays_queue;
   int idle_passes;
+  int whole_passes;
+  int deferred;
+  int max_order;
+  int expected_splits;
 
   always_ff @(posedge clk) begin
     cycle <= cycle + 1;
@@ -412,6 +419,12 @@ module hnb_split_unit_tb;
         replays_queue++;
       if (!dut.u_commit.pass_valid && !dut.u_commit.next_valid && first_split >= 0)
         idle_passes++;
+      if (dut.u_commit.commit && dut.u_commit.pass_whole)
+        whole_passes++;
+      if (dut.u_commit.commit && dut.u_commit.defer)
+        deferred++;
+      if (int'(dut.u_output.order_count_q) > max_order)
+        max_order = int'(dut.u_output.order_count_q);
     end
   end
 
@@ -490,13 +503,19 @@ module hnb_split_unit_tb;
     replays = 0;
     replays_queue = 0;
     idle_passes = 0;
+    whole_passes = 0;
+    deferred = 0;
+    max_order = 0;
     descriptors_seen = 0;
     eof_seen = 0;
 
     build_frame();
     total = 0;
-    foreach (expected_patches[i])
+    expected_splits = 0;
+    foreach (expected_patches[i]) begin
       total += expected_patches[i].expected.size();
+      expected_splits += expected_patches[i].splits;
+    end
     $display("test %s seed %0d: %0d patches, %0d descriptors expected", test_name, seed, patches, total);
 
     bist_en = 1'b0;
@@ -570,6 +589,19 @@ module hnb_split_unit_tb;
              splits > 0 ? real'(splits) / real'(last_split - first_split + 1) : 0.0);
     $display("replays %0d (%0d for the queue), idle contexts %0d, most queue entries %0d, most pool entries %0d",
              replays, replays_queue, idle_passes, max_queue, max_pool);
+    $display("whole-net passes %0d, descriptors kept for a later pass %0d, most patches in order %0d",
+             whole_passes, deferred, max_order);
+    // Every split pass is one node of the reference tree, and a first pass
+    // over a whole patch or a kept descriptor is not a split.
+    if (test_name != "reset" && splits != expected_splits) begin
+      $display("BENCH FAIL: %0d split passes, the reference splits %0d times", splits, expected_splits);
+      errors++;
+    end
+    if (test_name != "reset" && whole_passes != patches + deferred) begin
+      $display("BENCH FAIL: %0d whole-net passes for %0d patches and %0d kept descriptors", whole_passes, patches,
+               deferred);
+      errors++;
+    end
     if (errors == 0)
       $display("BENCH PASS");
     else
