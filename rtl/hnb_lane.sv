@@ -301,6 +301,8 @@ module hnb_lane
   logic                 l_advance;
   logic [SLOTS-1:0]     cam;
   logic [SLOTS-1:0]     l_match;
+  logic [3:0]           l_count;
+  logic                 l_closed;
   logic                 forward;
 
   always_ff @(posedge clk) begin
@@ -332,9 +334,11 @@ module hnb_lane
   logic                    a_match_clk;
   logic                    a_hit;
   logic [SLOT_W-1:0]       a_slot;
-  logic [3:0]              a_count;
+  logic [3:0]              a_count;               // fill count of the matched slot
   logic                    a_closed;
   logic [BLOCK_ADDR_W-1:0] a_block;
+  logic [BLOCK_ADDR_W-1:0] install_addr;
+  logic [3:0]              install_count;
   logic                    a_last_entry;
   logic                    a_append;
   logic                    a_drop;
@@ -347,16 +351,10 @@ module hnb_lane
   logic [SLOTS-1:0]        miss_slot;
 
   always_comb begin
-    a_count = '0;
-    a_closed = 1'b0;
     a_block = '0;
-    for (int k = 0; k < SLOTS; k++) begin
-      if (a_match[k]) begin
-        a_count = a_count | tag_count[k];
-        a_closed = a_closed | tag_closed[k];
+    for (int k = 0; k < SLOTS; k++)
+      if (a_match[k])
         a_block = a_block | tag_addr[k];
-      end
-    end
   end
 
   assign a_hit = a_match != '0;
@@ -369,8 +367,24 @@ module hnb_lane
   assign l_advance = l_valid && a_free;
   assign l_free = !l_valid || l_advance;
 
-  // A tile that fills its block this cycle goes on in the first free slot, so a lookup of the same tile is
-  // redirected there because the tags still show the old slot.
+  // The append stage keeps its own copy of the matched slot's count, which keeps the count multiplexer off the
+  // paths to the cache and to the tag updates. A lookup of the tile that is appended this cycle takes the count
+  // that the append leaves, and when that append fills the block, the slot where the tile goes on.
+  always_comb begin
+    l_count = '0;
+    l_closed = 1'b0;
+    for (int k = 0; k < SLOTS; k++) begin
+      if (cam[k]) begin
+        l_count = l_count | tag_count[k];
+        l_closed = l_closed | tag_closed[k];
+      end
+    end
+    if (a_append && l_tile == a_tile) begin
+      l_count = move ? 4'd0 : a_count + 1'b1;
+      l_closed = move ? spare_head_empty : l_closed;
+    end
+  end
+
   assign forward = move && l_tile == a_tile;
   assign l_match = forward ? free_first : cam;
 
@@ -392,8 +406,11 @@ module hnb_lane
 
   hnb_cg u_cg_a_match (.clk(clk), .enable(l_advance || install), .test_enable(scan_en), .gated_clk(a_match_clk));
 
-  always_ff @(posedge a_match_clk)
+  always_ff @(posedge a_match_clk) begin
     a_match <= install ? miss_slot : l_match;
+    a_count <= install ? install_count : l_count;
+    a_closed <= install ? install_count[3] : l_closed;
+  end
 
   // TAIL PORT
   logic                    tcmd_valid;
@@ -667,8 +684,6 @@ module hnb_lane
   end
 
   // TAG UPDATES
-  logic [BLOCK_ADDR_W-1:0] install_addr;
-  logic [3:0]              install_count;
   logic [BLOCK_ADDR_W-1:0] move_addr;
 
   assign install_addr = miss_word[31:6];
@@ -1069,6 +1084,8 @@ module hnb_lane
   write_to_filling_slot: assert property (@(posedge clk) disable iff (clear) a_append |-> (a_match & fill_slots) == a_match);
   read_from_reading_slot: assert property (@(posedge clk) disable iff (clear) read_issue |-> read_slots[issue_slot]);
   match_onehot: assert property (@(posedge clk) disable iff (clear) a_valid |-> $onehot0(a_match));
+  count_copy_current: assert property (@(posedge clk) disable iff (clear)
+    (a_valid && a_hit) |-> (a_count == tag_count[a_slot] && a_closed == tag_closed[a_slot]));
   one_filling_slot_per_tile: assert property (@(posedge clk) disable iff (clear) l_valid |-> $onehot0(cam));
   tail_port_single: assert property (@(posedge clk) disable iff (clear) !(tcmd_valid && miss_read));
   spare_no_overflow: assert property (@(posedge clk) disable iff (clear) !(spare_push && !move && spare_count == 2'd2));
