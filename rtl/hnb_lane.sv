@@ -322,7 +322,7 @@ module hnb_lane
   end
 
   for (genvar k = 0; k < SLOTS; k++) begin : g_cam
-    assign cam[k] = fill_slots[k] && tag_tile[k] == l_tile;
+    assign cam[k] = fill_slots[k] && !victim[k] && tag_tile[k] == l_tile;
   end
 
   // APPEND STAGE
@@ -472,6 +472,9 @@ module hnb_lane
   logic [SLOTS-1:0]        class_empty;
   logic [SLOTS-1:0]        class_beats;
   logic [SLOTS-1:0]        victim_q;
+  logic [SLOTS-1:0]        victim_pick;
+  logic                    evict_q;
+  logic [SLOTS-1:0]        evict_slot_q;
   logic [SLOTS-1:0]        victim;
   logic                    want_slot;
   logic                    evict;
@@ -504,9 +507,23 @@ module hnb_lane
       victim_q <= first_one(candidates);
   end
 
-  assign victim = victim_q & fill_slots & ~a_exclude;
+  assign victim_pick = victim_q & fill_slots & ~a_exclude;
   assign want_slot = a_valid && !miss_wait && free_none && (!a_hit || (!a_closed && a_last_entry));
-  assign evict = (want_slot || state == S_FLUSH) && victim != '0;
+  // An eviction is decided in one cycle and carried out in the next, on its victim if that is still filling and not
+  // the append stage's slot. A lookup in the cycle of the eviction ignores the victim, so its entry misses and
+  // reads the tail that the eviction writes.
+  always_ff @(posedge clk) begin
+    if (clear)
+      evict_q <= 1'b0;
+    else
+      evict_q <= (want_slot || state == S_FLUSH) && victim_pick != '0;
+  end
+
+  always_ff @(posedge clk)
+    evict_slot_q <= victim_pick;
+
+  assign victim = evict_q ? evict_slot_q & fill_slots & ~a_exclude : '0;
+  assign evict = victim != '0;
 
   always_comb begin
     v_tile = '0;

@@ -301,12 +301,13 @@ module hnb_slice
   end
 
   // MBIST FAIL BITS
-  logic [15:0] fail_bits;
+  localparam int FAIL_BITS = LANES * (TAILS + 1);
+
+  logic [FAIL_BITS-1:0] fail_bits;
 
   // Lane l's cache and first tail macro are bits 2l and 2l + 1, and with four lanes the second tail macros follow
-  // from bit 8.
+  // from bit 8. Bits above the macros are tied low.
   always_comb begin
-    fail_bits = '0;
     for (int l = 0; l < LANES; l++) begin
       fail_bits[2*l] = lane_fail[l][0];
       fail_bits[2*l+1] = lane_fail[l][1];
@@ -317,9 +318,13 @@ module hnb_slice
 
   always_ff @(posedge core_clk) begin
     if (!rst_q)
-      bist_fail <= '0;
+      bist_fail[FAIL_BITS-1:0] <= '0;
     else
-      bist_fail <= fail_bits;
+      bist_fail[FAIL_BITS-1:0] <= fail_bits;
+  end
+
+  if (FAIL_BITS < 16) begin : g_fail_tie
+    assign bist_fail[15:FAIL_BITS] = '0;
   end
 
   // SCAN
