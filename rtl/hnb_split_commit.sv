@@ -61,6 +61,7 @@ module hnb_split_commit
 
   localparam int SLOTS = 8;
   localparam int POOL = 64;
+  localparam int QUEUE_LOW = 2;                // free queue entries at which new patches go first
 
   // Position of the lowest set bit of eight, of which bit 7 needs no look.
   function automatic logic [2:0] first_of_eight(input logic [6:0] bits);
@@ -210,7 +211,7 @@ module hnb_split_commit
   assign replay = pass_valid & ~commit;
   assign push = commit & ~pass_whole & (kids == 2'd2);
   assign free_context = ~pass_valid | (commit & (kids == 2'd0));
-  assign pop = free_context & any_pending;
+  assign pop = free_context & any_pending & ~start_first;
   assign work_after = work + 7'(kids) - 7'd1;
   assign done = commit & (work_after == 7'd0);
 
@@ -229,7 +230,15 @@ module hnb_split_commit
   assign patch_seg_ok = (seg_left >= (any_busy ? 6'd2 : 6'd1));
   assign free_slots = ~busy_q | (done ? SLOTS'(1) << pass_slot : '0);
   assign new_slot = first_of_eight(free_slots[6:0]);
-  assign start = free_context & ~any_pending & patch_valid & (|free_slots) & patch_seg_ok & order_room;
+  // While the descriptor queue is nearly full, a free context starts a new
+  // patch ahead of a pending half, since a first pass over a large patch
+  // gives no descriptor and a pending half near the leaves often gives two.
+  logic start_ok;
+  logic start_first;
+
+  assign start_ok = patch_valid & (|free_slots) & patch_seg_ok & order_room;
+  assign start_first = start_ok & (queue_space <= SPACE_W'(QUEUE_LOW));
+  assign start = free_context & (~any_pending | start_first) & start_ok;
   assign patch_take = start;
 
   // DESCRIPTORS
