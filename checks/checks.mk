@@ -2,46 +2,69 @@
 # Floorplan, placement and scan targets, read from each level's DEF by the open tool.
 
 CHECK_LEVELS := hnb_split hnb_slice hanover_bin
+PENDING_LIST := signoff/pending
 check_run = PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) DEF=$(2) \
   PARTITION_LEFS="$(3)" $(4) openroad -exit -no_splash $(5)
 partition_lefs := $(BUILD)/hnb_split/hnb_split.lef $(BUILD)/hnb_slice/hnb_slice.lef
+abstract := ABSTRACT=$(BUILD)/hnb_slice/hnb_slice.lef
 
-.PHONY: check-layout check-floorplan check-place check-scan check-cases
+# One check on every level. A check counts only when it ends with its own summary line, so a
+# crash, a missing file or a time-out fails it even where no FAIL line was printed.
+# $(1) check, $(2) stage DEF, $(3) extra environment
+define check_levels
+status=0; for level in $(CHECK_LEVELS); do \
+  log=$(BUILD)/$$level/check_$(1).log; \
+  timeout 600 env $(call check_run,$$level,$(BUILD)/$$level/$(2).def,$(partition_lefs),$(3),checks/$(1).tcl) \
+    > $$log 2>&1 || status=1; \
+  grep -E '^(pass|pending|FAIL)' $$log; \
+  grep -q "^checked $$level $(1):" $$log || { echo "FAIL $$level: the $(1) check did not run to its end"; tail -3 $$log; status=1; }; \
+done
+endef
+
+.PHONY: check-layout check-flow check-floorplan check-place check-scan check-cases
 check-layout: check-floorplan check-place check-scan
 
 check-floorplan:
-	@status=0; for level in $(CHECK_LEVELS); do \
-	  $(call check_run,$$level,$(BUILD)/$$level/2_pdn.def,$(partition_lefs),ABSTRACT=$(BUILD)/hnb_slice/hnb_slice.lef,checks/floorplan.tcl) \
-	    > $(BUILD)/$$level/check_floorplan.log 2>&1 || status=1; \
-	  grep -E '^(pass|FAIL)' $(BUILD)/$$level/check_floorplan.log || { tail -3 $(BUILD)/$$level/check_floorplan.log; status=1; }; \
-	done; exit $$status
+	@$(call check_levels,floorplan,2_pdn,$(abstract)); exit $$status
 
 check-place:
-	@status=0; for level in $(CHECK_LEVELS); do \
-	  $(call check_run,$$level,$(BUILD)/$$level/6_place.def,$(partition_lefs),FIGURES=$(BUILD)/$$level/slvt.txt,checks/place.tcl) \
-	    > $(BUILD)/$$level/check_place.log 2>&1 || status=1; \
-	  grep -E '^(pass|FAIL)' $(BUILD)/$$level/check_place.log || { tail -3 $(BUILD)/$$level/check_place.log; status=1; }; \
-	done; \
+	@rm -f $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/slvt.txt); $(call check_levels,place,6_place,FIGURES=$(BUILD)/$$level/slvt.txt); \
 	tclsh checks/slvt_total.tcl $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/slvt.txt) || status=1; \
 	exit $$status
 
 check-scan:
-	@status=0; for level in $(CHECK_LEVELS); do \
-	  $(call check_run,$$level,$(BUILD)/$$level/6_place.def,$(partition_lefs),,checks/scan.tcl) \
-	    > $(BUILD)/$$level/check_scan.log 2>&1 || status=1; \
-	  grep -E '^(pass|FAIL)' $(BUILD)/$$level/check_scan.log || { tail -3 $(BUILD)/$$level/check_scan.log; status=1; }; \
-	done; exit $$status
+	@$(call check_levels,scan,6_place,); exit $$status
 
-# Each check must fail on its bad input in tests/cases.
+# CI: every check on the placed design of every level. Misses listed in the pending list are
+# printed as pending; any other miss fails.
+check-flow:
+	@rm -f $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/slvt.txt); status_all=0; \
+	echo "== floorplan"; $(call check_levels,floorplan,6_place,$(abstract) PENDING=$(PENDING_LIST)); [ $$status = 0 ] || status_all=1; \
+	echo "== place"; $(call check_levels,place,6_place,FIGURES=$(BUILD)/$$level/slvt.txt PENDING=$(PENDING_LIST)); [ $$status = 0 ] || status_all=1; \
+	PENDING=$(PENDING_LIST) tclsh checks/slvt_total.tcl $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/slvt.txt) || status_all=1; \
+	echo "== scan"; $(call check_levels,scan,6_place,PENDING=$(PENDING_LIST)); [ $$status = 0 ] || status_all=1; \
+	exit $$status_all
+
+# Each check must fail on its bad input in tests/cases. The pending case lists the slice's
+# utilization miss, so only its unlisted misses (SLVT, slack) may fail it.
 check-cases:
 	@status=0; \
-	for spec in hnb_slice:slice_floorplan/2_pdn.def:floorplan hanover_bin:top_channel/2_pdn.def:floorplan \
-	            hnb_slice:slice_place/6_place.def:place hnb_split:split_scan/6_place.def:scan; do \
-	  level=$${spec%%:*}; rest=$${spec#*:}; file=$${rest%%:*}; check=$${rest#*:}; \
-	  if $(call check_run,$$level,tests/cases/$$file,tests/cases/top_channel/partitions.lef,ABSTRACT=tests/cases/slice_floorplan/hnb_slice.lef,checks/$$check.tcl) \
+	for spec in hnb_slice:slice_floorplan/2_pdn.def:floorplan:none hanover_bin:top_channel/2_pdn.def:floorplan:none \
+	            hnb_slice:slice_place/6_place.def:place:none hnb_split:split_scan/6_place.def:scan:none \
+	            hnb_slice:slice_place/6_place.def:place:place_pending/pending; do \
+	  level=$${spec%%:*}; rest=$${spec#*:}; file=$${rest%%:*}; rest=$${rest#*:}; check=$${rest%%:*}; list=$${rest#*:}; \
+	  pending=; [ $$list = none ] || pending=PENDING=tests/cases/$$list; \
+	  if env $$pending $(call check_run,$$level,tests/cases/$$file,tests/cases/top_channel/partitions.lef,ABSTRACT=tests/cases/slice_floorplan/hnb_slice.lef,checks/$$check.tcl) \
 	      > $(BUILD)/case.log 2>&1; then \
-	    echo "MISSED $$check on tests/cases/$$file"; status=1; \
+	    echo "MISSED $$check on tests/cases/$$file ($$list)"; status=1; \
+	  elif ! grep -q "^checked $$level $$check:" $(BUILD)/case.log; then \
+	    echo "BROKEN $$check on tests/cases/$$file: did not run to its end"; tail -3 $(BUILD)/case.log; status=1; \
 	  else \
-	    echo "failed as expected: $$check on tests/cases/$$file"; grep "^FAIL" $(BUILD)/case.log | head -4; \
+	    echo "failed as expected: $$check on tests/cases/$$file ($$list)"; grep -E "^(FAIL|pending)" $(BUILD)/case.log | head -6; \
 	  fi; \
-	done; exit $$status
+	done; \
+	grep -q '^pending hnb_slice place-utilization-hnb_slice' $(BUILD)/case.log \
+	  || { echo "MISSED the pending utilization row on tests/cases/slice_place"; status=1; }; \
+	grep -q '^FAIL hnb_slice place-slvt-hnb_slice' $(BUILD)/case.log \
+	  || { echo "MISSED the unlisted SLVT miss beside the pending list"; status=1; }; \
+	exit $$status

@@ -3,12 +3,35 @@ set level $::env(LEVEL)
 set def_file $::env(DEF)
 set partition_lefs [expr {[info exists ::env(PARTITION_LEFS)] ? $::env(PARTITION_LEFS) : ""}]
 set failures 0
+set pending_misses 0
 
-proc fail {message} {
-  global failures level
+# PENDING MISSES
+# A miss whose key (check-item-level) stands in the pending list is reported but does not fail.
+# Keys with a colon belong to sign-off and are not ours.
+set pending {}
+if {[info exists ::env(PENDING)]} {
+  set in [open $::env(PENDING)]
+  while {[gets $in line] >= 0} {
+    set key [lindex [split [string trim $line]] 0]
+    if {$key eq "" || [string match #* $key] || [string first : $key] >= 0} {
+      continue
+    }
+    dict set pending $key [string trim [string range [string trim $line] [string length $key] end]]
+  }
+  close $in
+}
+
+proc fail {item message} {
+  global failures pending_misses level check pending
+  set key $check-$item-$level
+  if {[dict exists $pending $key]} {
+    incr pending_misses
+    puts "pending $level $key: $message (listed: [dict get $pending $key])"
+    return
+  }
   incr failures
   if {$failures <= 20} {
-    puts "FAIL $level: $message"
+    puts "FAIL $level $key: $message"
   } elseif {$failures == 21} {
     puts "FAIL $level: further failures not shown"
   }
@@ -19,10 +42,11 @@ proc pass {message} {
   puts "pass $level: $message"
 }
 
+# The last line tells the caller that the check ran to its end.
 proc finish {} {
-  global failures level
+  global failures pending_misses level check
+  puts "checked $level $check: $failures failed, $pending_misses pending"
   if {$failures} {
-    puts "$level: $failures check(s) failed"
     exit 1
   }
   exit 0

@@ -1,3 +1,4 @@
+set check floorplan
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] targets.tcl]
 
@@ -10,13 +11,13 @@ set height [um [$die dy]]
 if {$level eq "hanover_bin"} {
   set ratio [expr {$width / $height}]
   if {abs($ratio - 1.4) > 0.01} {
-    fail [format "die %.3f x %.3f is %.3f:1, not 1.4:1" $width $height $ratio]
+    fail outline [format "die %.3f x %.3f is %.3f:1, not 1.4:1" $width $height $ratio]
   } else {
     pass [format "die %.3f x %.3f, %.3f:1" $width $height $ratio]
   }
 } else {
   if {![on_grid $height $row_grid] || ![on_grid $width $width_grid]} {
-    fail [format "outline %.3f x %.3f off the %.2f um grid in y or the %.3f um grid in x" $width $height $row_grid $width_grid]
+    fail outline [format "outline %.3f x %.3f off the %.2f um grid in y or the %.3f um grid in x" $width $height $row_grid $width_grid]
   } else {
     pass [format "outline %.3f x %.3f on grid" $width $height]
   }
@@ -29,11 +30,11 @@ foreach inst $placed {
   set box [$inst getBBox]
   if {[$box xMin] < [$core xMin] && $level ne "hanover_bin" || [$box xMin] < [$die xMin] || [$box yMin] < [$die yMin]
       || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
-    fail "[$inst getName] lies outside the die or core"
+    fail macros "[$inst getName] lies outside the die or core"
     set legal 0
   }
   if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
-    fail "[$inst getName] is not fixed ([$inst getPlacementStatus])"
+    fail macros "[$inst getName] is not fixed ([$inst getPlacementStatus])"
     set legal 0
   }
 }
@@ -42,7 +43,7 @@ for {set i 0} {$i < [llength $placed]} {incr i} {
   for {set j [expr {$i + 1}]} {$j < [llength $placed]} {incr j} {
     set b [[lindex $placed $j] getBBox]
     if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
-      fail "[[lindex $placed $i] getName] overlaps [[lindex $placed $j] getName]"
+      fail macros "[[lindex $placed $i] getName] overlaps [[lindex $placed $j] getName]"
       set legal 0
     }
   }
@@ -63,7 +64,7 @@ set orientation_ok 1
 switch $level {
   hnb_slice {
     if {[llength $placed] != 16} {
-      fail "[llength $placed] macros, 16 expected"
+      fail orientation "[llength $placed] macros, 16 expected"
       set orientation_ok 0
     }
     set columns {}
@@ -71,28 +72,28 @@ switch $level {
       set box [$inst getBBox]
       set lane [lane_of $inst]
       if {$lane < 0} {
-        fail "[$inst getName] belongs to no lane"
+        fail orientation "[$inst getName] belongs to no lane"
         set orientation_ok 0
         continue
       }
       if {[$inst getOrient] ne "R0"} {
-        fail "[$inst getName] is [$inst getOrient]; its pins must face west (R0)"
+        fail orientation "[$inst getName] is [$inst getOrient]; its pins must face west (R0)"
         set orientation_ok 0
       }
       dict lappend columns $lane $box
       if {$lane < 4 && [um [expr {[$core yMax] - [$box yMax]}]] > 1.0 && [[$inst getMaster] getName] eq "fakeregfile_128x64"} {
-        fail "[$inst getName] of north lane $lane is not at the north edge"
+        fail orientation "[$inst getName] of north lane $lane is not at the north edge"
         set orientation_ok 0
       }
       if {$lane >= 4 && [um [expr {[$box yMin] - [$core yMin]}]] > 1.0 && [[$inst getMaster] getName] eq "fakeram7_256x32"} {
-        fail "[$inst getName] of south lane $lane is not at the south edge"
+        fail orientation "[$inst getName] of south lane $lane is not at the south edge"
         set orientation_ok 0
       }
     }
     dict for {lane boxes} $columns {
       set xs [lsort -unique [lmap box $boxes {$box xMin}]]
       if {[llength $xs] != 1} {
-        fail "lane $lane macros are not in one column"
+        fail orientation "lane $lane macros are not in one column"
         set orientation_ok 0
       }
     }
@@ -104,7 +105,7 @@ switch $level {
         set a [lindex [dict get $columns $north] 0]
         set b [lindex [dict get $columns $south] 0]
         if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax]} {
-          fail "north column of lane $north and south column of lane $south share x"
+          fail orientation "north column of lane $north and south column of lane $south share x"
           set orientation_ok 0
         }
       }
@@ -116,13 +117,13 @@ switch $level {
       set master [[$inst getMaster] getName]
       if {$master eq "fakeram7_64x256"} {
         if {[$inst getOrient] ne "R0" || [um [expr {[$core xMax] - [$box xMax]}]] > 1.0} {
-          fail "[$inst getName] must stand at the east side, pins facing west (R0)"
+          fail orientation "[$inst getName] must stand at the east side, pins facing west (R0)"
           set orientation_ok 0
         }
       } elseif {$master eq "fakeregfile_128x64"} {
         set mid [expr {([$die yMin] + [$die yMax]) / 2}]
         if {[$inst getOrient] ne "MY" || abs(([$box yMin] + [$box yMax]) / 2 - $mid) > [expr {60 * $dbu}]} {
-          fail "[$inst getName] must face the descriptor output (MY) within 60 um of the east middle"
+          fail orientation "[$inst getName] must face the descriptor output (MY) within 60 um of the east middle"
           set orientation_ok 0
         }
       }
@@ -131,11 +132,11 @@ switch $level {
   hanover_bin {
     foreach inst $placed {
       if {[$inst getOrient] ne "R0"} {
-        fail "[$inst getName] is [$inst getOrient], not R0"
+        fail orientation "[$inst getName] is [$inst getOrient], not R0"
         set orientation_ok 0
       }
       if {![on_grid [um [[$inst getBBox] yMin]] $row_grid]} {
-        fail "[$inst getName] origin y [um [[$inst getBBox] yMin]] is off the $row_grid um grid"
+        fail orientation "[$inst getName] origin y [um [[$inst getBBox] yMin]] is off the $row_grid um grid"
         set orientation_ok 0
       }
     }
@@ -159,7 +160,7 @@ foreach inst [$block getInsts] {
         && [$cell yMin] < [$box yMax] + $margin && [$box yMin] - $margin < [$cell yMax]} {
       incr intruders
       if {$intruders <= 5} {
-        fail "[$inst getName] lies within $keepout um of a macro"
+        fail keepout "[$inst getName] lies within $keepout um of a macro"
       }
     }
   }
@@ -206,7 +207,7 @@ if {$level eq "hanover_bin"} {
         set gap [expr {$gap - $strip_width}]
       }
       if {$gap > $limit + 1e-6} {
-        fail [format "channel %s of %s is %.3f um" $side [$inst getName] $gap]
+        fail channel [format "channel %s of %s is %.3f um" $side [$inst getName] $gap]
       }
       set widest [expr {max($widest, $gap)}]
     }
@@ -249,7 +250,7 @@ foreach bterm [$block getBTerms] {
   lassign $rule side window
   set pins [$bterm getBPins]
   if {[llength $pins] == 0} {
-    fail "$name has no pin"
+    fail pins "$name has no pin"
     incr misplaced
     continue
   }
@@ -266,7 +267,7 @@ foreach bterm [$block getBTerms] {
   if {!$ok} {
     incr misplaced
     if {$misplaced <= 5} {
-      fail "$name is not on the $side edge[expr {$window > 0 ? " within $window um of its middle" : ""}]"
+      fail pins "$name is not on the $side edge[expr {$window > 0 ? " within $window um of its middle" : ""}]"
     }
   }
 }
@@ -277,7 +278,7 @@ if {$misplaced == 0} {
 # ROUTING LAYERS
 set settings [file join [file dirname $def_file] settings.txt]
 if {![file exists $settings]} {
-  fail "no settings record $settings"
+  fail layers "no settings record $settings"
 } else {
   set record [open $settings]
   set layers ""
@@ -289,7 +290,7 @@ if {![file exists $settings]} {
   close $record
   set top [lindex [split $layers -] end]
   if {$top ne [dict get $signal_top_layer $level]} {
-    fail "signals route up to '$top', [dict get $signal_top_layer $level] expected"
+    fail layers "signals route up to '$top', [dict get $signal_top_layer $level] expected"
   } else {
     pass "signals route up to $top"
   }
@@ -310,11 +311,11 @@ foreach net [$block getNets] {
 set highest [lindex [lsort -dictionary [dict keys $supply_seen]] end]
 foreach layer [dict get $supply_layers $level] {
   if {![dict exists $supply_seen $layer]} {
-    fail "no supply straps on $layer"
+    fail supply "no supply straps on $layer"
   }
 }
 if {$highest ne [lindex [dict get $supply_layers $level] end]} {
-  fail "supply reaches $highest, [lindex [dict get $supply_layers $level] end] expected"
+  fail supply "supply reaches $highest, [lindex [dict get $supply_layers $level] end] expected"
 } else {
   pass "supply straps on [dict get $supply_layers $level]"
 }
@@ -359,7 +360,7 @@ if {$level eq "hnb_slice"} {
     }
   }
   if {$open != $tracks || $intruded} {
-    fail "$open of $tracks reserved M6 tracks blocked for the partition, $intruded supply wires on them"
+    fail reserved "$open of $tracks reserved M6 tracks blocked for the partition, $intruded supply wires on them"
   } else {
     pass "$tracks reserved M6 tracks blocked here and free of supply wires"
   }
@@ -368,7 +369,7 @@ if {$level eq "hnb_slice"} {
 # RESERVED M6 TRACKS IN THE ABSTRACT
 if {$level eq "hnb_slice" && [info exists ::env(ABSTRACT)]} {
   if {![file exists $::env(ABSTRACT)]} {
-    fail "no abstract $::env(ABSTRACT)"
+    fail abstract "no abstract $::env(ABSTRACT)"
   } else {
     set in [open $::env(ABSTRACT)]
     set layer ""
@@ -393,7 +394,7 @@ if {$level eq "hnb_slice" && [info exists ::env(ABSTRACT)]} {
     }
     close $in
     if {$shapes == 0 || $blocked} {
-      fail "abstract has $shapes M6 shapes, $blocked of them on or beside a reserved track"
+      fail abstract "abstract has $shapes M6 shapes, $blocked of them on or beside a reserved track"
     } else {
       pass "abstract leaves every reserved M6 track open ($shapes M6 shapes)"
     }

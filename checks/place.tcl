@@ -1,3 +1,4 @@
+set check place
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] targets.tcl]
 
@@ -27,7 +28,7 @@ set utilization [expr {100.0 * $used / $core_area}]
 if {[dict exists $utilization_target $level]} {
   set target [dict get $utilization_target $level]
   if {abs($utilization - $target) > $utilization_band} {
-    fail [format "utilization %.2f%%, target %.0f%% within %.0f points" $utilization $target $utilization_band]
+    fail utilization [format "utilization %.2f%%, target %.0f%% within %.0f points" $utilization $target $utilization_band]
   } else {
     pass [format "utilization %.2f%% (target %.0f%%)" $utilization $target]
   }
@@ -35,14 +36,35 @@ if {[dict exists $utilization_target $level]} {
 
 # SLVT SHARE
 if {$cells == 0} {
-  fail "no standard cells"
+  fail slvt "no standard cells"
 } else {
   set share [expr {100.0 * $slvt / $cells}]
   if {$share > $slvt_max_pct} {
-    fail [format "SLVT on %.2f%% of %d cells" $share $cells]
+    fail slvt [format "SLVT on %.2f%% of %d cells" $share $cells]
   } else {
     pass [format "SLVT on %.2f%% of %d cells" $share $cells]
   }
+}
+
+# PLACED SLACK
+# Setup at the slow corner, as the placement step reported it beside its layout.
+set report_file [file join [file dirname $def_file] 6_place.rpt]
+set wns ""
+if {[file exists $report_file]} {
+  set in [open $report_file]
+  while {[gets $in line] >= 0} {
+    if {[lindex $line 0] eq "setup_wns_ns"} {
+      set wns [lindex $line 1]
+    }
+  }
+  close $in
+}
+if {![string is double -strict $wns]} {
+  fail slack "no setup slack in $report_file"
+} elseif {$wns < 0} {
+  fail slack [format "setup slack %.4f ns at the slow corner" $wns]
+} else {
+  pass [format "setup slack %.4f ns at the slow corner" $wns]
 }
 
 # Figures for the share over all levels.

@@ -1,3 +1,4 @@
+set check scan
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] targets.tcl]
 
@@ -7,7 +8,7 @@ dict for {name count} $chains {
   incr total [expr {$count * [dict get $copies $name]}]
 }
 if {$total != $chains_total} {
-  fail "levels hold $total chains, $chains_total expected"
+  fail count "levels hold $total chains, $chains_total expected"
 }
 
 # CLOCK OF A FLOP
@@ -57,7 +58,7 @@ foreach inst [$block getInsts] {
   if {[string match SDF* $name]} {
     dict set scan_flops [$inst getName] 0
     if {![from_scan_en [[$inst findITerm SE] getNet]]} {
-      fail "[$inst getName] SE is not driven by scan_en"
+      fail enable "[$inst getName] SE is not driven by scan_en"
     }
   } elseif {[regexp {^(DFF|DHL|DLL)} $name]} {
     incr plain
@@ -66,10 +67,10 @@ foreach inst [$block getInsts] {
   }
 }
 if {$plain} {
-  fail "$plain sequential cells without scan"
+  fail plain "$plain sequential cells without scan"
 }
 if {$loose_gates} {
-  fail "$loose_gates clock gates with SE off scan_en"
+  fail gates "$loose_gates clock gates with SE off scan_en"
 } else {
   pass "clock gates take their test enable from scan_en"
 }
@@ -82,7 +83,7 @@ for {set k 0} {$k < $expected} {incr k} {
   set in [$block findBTerm "scan_in\[$k\]"]
   set out [$block findBTerm "scan_out\[$k\]"]
   if {$in eq "NULL" || $out eq "NULL"} {
-    fail "chain $k has no scan_in or scan_out port"
+    fail chains "chain $k has no scan_in or scan_out port"
     continue
   }
   set net [$in getNet]
@@ -98,7 +99,7 @@ for {set k 0} {$k < $expected} {incr k} {
         incr inversions $through
       } elseif {$iterm ne "port" && $pin eq "SI" && [dict exists $scan_flops [[$iterm getInst] getName]]} {
         if {$next ne ""} {
-          fail "chain $k forks at [$net getName]"
+          fail chains "chain $k forks at [$net getName]"
         }
         set next [$iterm getInst]
         set next_through $through
@@ -114,16 +115,16 @@ for {set k 0} {$k < $expected} {incr k} {
   }
   dict set inverted $k [expr {$inversions % 2 ? "yes" : "no"}]
   if {!$ended} {
-    fail "chain $k from scan_in\[$k\] does not reach scan_out\[$k\] (broken after [llength $chain] flops)"
+    fail chains "chain $k from scan_in\[$k\] does not reach scan_out\[$k\] (broken after [llength $chain] flops)"
   }
   if {[llength $chain] > $chain_max} {
-    fail "chain $k holds [llength $chain] flops, more than $chain_max"
+    fail chains "chain $k holds [llength $chain] flops, more than $chain_max"
   }
   dict set traced $k $chain
 }
 set left [llength [lsearch -all [dict values $scan_flops] 0]]
 if {$left} {
-  fail "$left scan flops are on no chain"
+  fail chains "$left scan flops are on no chain"
 }
 
 # CLOCKS ON CHAINS
@@ -132,7 +133,7 @@ if {$level eq "hanover_bin"} {
     foreach inst $chain {
       set root [clock_root $inst]
       if {($k == $lite_chain) != ($root eq "lite_clk")} {
-        fail "chain $k holds [$inst getName] on [expr {$root eq "" ? "no clock" : $root}]"
+        fail clocks "chain $k holds [$inst getName] on [expr {$root eq "" ? "no clock" : $root}]"
         break
       }
     }
@@ -142,7 +143,7 @@ if {$level eq "hanover_bin"} {
 # CHAIN LIST
 set list_file [file join [file dirname $def_file] scan_chains.txt]
 if {![file exists $list_file]} {
-  fail "no chain list $list_file"
+  fail list "no chain list $list_file"
 } else {
   set listed 0
   set in [open $list_file]
@@ -153,7 +154,7 @@ if {![file exists $list_file]} {
     lassign $line k scan_in scan_out length inverts first last
     incr listed
     if {![dict exists $traced $k]} {
-      fail "chain list names chain $k, which the layout lacks"
+      fail list "chain list names chain $k, which the layout lacks"
       continue
     }
     set chain [dict get $traced $k]
@@ -161,12 +162,12 @@ if {![file exists $list_file]} {
     set last_name [string map {\\ ""} [[lindex $chain end] getName]]
     if {$length != [llength $chain] || $first ne $first_name || $last ne $last_name
         || $inverts ne [dict get $inverted $k]} {
-      fail "chain list row $k ($length, $first .. $last, $inverts) differs from the layout ([llength $chain])"
+      fail list "chain list row $k ($length, $first .. $last, $inverts) differs from the layout ([llength $chain])"
     }
   }
   close $in
   if {$listed != $expected} {
-    fail "chain list holds $listed chains, $expected expected"
+    fail list "chain list holds $listed chains, $expected expected"
   }
 }
 

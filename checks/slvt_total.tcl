@@ -26,7 +26,13 @@ foreach level [dict keys $copies] {
 }
 set share [expr {100.0 * $slvt / $cells}]
 if {$share > $slvt_max_pct} {
-  puts [format "FAIL all: SLVT on %.2f%% of %d cells" $share $cells]
-  exit 1
+  set listed 0
+  if {[info exists ::env(PENDING)]} {
+    set in [open $::env(PENDING)]
+    set listed [regexp -line {^place-slvt-all\s} [read $in]]
+    close $in
+  }
+  puts [format "%s all place-slvt-all: SLVT on %.2f%% of %d cells" [expr {$listed ? "pending" : "FAIL"}] $share $cells]
+  exit [expr {!$listed}]
 }
 puts [format "pass all: SLVT on %.2f%% of %d cells" $share $cells]
