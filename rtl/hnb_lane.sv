@@ -471,6 +471,9 @@ module hnb_lane
   logic [SLOTS-1:0]        candidates;
   logic [SLOTS-1:0]        class_empty;
   logic [SLOTS-1:0]        class_beats;
+  logic [SLOTS-1:0]        candidates_q;
+  logic [SLOTS-1:0]        class_empty_q;
+  logic [SLOTS-1:0]        class_beats_q;
   logic [SLOTS-1:0]        victim_q;
   logic [SLOTS-1:0]        victim_pick;
   logic                    evict_q;
@@ -495,16 +498,25 @@ module hnb_lane
     assign class_beats[k] = candidates[k] && tag_install[k][1:0] == 2'd0 && tag_count[k][1:0] == 2'd0;
   end
 
-  // Victims are chosen a cycle ahead to keep the tag-to-macro path short, and are checked again when used.
+  // Victims are classed in one cycle and chosen in the next, which keeps both steps short. A choice is checked
+  // again when it is used, since the tags may have moved on.
   always_ff @(posedge clk) begin
-    if (clear)
+    if (clear) begin
+      candidates_q <= '0;
+      class_empty_q <= '0;
+      class_beats_q <= '0;
       victim_q <= '0;
-    else if (class_empty != '0)
-      victim_q <= first_one(class_empty);
-    else if (class_beats != '0)
-      victim_q <= first_one(class_beats);
-    else
-      victim_q <= first_one(candidates);
+    end else begin
+      candidates_q <= candidates;
+      class_empty_q <= class_empty;
+      class_beats_q <= class_beats;
+      if (class_empty_q != '0)
+        victim_q <= first_one(class_empty_q);
+      else if (class_beats_q != '0)
+        victim_q <= first_one(class_beats_q);
+      else
+        victim_q <= first_one(candidates_q);
+    end
   end
 
   assign victim_pick = victim_q & fill_slots & ~a_exclude;

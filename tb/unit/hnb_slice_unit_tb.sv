@@ -516,6 +516,9 @@ module hnb_slice_unit_tb;
 
     void'($value$plusargs("descriptors=%d", descriptors));
     void'($value$plusargs("region=%d", region_tiles));
+    void'($value$plusargs("pop=%d", pop_percent));
+    void'($value$plusargs("grant=%d", grant_percent));
+    void'($value$plusargs("pool=%d", pool_blocks));
     void'($value$plusargs("box=%d", max_box));
     repeat (20) @(posedge core_clk) #0.2;
     $display("reset released at cycle %0d", cycle);
