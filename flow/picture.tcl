@@ -16,7 +16,21 @@ if {$level eq "hanover_bin"} {
 }
 read_def $results/6_place.def
 
-# Supply wires hide the cells at this scale, so they are left out.
-save_image -width 800 \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $results/${level}_place.png
+# A partition is drawn at 0.2 um a pixel, the least at which the viewer still draws single cells;
+# the top's longer side is 800 pixels. Supply wires hide the cells at this scale, so they are left out.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set resolution 0.2
+if {$level eq "hanover_bin"} {
+  set resolution [expr {max([$die dx], [$die dy]) / double([$block getDbUnitsPerMicron]) / 800.0}]
+}
+set options {-display_option {Nets/Power false} -display_option {Nets/Ground false}}
+
+# At the top the partitions are outlines only, and its own cells are too small to see in the
+# channels, so a placement density map of 4 um bins is laid over them.
+if {$level eq "hanover_bin"} {
+  gui::set_heatmap Placement GridX 4
+  gui::set_heatmap Placement GridY 4
+  lappend options -display_option {{Heat Maps/Placement Density} true}
+}
+save_image -resolution $resolution {*}$options $results/${level}_place.png

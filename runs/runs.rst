@@ -3,8 +3,10 @@ Runs
 
 Slack is setup at the slow corner in ns; hold is before the clock tree and
 unrepaired. Overflow is the global placer's final density overflow. Area is
-standard-cell area in um2 without macros; cells exclude taps. Runs 2 and 3 are
-on development netlists of the partitions (see the first placement record).
+standard-cell area in um2 with taps and without macros, and cells exclude
+taps. Runs 2 and 3 are on development netlists of the partitions (see the
+first placement record). From run 5 on, every level runs on its synthesized
+netlist, and runs 7 on use the outlines of the floorplan sizes record.
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +61,79 @@ on development netlists of the partitions (see the first placement record).
      - 5,045
      - 24,499
      - first placement
+   * - 5
+     - ``hnb_split``
+     - placement, old outline
+     - +0.049
+     - 0
+     - -0.010
+     - 0.100
+     - 10,422
+     - 69,964
+     - real netlists
+   * - 6
+     - ``hnb_slice``
+     - placement, old outline
+     - +0.068
+     - 0
+     - -0.010
+     - 0.099
+     - 10,176
+     - 52,975
+     - real netlists
+   * - 7
+     - ``hnb_split``
+     - placement
+     - +0.051
+     - 0
+     - -0.010
+     - 0.099
+     - 10,465
+     - 70,103
+     - floorplan sizes
+   * - 8
+     - ``hnb_slice``
+     - placement
+     - +0.065
+     - 0
+     - -0.010
+     - 0.099
+     - 10,260
+     - 52,837
+     - floorplan sizes
+   * - 9
+     - ``hnb_split``
+     - placement
+     - +0.056
+     - 0
+     - -0.010
+     - 0.099
+     - 10,208
+     - 68,315
+     - real netlists
+   * - 10
+     - ``hnb_slice``
+     - placement
+     - +0.106
+     - 0
+     - -0.010
+     - 0.099
+     - 10,346
+     - 53,160
+     - real netlists
+   * - 11
+     - ``hanover_bin``
+     - placement
+     - +0.089
+     - 0
+     - -0.008
+     - 0.100
+     - 5,085
+     - 24,669
+     - real netlists
 
 Placement pictures: ``hnb_split_place.png``, ``hnb_slice_place.png`` and
 ``hanover_bin_place.png``, drawn by the open tool from each level's placed
-DEF (runs 2 to 4).
+DEF (runs 9 to 11) by ``flow/picture.tcl``. The top's picture lays a
+placement density map over its channels and strip, in which the partitions
+show as full blocks.
