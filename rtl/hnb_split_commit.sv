@@ -269,8 +269,8 @@ module hnb_split_commit
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // A single descriptor never ends a split pass's patch, since the pass
-  // leaves a half to split, so only the whole patch's one is marked last.
+  // A split pass that writes one descriptor keeps the other half, so only
+  // its second descriptor or a whole net's one can end the patch.
   assign desc_whole = entry(addr_first, done, pass_path, pass_depth, slot_id[pass_slot], pass_bound_low);
   assign desc_low = entry(addr_first, 1'b0, path_low, child_depth, slot_id[pass_slot], pass_bound_low);
   assign desc_high_first = entry(addr_first, 1'b0, path_high, child_depth, slot_id[pass_slot], pass_bound_high);
