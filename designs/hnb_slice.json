@@ -98,6 +98,13 @@
         "tb/hnb_fault_pkg.sv",
         "tb/macros/fakeregfile_128x64.sv"
       ]
+    },
+    {
+      "name": "fakeram7_64x256",
+      "model": [
+        "tb/hnb_fault_pkg.sv",
+        "tb/macros/fakeram7_64x256.sv"
+      ]
     }
   ],
   "platform": "asap7",

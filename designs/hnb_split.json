@@ -98,6 +98,13 @@
         "tb/hnb_fault_pkg.sv",
         "tb/macros/fakeregfile_128x64.sv"
       ]
+    },
+    {
+      "name": "fakeram7_256x32",
+      "model": [
+        "tb/hnb_fault_pkg.sv",
+        "tb/macros/fakeram7_256x32.sv"
+      ]
     }
   ],
   "platform": "asap7",

@@ -38,6 +38,11 @@ model = ["tb/hnb_fault_pkg.sv", "tb/macros/fakeram7_256x32.sv"]
 name = "fakeregfile_128x64"
 model = ["tb/hnb_fault_pkg.sv", "tb/macros/fakeregfile_128x64.sv"]
 
+# The testbench runs the whole block, so the split's pool macro needs its model here too.
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/hnb_fault_pkg.sv", "tb/macros/fakeram7_64x256.sv"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

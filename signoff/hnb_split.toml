@@ -38,6 +38,11 @@ model = ["tb/hnb_fault_pkg.sv", "tb/macros/fakeram7_64x256.sv"]
 name = "fakeregfile_128x64"
 model = ["tb/hnb_fault_pkg.sv", "tb/macros/fakeregfile_128x64.sv"]
 
+# The testbench runs the whole block, so the slices' tail macro needs its model here too.
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/hnb_fault_pkg.sv", "tb/macros/fakeram7_256x32.sv"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
