@@ -53,25 +53,39 @@ Data flow
 Split partition
 ~~~~~~~~~~~~~~~
 
-- Patches enter an input register and an input evaluator, which bounds the
-  whole patch and counts its tiles. A patch whose count is at most
-  ``SPLIT_TILES`` becomes one descriptor at once.
-- Each patch holds one of eight slots, kept in arrival order. A slot is freed on
-  its patch's last descriptor, before the descriptors drain.
+- Patches enter an input register and a one-entry skid, so that
+  ``patch_ready`` comes from a register.
+- There is no separate input evaluator. A new patch takes a context of the
+  split loop, and its first pass treats the whole control net as its low half,
+  so the loop's own bound logic gives the patch's octagon and tile count. A
+  patch whose count is at most ``SPLIT_TILES`` writes its one descriptor in that
+  pass. Any other patch runs again as the depth-0 split. We chose this because
+  a separate evaluator cost 1,836 flops and the longest path of the partition,
+  and the split must fit its eight scan chains of 1,600 flops.
+- A new patch takes any free slot of eight. The slots' age is kept in a small
+  order matrix, so a patch that stays long in the loop does not hold up
+  younger ones. A slot is freed on its patch's last descriptor, before the
+  descriptors drain.
 - The split loop is an eight-stage pipeline with eight contexts. A context
   carries one sub-patch, and every pass splits it. The pass decides both halves,
   then keeps one half that needs splitting and pushes the other, or takes new
   work. New work is the pending half of the oldest patch that has one, else a
-  new patch.
+  new patch. When two or fewer entries of the second-descriptor queue are free,
+  a free context starts a new patch ahead of a pending half, since a new patch
+  makes no second descriptor in its first passes.
 - Pending halves go to a pool of 64 entries of 768 bits in the three
   ``fakeram7_64x256``, one last-in first-out list per patch. Coordinates are
-  kept in signed 16.8.
+  kept in signed 16.8. Beside each entry, flops keep only its path and list
+  link: the depth follows from the path, and a patch's first pending half links
+  to itself.
 - Descriptors go to a 128-entry buffer in the three ``fakeregfile_128x64``,
-  shared as chained segments in patch order. A younger patch takes a segment
-  only while two are free, so the oldest patch can always write.
-- A pass reserves room for all its descriptors before it writes any, and
-  otherwise stays in its context (R17). A pass that makes two descriptors puts
-  the second into a queue of about eight entries (R18).
+  shared as chained segments of four entries in patch order. A younger patch
+  takes a segment only while two are free, so the oldest patch can always
+  write.
+- A pass reserves room for all its descriptors before it writes any (R17). A
+  pass that makes two descriptors puts the second into a queue of seven entries
+  (R18). A pass that finds room for only one writes the low half and keeps the
+  high half as a whole net, which writes its descriptor on a later pass.
 - The output sends one descriptor a cycle from the oldest patch.
 
 Bin slice
