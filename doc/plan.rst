@@ -79,9 +79,12 @@ Split partition
   link: the depth follows from the path, and a patch's first pending half links
   to itself.
 - Descriptors go to a 128-entry buffer in the three ``fakeregfile_128x64``,
-  shared as chained segments of four entries in patch order. A younger patch
-  takes a segment only while two are free, so the oldest patch can always
-  write.
+  shared as chained segments of four entries. A patch takes its first segment
+  when it starts, in accept order, and a 24-entry order queue keeps these first
+  segments. The output follows each patch's chain and then the next entry of
+  the order queue, so patch order holds after a slot has been freed and reused.
+  A start waits while the order queue is full. A younger patch takes a segment
+  only while two are free, so the oldest patch can always write.
 - A pass reserves room for all its descriptors before it writes any (R17). A
   pass that makes two descriptors puts the second into a queue of seven entries
   (R18). A pass that finds room for only one writes the low half and keeps the
