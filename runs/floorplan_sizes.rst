@@ -167,6 +167,9 @@ its pins in both halves.
 Outcome
 -------
 
-The final netlists placed in these outlines (runs 9 and 10) at 60.9% (split)
-and 58.7% (slice). With 5% growth to routing that gives 62.9% and 60.7%. The
-routed figures are not measured yet, since the flow stops at placement.
+The latest netlists placed in these outlines at 60.8% (split, run 12) and
+59.5% (slice, run 13). With 5% growth to routing that gives 62.8% and 61.5%.
+The routed figures are not measured yet, since the flow stops at placement.
+The split has shed 338 flops and the slice gained 688 since runs 5 and 6,
+and both still fit, so we keep the outlines until routing shows the real
+growth.

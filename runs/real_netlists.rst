@@ -15,7 +15,9 @@ had been drawn from the plan's estimates. Their cell areas set the new
 outlines (see the floorplan sizes record), and runs 7 and 8 placed the same
 netlists in them. Runs 9 to 11 are on the netlists synthesized from the RTL
 at the commit that fits the split in 12,400 flops, with the top's
-partition views taken from runs 9 and 10.
+partition views taken from runs 9 and 10. Runs 12 to 14 repeat them after
+the slice's eviction and fill-count changes (17,717 flops) and the split's
+new-patch priority landed.
 
 Results
 -------
@@ -95,9 +97,36 @@ Results
      - (blocks)
      - 2.6%
      - 1,324 of 8
+   * - 12
+     - ``hnb_split``
+     - new
+     - +0.055
+     - 0
+     - 67,218
+     - 60.8%
+     - 20.1%
+     - 1,550 of 8
+   * - 13
+     - ``hnb_slice``
+     - new
+     - +0.053
+     - 0
+     - 54,409
+     - 59.5%
+     - 1.1%
+     - 1,477 of 12
+   * - 14
+     - ``hanover_bin``
+     - new
+     - +0.060
+     - 0
+     - 24,879
+     - (blocks)
+     - 3.7%
+     - 1,324 of 8
 
-Over all levels, with the slice counted four times, SLVT is on 5.4% of
-305,624 cells (run 9 to 11). Synthesis reported worst slacks of -118 ps in
+Over all levels, with the slice counted four times, SLVT is on 5.42% of
+309,733 cells (runs 12 to 14). Synthesis reported worst slacks of -118 ps in
 both partitions, by its own wire estimate and before any repair. Placement
 repair closed them without touching the RTL, at a cost of 4.3% (split) and
 3.6% (slice) in cell area in runs 5 and 6.
@@ -107,55 +136,65 @@ Worst paths
 
 Every level has positive slack, so no path is handed back to the RTL. The
 worst ones, from ``6_place.rpt`` and a full path report of the placed
-database:
+database of run 9:
 
 ::
 
    hnb_split (run 9)
    0.0561 u_loop.derive_ends[199]$_DFF_P_/QN -> u_loop.reduce_low[243]$_DFF_P_/D  (u_loop -> u_loop)
-   0.0563 u_loop.derive_points[866]$_DFF_P_/QN -> u_loop.reduce_low[205]$_DFF_P_/D  (u_loop -> u_loop)
+   hnb_split (run 12)
+   0.0549 u_loop.decide_rows[528]$_DFF_P_/QN -> u_pool1.g_64x256.u_mem/wd_in[246]  (u_loop -> u_pool1.g_64x256)
+   0.0615 u_loop.entry_rows[384]$_DFF_P_/QN -> u_loop.derive_points[550]$_DFF_P_/D  (u_loop -> u_loop)
    hnb_slice (run 10)
    0.1062 g_lane[0].u_lane.state[1]$_DFFE_PP_/QN -> u_grant.count[3]$_DFF_P_/D  (g_lane[0].u_lane -> u_grant)
-   0.1120 g_lane[0].u_lane.queue_read$_DFFE_PP_/QN -> g_lane[0].u_lane.queue_count[1]$_DFF_P_/D
+   hnb_slice (run 13)
+   0.0528 g_lane[0].u_lane.a_valid$_SDFFE_PP0P_/QN -> g_lane[0].u_lane.tag_state[3][1]$_SDFFE_PP0P_/D  (g_lane[0].u_lane -> g_lane[0].u_lane)
+   0.0617 g_lane[5].u_lane.a_match[13]$_DFF_P_/QN -> g_lane[5].u_lane.a_count[2]$_DFF_P_/D  (g_lane[5].u_lane -> g_lane[5].u_lane)
    hanover_bin (run 11)
    0.0889 u_regs.u_pool_base.q[3]$_DFF_P_/QN -> u_alloc.u_pointer.q[0]$_DFF_P_/D  (u_regs.u_pool_base -> u_alloc.u_pointer)
-   0.1008 u_slice3/scan_out[1] -> scan_out[53]
+   hanover_bin (run 14)
+   0.0603 g_slice_port[0].u_flush_queue.commit_ptr[1]$_DFF_P_/QN -> u_axi.u_aw.u_out.q[2]$_DFF_P_/D  (g_slice_port[0].u_flush_queue -> u_axi.u_aw.u_out)
 
 - In the split the tightest paths stay inside the split loop
-  (``hnb_split_loop``), from the derive stage's registers to the reduce
-  stage's octagon bounds: 24 cells and 835 ps of the 922 ps that remain after
-  uncertainty, with a run of two majority cells and six AO22x cells that is
-  the comparator chain of the reduction. It is the path to watch when the
-  clock tree adds skew.
-- In the slice the worst path runs from a lane's state register
-  (``hnb_lane``) to the grant counter (``hnb_slice_grant``) across the
-  slice, which the west-edge pins pull the grant logic toward.
-- At the top the worst path is the allocator's bump pointer loading
-  ``POOL_BASE`` from the register file.
+  (``hnb_split_loop``). In run 9 it ran from the derive stage's registers to
+  the reduce stage's octagon bounds: 24 cells and 835 ps of the 922 ps that
+  remain after uncertainty, with two majority cells and six AO22x cells of
+  the reduction's comparator chain. In run 12 the loop's decide stage to the
+  write data of the pending-half pool leads, by 6 ps. Both have about 55 ps
+  left for the clock tree's skew.
+- In the slice the worst path of run 13 stays inside one lane
+  (``hnb_lane``), from the append stage's valid to a tag's state, after the
+  eviction change added a cycle of victim classing.
+- At the top the worst path of run 14 runs from slice 0's flush queue
+  (``hnb_top_flush_queue``, placed at x = 272.8 um in the channel east of
+  ``u_slice0``) to the AXI4 address output register (``hnb_top_axi_master``,
+  at x = 451.9 um beside the east strip), 200 um apart along the wire's two
+  directions, across ``u_slice1``. The floorplan fixes both ends (slice 0's flush
+  pins, the AXI4 pins on the die's east edge), so this wire stays. If the
+  tree eats its 60 ps, the fix belongs in the RTL: a register stage between
+  the west slices' flush queues and the arbiter.
 
-In run 5 the split's worst paths ended on the pool macros' write data
-(``u_loop.decide_rows`` to ``u_pool0`` ``wd_in``). At 87% utilization the
-loop's cells crowded the west of the macros. In the new outline (run 7) that
-path kept 0.051 ns and fell behind loop-internal paths by run 9.
+In run 5 the split's worst paths also ended on the pool macros' write data
+(``u_loop.decide_rows`` to ``u_pool0`` ``wd_in``), at 87% utilization. In the
+new outline (run 7) that path kept 0.051 ns.
 
 Checks
 ------
 
-``make check-flow`` passes on runs 9 to 11 with one pending miss: the split's
-placed utilization of 60.91% lies 3.09 points under the routed target of
-64%. The outline leaves 5% of the placed cell area for the clock tree and
-hold repair, which would give about 62.9%. The row stands in the pending list
+``make check-flow`` passes on runs 12 to 14 with one pending miss: the
+split's placed utilization of 60.80% lies 3.2 points under the routed target
+of 64%. The outline leaves 5% of the placed cell area for the clock tree and
+hold repair, which would give about 62.8%. The row stands in the pending list
 until the routed figure is measured. ``make check-cases`` shows every check
 failing on its bad input, including the pending-list case.
 
 ``make equiv-ci`` proves the placed netlist of every level (``6_place.v``,
 scan chains stitched, ``scan_en`` held at 0) equal to the RTL: exit 0 on all
-three.
+three (runs 9 to 11, and again on runs 12 to 14).
 
 Not yet done
 ------------
 
 - The clock tree, hold repair, routing and the routed utilization.
 - Static IR drop, and the top's use of the reserved M6 tracks.
-- The slack above rests on ideal clocks. The split's loop paths have about
-  56 ps of margin to absorb the tree's skew.
+- The slack above rests on ideal clocks and placement parasitics.

@@ -131,9 +131,39 @@ netlist, and runs 7 on use the outlines of the floorplan sizes record.
      - 5,085
      - 24,669
      - real netlists
+   * - 12
+     - ``hnb_split``
+     - placement
+     - +0.055
+     - 0
+     - -0.010
+     - 0.099
+     - 10,178
+     - 67,218
+     - real netlists
+   * - 13
+     - ``hnb_slice``
+     - placement
+     - +0.053
+     - 0
+     - -0.011
+     - 0.099
+     - 10,569
+     - 54,409
+     - real netlists
+   * - 14
+     - ``hanover_bin``
+     - placement
+     - +0.060
+     - 0
+     - -0.008
+     - 0.100
+     - 5,095
+     - 24,879
+     - real netlists
 
 Placement pictures: ``hnb_split_place.png``, ``hnb_slice_place.png`` and
 ``hanover_bin_place.png``, drawn by the open tool from each level's placed
-DEF (runs 9 to 11) by ``flow/picture.tcl``. The top's picture lays a
+DEF (runs 12 to 14) by ``flow/picture.tcl``. The top's picture lays a
 placement density map over its channels and strip, in which the partitions
 show as full blocks.
