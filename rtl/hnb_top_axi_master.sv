@@ -40,7 +40,9 @@ module hnb_top_axi_master
 );
 
   localparam int MAX_OUTSTANDING = 32;
-  localparam int ORDER_DEPTH = 4;
+  localparam int ORDER_DEPTH = 8;
+  localparam int ORDER_PTR_W = $clog2(ORDER_DEPTH);
+  localparam int ORDER_COUNT_W = $clog2(ORDER_DEPTH + 1);
   localparam int AW_W = 2 + BEAT_ADDR_W + 1;
   localparam int W_W = BEAT_W + 32 + 1;
 
@@ -60,14 +62,14 @@ module hnb_top_axi_master
   logic                   b_fire;
 
   logic [3:0]             order [ORDER_DEPTH];   // slice, two beats, marker
-  logic [1:0]             order_write;
-  logic [1:0]             order_read;
-  logic [2:0]             order_count;
+  logic [ORDER_PTR_W-1:0] order_write;
+  logic [ORDER_PTR_W-1:0] order_read;
+  logic [ORDER_COUNT_W-1:0] order_count;
   logic [1:0]             order_slice;
   logic                   order_two;
   logic                   order_eof;
   logic                   second_beat;
-  logic [2:0]             aw_ahead;               // addresses accepted, data not started
+  logic [ORDER_COUNT_W-1:0] aw_ahead;             // addresses accepted, data not started
   logic                   w_in_ready;
   logic                   w_move;
   logic                   w_last;
@@ -92,7 +94,7 @@ module hnb_top_axi_master
     end
   end
 
-  assign can_commit = aw_in_ready & (order_count < 3'(ORDER_DEPTH)) & (outstanding < 6'(MAX_OUTSTANDING));
+  assign can_commit = aw_in_ready & (order_count < ORDER_COUNT_W'(ORDER_DEPTH)) & (outstanding < 6'(MAX_OUTSTANDING));
   assign commit_any = can_commit & any_ready;
   assign commit_burst = commit_any & ~head_eof[winner_index];
 
@@ -133,7 +135,7 @@ module hnb_top_axi_master
     hnb_top_dreg #(.WIDTH(4)) u_entry (
       .clk    (clk),
       .scan_en(scan_en),
-      .load   (commit_any && order_write == 2'(i)),
+      .load   (commit_any && order_write == ORDER_PTR_W'(i)),
       .d      ({winner_index, head_two[winner_index], head_eof[winner_index]}),
       .q      (order[i])
     );
@@ -144,7 +146,7 @@ module hnb_top_axi_master
   // DATA CHANNEL
   // A burst's first beat waits until its address has been accepted.
   assign w_first = ~second_beat & ~order_eof;
-  assign w_move = (order_count != 3'd0) & w_in_ready & (~w_first | (aw_ahead != 3'd0));
+  assign w_move = (order_count != '0) & w_in_ready & (~w_first | (aw_ahead != '0));
   assign w_last = order_eof | (second_beat == order_two);
 
   always_comb begin
@@ -173,13 +175,13 @@ module hnb_top_axi_master
       aw_ahead <= '0;
     end else begin
       if (commit_any)
-        order_write <= order_write + 2'd1;
+        order_write <= order_write + 1'b1;
       if (w_move && w_last)
-        order_read <= order_read + 2'd1;
-      order_count <= order_count + {2'd0, commit_any} - {2'd0, w_move & w_last};
+        order_read <= order_read + 1'b1;
+      order_count <= order_count + ORDER_COUNT_W'(commit_any) - ORDER_COUNT_W'(w_move & w_last);
       if (w_move)
         second_beat <= ~w_last;
-      aw_ahead <= aw_ahead + {2'd0, aw_fire} - {2'd0, w_move & w_first};
+      aw_ahead <= aw_ahead + ORDER_COUNT_W'(aw_fire) - ORDER_COUNT_W'(w_move & w_first);
     end
   end
 
@@ -217,8 +219,10 @@ module hnb_top_axi_master
   // CHECKS
   a_outstanding: assert property (@(posedge clk) disable iff (!rst_n) outstanding <= 6'(MAX_OUTSTANDING))
     else $error("more than 32 bursts outstanding");
-  a_order_fifo: assert property (@(posedge clk) disable iff (!rst_n) order_count <= 3'(ORDER_DEPTH))
+  a_order_fifo: assert property (@(posedge clk) disable iff (!rst_n) order_count <= ORDER_COUNT_W'(ORDER_DEPTH))
     else $error("burst order queue overflow");
+  a_address_ahead: assert property (@(posedge clk) disable iff (!rst_n) aw_ahead <= order_count)
+    else $error("more addresses accepted ahead of their data than bursts in the order queue");
   a_no_stray_response: assert property (@(posedge clk) disable iff (!rst_n) b_fire |-> (outstanding != 6'd0))
     else $error("write response without an outstanding burst");
 
