@@ -95,9 +95,10 @@ Each slice sends 256-bit beats (``flush_addr`` holds address bits 31:5,
 ``flush_strb`` whole 8-byte entries) through one top register beside its east
 pins into a 4-entry queue per slice at the top. The slice starts with 4
 credits, and the top pulses ``flush_credit`` from a register when it pops an
-entry. An entry is popped once its burst's address has been accepted, so the
-loop (slice counter, slice output, top pin register, queue, address handshake,
-pop, top credit, slice credit input) is about 9 cycles. One slice alone can
+entry. An entry is popped when its beat moves into the W output register, two
+cycles after its burst's address handshake, so the loop (slice counter, slice
+output, top pin register, queue, address handshake, pop, top credit, slice
+credit input) is about 9 cycles. One slice alone can
 therefore send 4 beats in 9 cycles, and three slices with beats keep the AXI4
 write port busy. Eight
 entries per slice would cost about 5,000 more flops at the top, more than its
