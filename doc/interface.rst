@@ -568,6 +568,11 @@ OR of the fail bits. A run takes at most 10,000 cycles.
      - ``u_slice<s>.g_lane[l].u_lane.u_tail``, tile tails of lane l of slice s
      - ``fakeram7_256x32``
 
+The numbers above are those of the design as built, with eight lanes a
+slice. With ``LANES`` = 4 a slice has 12 macros: bit 2 l of its fail bits is
+the cache of lane l, bit 2 l + 1 its first tail macro, and bit 8 + l its second
+tail macro (``g_lane[l].u_lane.g_tail_odd.u_tail``). Bits 12 to 15 are zero.
+
 Each wrapper holds its macro as ``u_mem``, inside a generate block named after
 the macro's size in the single-port wrappers (``u_pool0.g_64x256.u_mem``).
 

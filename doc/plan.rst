@@ -102,6 +102,12 @@ Bin slice
   position, count, state). Read-out writes only the positions from install to
   count. A slot is free again only after its last read, and a lane keeps two
   spare block addresses.
+- A block that fills when no slot is free evicts another filling block, as a
+  miss does, so a lane never waits for a slot that only its own appends could
+  free (R29). Read-out of a block starts only after its last write has landed
+  (R30).
+- A lane leaves reset between frames and holds no spare. The allocator grants
+  nothing before the first frame start (R35).
 - The flush arbiter merges the lanes' beats into one stream to the top.
 
 Top
