@@ -172,4 +172,8 @@ The latest netlists placed in these outlines at 60.8% (split, run 12) and
 The routed figures are not measured yet, since the flow stops at placement.
 The split has shed 338 flops and the slice gained 688 since runs 5 and 6,
 and both still fit, so we keep the outlines until routing shows the real
-growth.
+growth. The split now sits at the low side of its band: its routed figure
+reaches 62% only if the clock tree and hold repair add at least 3.0% to its
+cell area. Each 0.432 um step of the split's width moves its utilization by
+about 0.3 points, so a narrower split is the first correction once its
+routed figure is known.
