@@ -17,7 +17,10 @@ netlists in them. Runs 9 to 11 are on the netlists synthesized from the RTL
 at the commit that fits the split in 12,400 flops, with the top's
 partition views taken from runs 9 and 10. Runs 12 to 14 repeat them after
 the slice's eviction and fill-count changes (17,717 flops) and the split's
-new-patch priority landed.
+new-patch priority landed. Run 15 reran the top alone after its AXI4
+master's burst order queue was deepened to eight bursts (18,593 cells and
+9,374 flops in synthesis). The partitions' netlists were unchanged, so their
+stage checksums kept runs 12 and 13.
 
 Results
 -------
@@ -124,9 +127,18 @@ Results
      - (blocks)
      - 3.7%
      - 1,324 of 8
+   * - 15
+     - ``hanover_bin``
+     - new
+     - +0.099
+     - 0
+     - 24,817
+     - (blocks)
+     - 2.3%
+     - 1,327 of 8
 
-Over all levels, with the slice counted four times, SLVT is on 5.42% of
-309,733 cells (runs 12 to 14). Synthesis reported worst slacks of -118 ps in
+Over all levels, with the slice counted four times, SLVT is on 5.31% of
+309,671 cells (runs 12, 13 and 15). Synthesis reported worst slacks of -118 ps in
 both partitions, by its own wire estimate and before any repair. Placement
 repair closed them without touching the RTL, at a cost of 4.3% (split) and
 3.6% (slice) in cell area in runs 5 and 6.
@@ -154,6 +166,9 @@ database of run 9:
    0.0889 u_regs.u_pool_base.q[3]$_DFF_P_/QN -> u_alloc.u_pointer.q[0]$_DFF_P_/D  (u_regs.u_pool_base -> u_alloc.u_pointer)
    hanover_bin (run 14)
    0.0603 g_slice_port[0].u_flush_queue.commit_ptr[1]$_DFF_P_/QN -> u_axi.u_aw.u_out.q[2]$_DFF_P_/D  (g_slice_port[0].u_flush_queue -> u_axi.u_aw.u_out)
+   hanover_bin (run 15)
+   0.0992 u_slice3/scan_out[2] -> scan_out[54]  ((level) -> (level))
+   0.1007 scan_in[41] -> u_slice2/scan_in[1]  ((level) -> (level))
 
 - In the split the tightest paths stay inside the split loop
   (``hnb_split_loop``). In run 9 it ran from the derive stage's registers to
@@ -172,7 +187,9 @@ database of run 9:
   directions, across ``u_slice1``. The floorplan fixes both ends (slice 0's flush
   pins, the AXI4 pins on the die's east edge), so this wire stays. If the
   tree eats its 60 ps, the fix belongs in the RTL: a register stage between
-  the west slices' flush queues and the arbiter.
+  the west slices' flush queues and the arbiter. In run 15, with the AXI4
+  master's new burst order queue, this path no longer leads, and the worst
+  paths are the scan ports, which the functional SDC holds to 0.48 ns.
 
 In run 5 the split's worst paths also ended on the pool macros' write data
 (``u_loop.decide_rows`` to ``u_pool0`` ``wd_in``), at 87% utilization. In the
@@ -181,7 +198,7 @@ new outline (run 7) that path kept 0.051 ns.
 Checks
 ------
 
-``make check-flow`` passes on runs 12 to 14 with one pending miss: the
+``make check-flow`` passes on runs 12, 13 and 15 with one pending miss: the
 split's placed utilization of 60.80% lies 3.2 points under the routed target
 of 64%. The outline leaves 5% of the placed cell area for the clock tree and
 hold repair, which would give about 62.8%. The row stands in the pending list
@@ -190,7 +207,12 @@ failing on its bad input, including the pending-list case.
 
 ``make equiv-ci`` proves the placed netlist of every level (``6_place.v``,
 scan chains stitched, ``scan_en`` held at 0) equal to the RTL: exit 0 on all
-three (runs 9 to 11, and again on runs 12 to 14).
+three (runs 9 to 11, runs 12 to 14, and runs 12, 13 and 15).
+
+``signoff run --early`` accepts the placed DEF of every level, one level at a
+time: SIGNOFF PARTIAL with lock, placement (taps), sdc, constrained and
+exceptions passed, on ``hnb_split`` (run 9, 78,501 timed endpoints),
+``hnb_slice`` (run 13, 111,820) and ``hanover_bin`` (run 15, 63,181).
 
 Not yet done
 ------------

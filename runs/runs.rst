@@ -161,9 +161,19 @@ netlist, and runs 7 on use the outlines of the floorplan sizes record.
      - 5,095
      - 24,879
      - real netlists
+   * - 15
+     - ``hanover_bin``
+     - placement
+     - +0.099
+     - 0
+     - -0.008
+     - 0.100
+     - 5,115
+     - 24,817
+     - real netlists
 
 Placement pictures: ``hnb_split_place.png``, ``hnb_slice_place.png`` and
 ``hanover_bin_place.png``, drawn by the open tool from each level's placed
-DEF (runs 12 to 14) by ``flow/picture.tcl``. The top's picture lays a
+DEF (runs 12, 13 and 15) by ``flow/picture.tcl``. The top's picture lays a
 placement density map over its channels and strip, in which the partitions
 show as full blocks.
