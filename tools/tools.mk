@@ -64,3 +64,4 @@ equiv-ci:
 	  $(MAKE) --no-print-directory equiv-$$level EQUIV_NETLIST=$$netlist || status=1; \
 	done; \
 	exit $$status
+include tools/checks.mk

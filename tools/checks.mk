@@ -1,0 +1,5 @@
+# NETLIST SIMULATION FOR THE CHECKS
+# Four-state and zero-delay: the netlist starts from X and the cells' specify blocks are off.
+# $(1) file list, $(2) testbench module, $(3) log
+SIM4_TIMEOUT ?= 900
+sim4_netlist = timeout $(SIM4_TIMEOUT) $(SIM4) sim -f $(1) --top $(2) -nospecify --threads 3 -I checks > $(3) 2>&1
