@@ -68,3 +68,47 @@ check-cases:
 	grep -q '^FAIL hnb_slice place-slvt-hnb_slice' $(BUILD)/case.log \
 	  || { echo "MISSED the unlisted SLVT miss beside the pending list"; status=1; }; \
 	exit $$status
+
+# NETLIST SIMULATION
+# Scan shift through every chain, and a four-state reset, on the latest flow netlist of each
+# level with the kit's cell models. The top links in the partitions' netlists.
+NETSIM_DIR := $(BUILD)/checks
+NETSIM_CELLS := $(NETSIM_DIR)/cells
+latest_netlist = $(lastword $(shell ls -v $(BUILD)/$(1)/[0-9]*_*.v 2>/dev/null))
+top_partitions = u_split 8 "$(call latest_netlist,hnb_split)" $(BUILD)/hnb_split/scan_chains.txt \
+  $(foreach s,0 1 2 3,u_slice$(s) $(shell echo $$((16 + 12 * $(s)))) "$(call latest_netlist,hnb_slice)" $(BUILD)/hnb_slice/scan_chains.txt)
+level_netlists = "$(call latest_netlist,$(1))" $(if $(filter hanover_bin,$(1)),"$(call latest_netlist,hnb_split)" "$(call latest_netlist,hnb_slice)")
+
+# The kit models only the RVT cells. Copies under the LVT and SLVT names are made at run time.
+$(NETSIM_CELLS)/cells.f:
+	@mkdir -p $(NETSIM_CELLS)
+	@for vt in R L SL; do for file in $(ASAP7_PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v; do \
+	  sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" -e "s/\baltos_/altos_$${vt}_/g" $$file \
+	    > $(NETSIM_CELLS)/$${vt}_$$(basename $$file); \
+	done; done
+	@{ echo tb/hnb_fault_pkg.sv; ls tb/macros/fake*.sv $(NETSIM_CELLS)/*.v; } > $@
+
+# $(1) check, $(2) level, $(3) extra arguments of the testbench writer
+define netlist_check
+  dir=$(NETSIM_DIR)/$(2); mkdir -p $$dir; rm -f $$dir/$(1)*; \
+  if ! tclsh checks/$(1).tcl $$dir/$(1)_tb.sv $(2) "$(call latest_netlist,$(2))" $(3) > $$dir/$(1)_tb.log 2>&1; then \
+    echo "FAIL $(2) $(1): no testbench"; cat $$dir/$(1)_tb.log; status=1; \
+  else \
+    sed 's/^/$(2): /' $$dir/$(1)_tb.log; \
+    { cat $(NETSIM_CELLS)/cells.f; for file in $(call level_netlists,$(2)); do echo $$file; done; echo $$dir/$(1)_tb.sv; } > $$dir/$(1).f; \
+    $(call sim4_netlist,$$dir/$(1).f,$(1)_tb,$$dir/$(1).log) || status=1; \
+    grep -E '^(FAIL|$(subst _, ,$(1)):)' $$dir/$(1).log | sed 's/^/$(2): /'; \
+    grep -q '^$(subst _, ,$(1)): .* 0 failed' $$dir/$(1).log && ! grep -q '^FAIL' $$dir/$(1).log \
+      || { echo "FAIL $(2) $(1): see $$dir/$(1).log"; tail -3 $$dir/$(1).log; status=1; }; \
+  fi
+endef
+
+.PHONY: check-scan-shift check-reset-x $(addprefix check-scan-shift-,$(CHECK_LEVELS)) $(addprefix check-reset-x-,$(CHECK_LEVELS))
+check-scan-shift: $(addprefix check-scan-shift-,$(CHECK_LEVELS))
+check-reset-x: $(addprefix check-reset-x-,$(CHECK_LEVELS))
+
+$(addprefix check-scan-shift-,$(CHECK_LEVELS)): check-scan-shift-%: $(NETSIM_CELLS)/cells.f
+	@status=0; $(call netlist_check,scan_shift,$*,$(BUILD)/$*/scan_chains.txt $(if $(filter hanover_bin,$*),$(top_partitions))); exit $$status
+
+$(addprefix check-reset-x-,$(CHECK_LEVELS)): check-reset-x-%: $(NETSIM_CELLS)/cells.f
+	@status=0; $(call netlist_check,reset_x,$*,); exit $$status
