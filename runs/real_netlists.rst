@@ -211,7 +211,7 @@ three (runs 9 to 11, runs 12 to 14, and runs 12, 13 and 15).
 
 ``signoff run --early`` accepts the placed DEF of every level, one level at a
 time: SIGNOFF PARTIAL with lock, placement (taps), sdc, constrained and
-exceptions passed, on ``hnb_split`` (run 9, 78,501 timed endpoints),
+exceptions passed, on ``hnb_split`` (runs 9 and 12, 78,501 timed endpoints),
 ``hnb_slice`` (run 13, 111,820) and ``hanover_bin`` (run 15, 63,181).
 
 Not yet done
