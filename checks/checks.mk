@@ -81,34 +81,58 @@ level_netlists = "$(call latest_netlist,$(1))" $(if $(filter hanover_bin,$(1)),"
 
 # The kit models only the RVT cells. Copies under the LVT and SLVT names are made at run time.
 $(NETSIM_CELLS)/cells.f:
-	@mkdir -p $(NETSIM_CELLS)
+	@rm -rf $(NETSIM_CELLS); mkdir -p $(NETSIM_CELLS)
 	@for vt in R L SL; do for file in $(ASAP7_PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v; do \
 	  sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" -e "s/\baltos_/altos_$${vt}_/g" $$file \
 	    > $(NETSIM_CELLS)/$${vt}_$$(basename $$file); \
 	done; done
 	@{ echo tb/hnb_fault_pkg.sv; ls tb/macros/fake*.sv $(NETSIM_CELLS)/*.v; } > $@
 
-# $(1) check, $(2) level, $(3) extra arguments of the testbench writer
+# $(1) check, $(2) level, $(3) netlist, $(4) run folder, $(5) more arguments of the testbench writer
 define netlist_check
-  dir=$(NETSIM_DIR)/$(2); mkdir -p $$dir; rm -f $$dir/$(1)*; \
-  if ! tclsh checks/$(1).tcl $$dir/$(1)_tb.sv $(2) "$(call latest_netlist,$(2))" $(3) > $$dir/$(1)_tb.log 2>&1; then \
+  dir=$(4); mkdir -p $$dir; rm -f $$dir/$(1)*; \
+  if ! tclsh checks/$(1).tcl $$dir/$(1)_tb.sv $(2) "$(3)" $(5) > $$dir/$(1)_tb.log 2>&1; then \
     echo "FAIL $(2) $(1): no testbench"; cat $$dir/$(1)_tb.log; status=1; \
   else \
     sed 's/^/$(2): /' $$dir/$(1)_tb.log; \
-    { cat $(NETSIM_CELLS)/cells.f; for file in $(call level_netlists,$(2)); do echo $$file; done; echo $$dir/$(1)_tb.sv; } > $$dir/$(1).f; \
-    $(call sim4_netlist,$$dir/$(1).f,$(1)_tb,$$dir/$(1).log) || status=1; \
+    { cat $(NETSIM_CELLS)/cells.f; for file in "$(3)" $(if $(filter hanover_bin,$(2)),"$(call latest_netlist,hnb_split)" "$(call latest_netlist,hnb_slice)"); do echo $$file; done; echo $$dir/$(1)_tb.sv; } > $$dir/$(1).f; \
+    $(call sim4_netlist,$$dir/$(1).f,$(1)_tb,$$dir/$(1).log); code=$$?; \
+    [ $$code = 0 ] || { echo "FAIL $(2) $(1): the simulator ended with $$code (124 is the time-out)"; status=1; }; \
     grep -E '^(FAIL|$(subst _, ,$(1)):)' $$dir/$(1).log | sed 's/^/$(2): /'; \
     grep -q '^$(subst _, ,$(1)): .* 0 failed' $$dir/$(1).log && ! grep -q '^FAIL' $$dir/$(1).log \
       || { echo "FAIL $(2) $(1): see $$dir/$(1).log"; tail -3 $$dir/$(1).log; status=1; }; \
   fi
 endef
 
-.PHONY: check-scan-shift check-reset-x $(addprefix check-scan-shift-,$(CHECK_LEVELS)) $(addprefix check-reset-x-,$(CHECK_LEVELS))
+.PHONY: check-scan-shift check-reset-x check-netlist-cases \
+  $(addprefix check-scan-shift-,$(CHECK_LEVELS)) $(addprefix check-reset-x-,$(CHECK_LEVELS))
 check-scan-shift: $(addprefix check-scan-shift-,$(CHECK_LEVELS))
 check-reset-x: $(addprefix check-reset-x-,$(CHECK_LEVELS))
 
 $(addprefix check-scan-shift-,$(CHECK_LEVELS)): check-scan-shift-%: $(NETSIM_CELLS)/cells.f
-	@status=0; $(call netlist_check,scan_shift,$*,$(BUILD)/$*/scan_chains.txt $(if $(filter hanover_bin,$*),$(top_partitions))); exit $$status
+	@status=0; $(call netlist_check,scan_shift,$*,$(call latest_netlist,$*),$(NETSIM_DIR)/$*,$(BUILD)/$*/scan_chains.txt \
+	  $(if $(filter hanover_bin,$*),$(top_partitions))); exit $$status
 
 $(addprefix check-reset-x-,$(CHECK_LEVELS)): check-reset-x-%: $(NETSIM_CELLS)/cells.f
-	@status=0; $(call netlist_check,reset_x,$*,); exit $$status
+	@status=0; $(call netlist_check,reset_x,$*,$(call latest_netlist,$*),$(NETSIM_DIR)/$*,); exit $$status
+
+# Each netlist check must fail on a copy of a flow netlist with one fault put in
+# (tests/cases/scan_swap and tests/cases/reset_cut).
+CASE_DIR := $(NETSIM_DIR)/cases
+check-netlist-cases: $(NETSIM_CELLS)/cells.f
+	@status=0; chains=$(BUILD)/hnb_slice/scan_chains.txt; \
+	tclsh checks/netlist_case.tcl "$(call latest_netlist,hnb_slice)" $(CASE_DIR)/scan_swap/netlist.v swap_si \
+	  "$$(awk '$$1 == 0 {print $$6}' $$chains)" "$$(awk '$$1 == 1 {print $$6}' $$chains)" || status=1; \
+	tclsh checks/netlist_case.tcl "$(call latest_netlist,hnb_split)" $(CASE_DIR)/reset_cut/netlist.v loop_d \
+	  'u_output.desc_valid$$_DFF_P_' || status=1; \
+	[ $$status = 0 ] || { echo "FAIL: the faulty netlists were not written"; exit 1; }; \
+	( $(call netlist_check,scan_shift,hnb_slice,$(CASE_DIR)/scan_swap/netlist.v,$(CASE_DIR)/scan_swap,$$chains); exit $$status ) > $(CASE_DIR)/scan_swap.txt; \
+	( $(call netlist_check,reset_x,hnb_split,$(CASE_DIR)/reset_cut/netlist.v,$(CASE_DIR)/reset_cut,); exit $$status ) > $(CASE_DIR)/reset_cut.txt; \
+	for spec in scan_swap:scan_shift reset_cut:reset_x; do \
+	  case=$${spec%%:*}; log=$(CASE_DIR)/$$case/$${spec#*:}.log; \
+	  if grep -q '^FAIL' $(CASE_DIR)/$$case.txt && grep -qE '^(scan shift|reset x): .* [1-9][0-9]* failed' $$log; then \
+	    echo "failed as expected: $$case"; grep '^.*FAIL' $(CASE_DIR)/$$case.txt | head -4; \
+	  else \
+	    echo "MISSED $$case"; cat $(CASE_DIR)/$$case.txt; status=1; \
+	  fi; \
+	done; exit $$status

@@ -53,7 +53,7 @@
         $display("pass %s: known from edge %0d to %0d", NAME[k], FIRST_CHECK, LAST_EDGE);
       end else begin
         failed++;
-        $display("FAIL %s: unknown after %0d edges, first after edge %0d (%b)",
+        $display("FAIL %s: unknown after %0d edges, first after edge %0d (%0h)",
                  NAME[k], unknown_edges[k], first_unknown[k], first_value[k]);
       end
     end
