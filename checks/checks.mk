@@ -77,7 +77,7 @@ NETSIM_CELLS := $(NETSIM_DIR)/cells
 latest_netlist = $(lastword $(shell ls -v $(BUILD)/$(1)/[0-9]*_*.v 2>/dev/null))
 top_partitions = u_split 8 "$(call latest_netlist,hnb_split)" $(BUILD)/hnb_split/scan_chains.txt \
   $(foreach s,0 1 2 3,u_slice$(s) $(shell echo $$((16 + 12 * $(s)))) "$(call latest_netlist,hnb_slice)" $(BUILD)/hnb_slice/scan_chains.txt)
-level_netlists = "$(call latest_netlist,$(1))" $(if $(filter hanover_bin,$(1)),"$(call latest_netlist,hnb_split)" "$(call latest_netlist,hnb_slice)")
+partition_netlists = $(if $(filter hanover_bin,$(1)),"$(call latest_netlist,hnb_split)" "$(call latest_netlist,hnb_slice)")
 
 # The kit models only the RVT cells. Copies under the LVT and SLVT names are made at run time.
 $(NETSIM_CELLS)/cells.f:
@@ -95,7 +95,7 @@ define netlist_check
     echo "FAIL $(2) $(1): no testbench"; cat $$dir/$(1)_tb.log; status=1; \
   else \
     sed 's/^/$(2): /' $$dir/$(1)_tb.log; \
-    { cat $(NETSIM_CELLS)/cells.f; for file in "$(3)" $(if $(filter hanover_bin,$(2)),"$(call latest_netlist,hnb_split)" "$(call latest_netlist,hnb_slice)"); do echo $$file; done; echo $$dir/$(1)_tb.sv; } > $$dir/$(1).f; \
+    { cat $(NETSIM_CELLS)/cells.f; for file in "$(3)" $(call partition_netlists,$(2)); do echo $$file; done; echo $$dir/$(1)_tb.sv; } > $$dir/$(1).f; \
     $(call sim4_netlist,$$dir/$(1).f,$(1)_tb,$$dir/$(1).log); code=$$?; \
     [ $$code = 0 ] || { echo "FAIL $(2) $(1): the simulator ended with $$code (124 is the time-out)"; status=1; }; \
     grep -E '^(FAIL|$(subst _, ,$(1)):)' $$dir/$(1).log | sed 's/^/$(2): /'; \
@@ -131,7 +131,7 @@ check-netlist-cases: $(NETSIM_CELLS)/cells.f
 	for spec in scan_swap:scan_shift reset_cut:reset_x; do \
 	  case=$${spec%%:*}; log=$(CASE_DIR)/$$case/$${spec#*:}.log; \
 	  if grep -q '^FAIL' $(CASE_DIR)/$$case.txt && grep -qE '^(scan shift|reset x): .* [1-9][0-9]* failed' $$log; then \
-	    echo "failed as expected: $$case"; grep '^.*FAIL' $(CASE_DIR)/$$case.txt | head -4; \
+	    echo "failed as expected: $$case"; grep FAIL $(CASE_DIR)/$$case.txt | head -4; \
 	  else \
 	    echo "MISSED $$case"; cat $(CASE_DIR)/$$case.txt; status=1; \
 	  fi; \
