@@ -52,6 +52,8 @@ module hnb_lane
   output logic [TAILS:0]          bist_fail       // cache in bit 0, tail macros above
 );
 
+  localparam int QUEUE_DEPTH = 2;
+  localparam int QUEUE_PTR_W = $clog2(QUEUE_DEPTH);
   localparam int SLOTS = 16;
   localparam int SLOT_W = 4;
   localparam int HALF = LANES / 2;                // lanes in one slice row
@@ -60,6 +62,7 @@ module hnb_lane
   localparam int TILE_W = CX_W + 4;
   localparam int LM = LANE % HALF;
   localparam int LN = LANE / HALF;
+  localparam int STEP = HALF / 2;                 // u and v per lane column
 
   localparam logic [1:0] FREE = 2'd0;
   localparam logic [1:0] FILL = 2'd1;
@@ -77,19 +80,30 @@ module hnb_lane
     S_DONE
   } lane_state_t;
 
+  // Entries hold only descriptors with a tile in this lane, and frame ends.
   typedef struct packed {
-    logic                      eof;
-    logic                      empty;
-    logic [CX_W-1:0]           cx0;
-    logic [CX_W-1:0]           cx1;
-    logic [3:0]                cy0;
-    logic [3:0]                cy1;
-    logic signed [RANGE_W-1:0] s_low;
-    logic signed [RANGE_W-1:0] s_high;
-    logic signed [RANGE_W-1:0] d_low;
-    logic signed [RANGE_W-1:0] d_high;
-    logic [PAYLOAD_W-1:0]      payload;
+    logic                 eof;
+    logic [CX_W-1:0]      cx0;
+    logic [CX_W-1:0]      cx1;
+    logic [3:0]           cy0;
+    logic [3:0]           cy1;
+    logic [5:0]           u_low;
+    logic [5:0]           u_high;
+    logic signed [5:0]    v_low;
+    logic signed [5:0]    v_high;
+    logic                 first_hit;          // the first tile of the box is hit
+    logic [PAYLOAD_W-1:0] payload;
   } lane_desc_t;
+
+  function automatic logic in_bound(input logic [CX_W-1:0] cx, input logic [3:0] cy, input logic [5:0] u_low,
+                                    input logic [5:0] u_high, input logic signed [5:0] v_low,
+                                    input logic signed [5:0] v_high);
+    logic [6:0]        u;
+    logic signed [6:0] v;
+    u = 7'(STEP) * 7'(cx) + 7'(cy);
+    v = $signed(7'(STEP) * 7'(cx)) - $signed(7'(cy));
+    return u >= 7'(u_low) && u <= 7'(u_high) && v >= 7'(v_low) && v <= 7'(v_high);
+  endfunction
 
   function automatic logic [SLOTS-1:0] first_one(input logic [SLOTS-1:0] value);
     return value & (~value + 1'b1);
@@ -137,63 +151,53 @@ module hnb_lane
   end
 
   // DESCRIPTOR QUEUE
-  lane_desc_t         incoming;
-  logic [6:0]         cx1_diff;
-  logic [5:0]         cy1_diff;
-  logic [CX_W:0]      cx0_wide;
-  logic [CX_W:0]      cx1_wide;
-  logic [4:0]         cy0_wide;
-  logic [4:0]         cy1_wide;
+  lane_range_t incoming_range;
+  lane_desc_t  incoming;
 
-  // Round the slice range inward to the columns and rows of this lane.
-  assign cx1_diff = 7'(desc.lx1) - 7'(LM);
-  assign cy1_diff = 6'(desc.ly1) - 6'(LN);
-  assign cx0_wide = (CX_W + 1)'((8'(desc.lx0) + 8'(HALF - 1 - LM)) >> LM_W);
-  assign cx1_wide = (CX_W + 1)'(cx1_diff >> LM_W);
-  assign cy0_wide = 5'((7'(desc.ly0) + 7'(1 - LN)) >> 1);
-  assign cy1_wide = 5'(cy1_diff >> 1);
+  assign incoming_range = lane_range(desc, phase, LANES, LANE);
 
   always_comb begin
     incoming.eof = desc.eof;
-    incoming.empty = desc.empty | cx1_diff[6] | cy1_diff[5] | (cx0_wide > cx1_wide) | (cy0_wide > cy1_wide);
-    incoming.cx0 = cx0_wide[CX_W-1:0];
-    incoming.cx1 = cx1_wide[CX_W-1:0];
-    incoming.cy0 = cy0_wide[3:0];
-    incoming.cy1 = cy1_wide[3:0];
-    incoming.s_low = desc.s_low;
-    incoming.s_high = desc.s_high;
-    incoming.d_low = desc.d_low;
-    incoming.d_high = desc.d_high;
+    incoming.cx0 = incoming_range.cx0[CX_W-1:0];
+    incoming.cx1 = incoming_range.cx1[CX_W-1:0];
+    incoming.cy0 = incoming_range.cy0;
+    incoming.cy1 = incoming_range.cy1;
+    incoming.u_low = incoming_range.u_low;
+    incoming.u_high = incoming_range.u_high;
+    incoming.v_low = incoming_range.v_low;
+    incoming.v_high = incoming_range.v_high;
+    incoming.first_hit = in_bound(incoming_range.cx0[CX_W-1:0], incoming_range.cy0, incoming_range.u_low,
+                                  incoming_range.u_high, incoming_range.v_low, incoming_range.v_high);
     incoming.payload = desc.payload;
   end
 
-  lane_desc_t queue [2];
-  logic       queue_write;
-  logic       queue_read;
-  logic [1:0] queue_count;
-  logic       queue_pop;
-  lane_desc_t head;
-  logic       head_valid;
+  lane_desc_t             queue [QUEUE_DEPTH];
+  logic [QUEUE_PTR_W-1:0] queue_write;
+  logic [QUEUE_DEPTH-1:0] queue_read;             // one-hot, so the head needs no decoder
+  logic [QUEUE_PTR_W:0]   queue_count;
+  logic                   queue_pop;
+  lane_desc_t             head;
+  logic                   head_valid;
 
   always_ff @(posedge clk) begin
     if (clear) begin
-      queue_write <= 1'b0;
-      queue_read <= 1'b0;
-      queue_count <= 2'd0;
+      queue_write <= '0;
+      queue_read <= QUEUE_DEPTH'(1);
+      queue_count <= '0;
     end else begin
       if (desc_push)
-        queue_write <= !queue_write;
+        queue_write <= (queue_write == QUEUE_PTR_W'(QUEUE_DEPTH - 1)) ? '0 : queue_write + 1'b1;
       if (queue_pop)
-        queue_read <= !queue_read;
-      queue_count <= queue_count + {1'b0, desc_push} - {1'b0, queue_pop};
+        queue_read <= {queue_read[QUEUE_DEPTH-2:0], queue_read[QUEUE_DEPTH-1]};
+      queue_count <= queue_count + {{QUEUE_PTR_W{1'b0}}, desc_push} - {{QUEUE_PTR_W{1'b0}}, queue_pop};
     end
   end
 
-  for (genvar e = 0; e < 2; e++) begin : g_queue
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_queue
     logic load;
     logic entry_clk;
 
-    assign load = desc_push && queue_write == 1'(e);
+    assign load = desc_push && queue_write == QUEUE_PTR_W'(e);
 
     lane_desc_t stored;
 
@@ -205,9 +209,15 @@ module hnb_lane
     assign queue[e] = stored;
   end
 
-  assign head = queue[queue_read];
-  assign head_valid = queue_count != 2'd0;
-  assign desc_room = queue_count != 2'd2;
+  always_comb begin
+    head = '0;
+    for (int e = 0; e < QUEUE_DEPTH; e++)
+      if (queue_read[e])
+        head = head | queue[e];
+  end
+
+  assign head_valid = queue_count != '0;
+  assign desc_room = queue_count != (QUEUE_PTR_W + 1)'(QUEUE_DEPTH);
 
   // TILE WALK
   logic                      walk_started;
@@ -215,10 +225,6 @@ module hnb_lane
   logic [3:0]                walk_cy;
   logic [CX_W-1:0]           cur_cx;
   logic [3:0]                cur_cy;
-  logic [6:0]                tx;
-  logic [5:0]                ty;
-  logic signed [RANGE_W-1:0] s_tile;
-  logic signed [RANGE_W-1:0] d_tile;
   logic                      tile_hit;
   logic                      row_end;
   logic                      last_tile;
@@ -230,16 +236,12 @@ module hnb_lane
   assign run = state == S_RUN;
   assign cur_cx = walk_started ? walk_cx : head.cx0;
   assign cur_cy = walk_started ? walk_cy : head.cy0;
-  assign tx = {cur_cx, LM_W'(LM), phase[0]};
-  assign ty = {cur_cy, 1'(LN), phase[1]};
-  assign s_tile = RANGE_W'({1'b0, tx}) + RANGE_W'({1'b0, ty});
-  assign d_tile = RANGE_W'({1'b0, tx}) - RANGE_W'({1'b0, ty});
-
-  // Tiles outside the box are never visited, so the x and y overlaps hold by construction.
-  assign tile_hit = !head.empty && s_tile >= head.s_low && s_tile <= head.s_high &&
-                    d_tile >= head.d_low && d_tile <= head.d_high;
+  // Tiles outside the box are never visited, so the x and y overlaps hold by construction. The first tile's test
+  // is made when the descriptor is queued, which keeps the adders off the path from the queue to the walk.
+  assign tile_hit = walk_started ? in_bound(walk_cx, walk_cy, head.u_low, head.u_high, head.v_low, head.v_high) :
+                                   head.first_hit;
   assign row_end = cur_cx == head.cx1;
-  assign last_tile = head.empty || (row_end && cur_cy == head.cy1);
+  assign last_tile = row_end && cur_cy == head.cy1;
   assign walk_step = run && head_valid && !head.eof && (l_free || !tile_hit);
   assign queue_pop = (walk_step && last_tile) || (run && head_valid && head.eof);
 
@@ -1118,6 +1120,7 @@ module hnb_lane
   one_filling_slot_per_tile: assert property (@(posedge clk) disable iff (clear) l_valid |-> $onehot0(cam));
   tail_port_single: assert property (@(posedge clk) disable iff (clear) !(tcmd_valid && miss_read));
   spare_no_overflow: assert property (@(posedge clk) disable iff (clear) !(spare_push && !move && spare_count == 2'd2));
+  lane_has_tile: assert property (@(posedge clk) disable iff (clear) desc_push |-> desc.eof || !incoming_range.empty);
   frame_start_between_frames: assert property (@(posedge clk) disable iff (!rst_n)
     frame_start |-> (state == S_IDLE || state == S_DONE));
 

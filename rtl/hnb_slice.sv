@@ -151,11 +151,13 @@ module hnb_slice
   // DESCRIPTOR INPUT
   logic             head_valid;
   slice_desc_t      head;
+  logic [LANES-1:0] head_lanes;
   logic             desc_pop;
   logic [LANES-1:0] lane_room;
+  logic [LANES-1:0] lane_push;
   logic             input_empty;
 
-  hnb_slice_input u_input (
+  hnb_slice_input #(.LANES(LANES)) u_input (
     .clk       (core_clk),
     .rst_n     (rst_q),
     .scan_en   (scan_en),
@@ -164,11 +166,14 @@ module hnb_slice
     .in_data   (desc_data_q),
     .head_valid(head_valid),
     .head      (head),
+    .head_lanes(head_lanes),
     .pop       (desc_pop),
     .empty     (input_empty)
   );
 
-  assign desc_pop = head_valid && !hold && lane_room == '1;
+  // A lane with no tile in the descriptor neither takes it nor holds it back.
+  assign desc_pop = head_valid && !hold && (lane_room | ~head_lanes) == '1;
+  assign lane_push = desc_pop ? head_lanes : '0;
 
   // GRANT QUEUE
   logic [LANES-1:0]        spare_need;
@@ -216,7 +221,7 @@ module hnb_slice
       .list_base  (list_base_q),
       .tail_base  (tail_base_q),
       .frame_start(frame_start),
-      .desc_push  (desc_pop),
+      .desc_push  (lane_push[l]),
       .desc       (head),
       .desc_room  (lane_room[l]),
       .spare_push (spare_push[l]),

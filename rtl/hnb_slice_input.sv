@@ -2,7 +2,9 @@
 module hnb_slice_input
   import hnb_pkg::*;
   import hnb_slice_pkg::*;
-(
+#(
+  parameter int LANES = 8
+) (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
@@ -13,6 +15,7 @@ module hnb_slice_input
 
   output logic              head_valid,
   output slice_desc_t       head,
+  output logic [LANES-1:0]  head_lanes,         // lanes with a tile in the head descriptor, all for frame end
   input  logic              pop,
   output logic              empty
 );
@@ -152,34 +155,60 @@ module hnb_slice_input
     end
   end
 
+  // The lanes of a descriptor are found as it leaves the conversion register and kept beside it, which keeps the
+  // lane tests off the path from the pop to the head.
+  logic [LANES-1:0] conv_lanes;
+  logic [LANES-1:0] entry_lanes [ARRAY];
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane_test
+    // Only the empty flag is needed here.
+    /* verilator lint_off UNUSEDSIGNAL */
+    lane_range_t range;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign range = lane_range(conv_q, phase, LANES, l);
+    assign conv_lanes[l] = conv_q.eof || !range.empty;
+  end
+
   for (genvar e = 0; e < ARRAY; e++) begin : g_entry
-    logic load;
-    logic entry_clk;
-    slice_desc_t stored;
+    logic             load;
+    logic             entry_clk;
+    slice_desc_t      stored;
+    logic [LANES-1:0] stored_lanes;
 
     assign load = array_push && write_ptr == PTR_W'(e);
 
     hnb_cg u_cg (.clk(clk), .enable(load), .test_enable(scan_en), .gated_clk(entry_clk));
 
-    always_ff @(posedge entry_clk)
+    always_ff @(posedge entry_clk) begin
       stored <= conv_q;
+      stored_lanes <= conv_lanes;
+    end
 
     assign entry[e] = stored;
+    assign entry_lanes[e] = stored_lanes;
   end
 
-  slice_desc_t oldest;
+  slice_desc_t      oldest;
+  logic [LANES-1:0] oldest_lanes;
 
   always_comb begin
     oldest = '0;
-    for (int e = 0; e < ARRAY; e++)
-      if (read_ptr == PTR_W'(e))
+    oldest_lanes = '0;
+    for (int e = 0; e < ARRAY; e++) begin
+      if (read_ptr == PTR_W'(e)) begin
         oldest = oldest | entry[e];
+        oldest_lanes = oldest_lanes | entry_lanes[e];
+      end
+    end
   end
 
   hnb_cg u_cg_head (.clk(clk), .enable(head_load), .test_enable(scan_en), .gated_clk(head_clk));
 
-  always_ff @(posedge head_clk)
+  always_ff @(posedge head_clk) begin
     head <= refill ? oldest : conv_q;
+    head_lanes <= refill ? oldest_lanes : conv_lanes;
+  end
 
   assign empty = !in_valid && !conv_valid && array_empty && !head_valid;
 

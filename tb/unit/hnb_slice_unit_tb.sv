@@ -284,7 +284,7 @@ module hnb_slice_unit_tb;
 
   always @(posedge core_clk) #0.2
     if ($test$plusargs("trace") && cycle >= 289 && cycle < 293)
-      $display("%0d lane2 state %0d count %0d e%0d cx %0d-%0d cy %0d-%0d s %0d-%0d d %0d-%0d tx %0d ty %0d st %0d hit %0d step %0d", cycle, dut.g_lane[2].u_lane.state, dut.g_lane[2].u_lane.queue_count, dut.g_lane[2].u_lane.head.empty, dut.g_lane[2].u_lane.head.cx0, dut.g_lane[2].u_lane.head.cx1, dut.g_lane[2].u_lane.head.cy0, dut.g_lane[2].u_lane.head.cy1, dut.g_lane[2].u_lane.head.s_low, dut.g_lane[2].u_lane.head.s_high, dut.g_lane[2].u_lane.head.d_low, dut.g_lane[2].u_lane.head.d_high, dut.g_lane[2].u_lane.tx, dut.g_lane[2].u_lane.ty,
+      $display("%0d lane2 state %0d count %0d cx %0d-%0d cy %0d-%0d u %0d-%0d v %0d-%0d walk %0d,%0d st %0d hit %0d step %0d", cycle, dut.g_lane[2].u_lane.state, dut.g_lane[2].u_lane.queue_count, dut.g_lane[2].u_lane.head.cx0, dut.g_lane[2].u_lane.head.cx1, dut.g_lane[2].u_lane.head.cy0, dut.g_lane[2].u_lane.head.cy1, dut.g_lane[2].u_lane.head.u_low, dut.g_lane[2].u_lane.head.u_high, dut.g_lane[2].u_lane.head.v_low, dut.g_lane[2].u_lane.head.v_high, dut.g_lane[2].u_lane.walk_cx, dut.g_lane[2].u_lane.walk_cy,
                dut.g_lane[2].u_lane.walk_started,
                dut.g_lane[2].u_lane.tile_hit, dut.g_lane[2].u_lane.walk_step);
 
@@ -316,8 +316,8 @@ module hnb_slice_unit_tb;
                    dut.g_lane[l].u_lane.next_slot, dut.g_lane[l].u_lane.next_pos, dut.g_lane[l].u_lane.next_last,
                    dut.g_lane[l].u_lane.next_block);
         if (dut.g_lane[l].u_lane.walk_step && dut.g_lane[l].u_lane.tile_hit)
-          $display("%0d t=%0t lane %0d hit tile %0d,%0d id %h", cycle, $realtime, l, dut.g_lane[l].u_lane.tx,
-                   dut.g_lane[l].u_lane.ty, dut.g_lane[l].u_lane.head.payload[23:0]);
+          $display("%0d t=%0t lane %0d hit tile %0d,%0d id %h", cycle, $realtime, l, dut.g_lane[l].u_lane.cur_cx,
+                   dut.g_lane[l].u_lane.cur_cy, dut.g_lane[l].u_lane.head.payload[23:0]);
       end
     end
   end
@@ -347,7 +347,7 @@ module hnb_slice_unit_tb;
   end
 
   always @(posedge core_clk)
-    if (dut.head_valid && !dut.hold && dut.lane_room != '1)
+    if (dut.head_valid && !dut.hold && (dut.lane_room | ~dut.head_lanes) != '1)
       pop_blocked++;
 
   task automatic print_stalls();
