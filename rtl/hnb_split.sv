@@ -106,6 +106,8 @@ module hnb_split
   logic [8*BOUND_W-1:0] pass_bound_high;
   logic [13:0]          pass_count_low;
   logic [13:0]          pass_count_high;
+  logic                 early_valid;
+  logic [12:0]          early_meta;
   logic                 loop_active;
 
   hnb_split_loop u_loop (
@@ -127,6 +129,8 @@ module hnb_split
     .pass_bound_high(pass_bound_high),
     .pass_count_low (pass_count_low),
     .pass_count_high(pass_count_high),
+    .early_valid    (early_valid),
+    .early_meta     (early_meta),
     .active         (loop_active)
   );
 
@@ -151,6 +155,13 @@ module hnb_split
   logic [180:0] data_second;
   logic         split_pass;
   logic         commit_active;
+  logic         bypass_open;
+  logic         reader_active;
+  logic [4:0]   reader_seg;
+  logic         reader_yield;
+  logic         bypass_ready;
+  logic         bypass;
+  logic [180:0] bypass_data;
 
   hnb_split_commit #(.SPACE_W(SPACE_W)) u_commit (
     .clk            (core_clk),
@@ -191,6 +202,15 @@ module hnb_split
     .data_first     (data_first),
     .push_second    (push_second),
     .data_second    (data_second),
+    .early_valid    (early_valid),
+    .early_meta     (early_meta),
+    .bypass_open    (bypass_open),
+    .reader_active  (reader_active),
+    .reader_seg     (reader_seg),
+    .bypass_ready   (bypass_ready),
+    .reader_yield   (reader_yield),
+    .bypass         (bypass),
+    .bypass_data    (bypass_data),
     .split_pass     (split_pass),
     .active         (commit_active)
   );
@@ -243,6 +263,13 @@ module hnb_split
     .read_enable   (dbuf_read),
     .read_addr     (dbuf_raddr),
     .read_data     (dbuf_rdata),
+    .bypass_open   (bypass_open),
+    .reader_active (reader_active),
+    .reader_seg    (reader_seg),
+    .reader_yield  (reader_yield),
+    .bypass_ready  (bypass_ready),
+    .bypass        (bypass),
+    .bypass_data   (bypass_data),
     .credit        (credit_q),
     .desc_valid    (desc_valid),
     .desc_data     (desc_data),

@@ -55,6 +55,19 @@ module hnb_split_commit
   output logic                 push_second,
   output logic [180:0]         data_second,
 
+  // OUTPUT BYPASS
+  input  logic                 early_valid,      // pass due at the decision stage next cycle
+  /* verilator lint_off UNUSEDSIGNAL */     // the path is not needed ahead
+  input  logic [12:0]          early_meta,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                 bypass_open,      // the output register can take a descriptor now
+  input  logic                 reader_active,
+  input  logic [4:0]           reader_seg,       // newest segment of the patch being read
+  output logic                 bypass_ready,     // this pass can bypass, before its leaves are known
+  output logic                 reader_yield,     // leave the next output cycle to a bypass
+  output logic                 bypass,
+  output logic [180:0]         bypass_data,
+
   output logic                 split_pass,
   output logic                 active
 );
@@ -121,7 +134,10 @@ module hnb_split_commit
   logic       whole_leaf;
   logic       both_leaves;
   logic       defer;
+  logic       head_pass;
+  logic       bypass_any;
   logic [1:0] descriptors;
+  logic [1:0] buffered;
   logic [1:0] kids;
 
   assign pass_whole = pass_meta[12];
@@ -136,7 +152,7 @@ module hnb_split_commit
   assign leaf_high = (pass_count_high <= split_tiles) | (child_depth == 3'(MAX_DEPTH));
   assign whole_leaf = small_low | (pass_depth == 3'(MAX_DEPTH));
   assign both_leaves = leaf_low & leaf_high;
-  assign defer = ~pass_whole & both_leaves & (queue_space == SPACE_W'(1));
+  assign defer = ~pass_whole & both_leaves & ~head_pass & (queue_space == SPACE_W'(1));
 
   always_comb begin
     if (pass_whole) begin
@@ -150,6 +166,39 @@ module hnb_split_commit
       kids = 2'd2 - descriptors;
     end
   end
+
+  // OUTPUT BYPASS
+  // A split pass of the patch being read can send its first descriptor
+  // straight to the output register. Two taken segments are equal only
+  // within one patch, so a slot whose tail is the reader's newest segment
+  // holds the patch being read. The first descriptor of a split pass never
+  // ends its patch, so the last one always goes through the buffer and the
+  // reader finishes the patch on it.
+  // The slot is matched a cycle ahead to keep the tail multiplexer off the
+  // room test. A match then still holds, since neither the slot's patch nor
+  // the reader's can end while that patch has a pass in the loop.
+  logic early_head;
+  logic head_match_q;
+
+  assign early_head = early_valid & reader_active & (slot_tail[early_meta[2:0]] == reader_seg);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      head_match_q <= 1'b0;
+    else
+      head_match_q <= early_head;
+  end
+
+  assign head_pass = bypass_open & pass_valid & ~pass_whole & head_match_q;
+  assign bypass_any = leaf_low | leaf_high;
+  assign buffered = head_pass ? 2'(both_leaves) : descriptors;
+  assign bypass_ready = head_pass;
+
+  // A pass at depth 5 makes two descriptors, so when the next one belongs
+  // to the patch being read, the reader skips a buffer read to leave the
+  // output register free for its bypass. That keeps one of the two off the
+  // buffer's single write port.
+  assign reader_yield = early_head & ~early_meta[12] & (early_meta[5:3] == 3'(MAX_DEPTH - 1));
 
   // AGE ORDER
   // A patch takes any free slot, so the order of the patches is kept apart
@@ -203,10 +252,10 @@ module hnb_split_commit
   assign work = slot_work[pass_slot];
   assign tail = slot_tail[pass_slot];
   assign fill = slot_fill[pass_slot];
-  assign fill_after = {1'b0, fill} + {2'b00, descriptors};
+  assign fill_after = {1'b0, fill} + {2'b00, buffered};
   assign need_seg = (fill_after > 4'd4);
   assign seg_ok = ~need_seg | (seg_free_count >= (pass_oldest ? 6'd1 : 6'd2));
-  assign queue_ok = (queue_space >= SPACE_W'(descriptors));
+  assign queue_ok = (queue_space >= SPACE_W'(buffered));
   assign commit = pass_valid & seg_ok & queue_ok;
   assign replay = pass_valid & ~commit;
   assign push = commit & ~pass_whole & (kids == 2'd2);
@@ -270,16 +319,20 @@ module hnb_split_commit
   /* verilator lint_on UNUSEDSIGNAL */
 
   // A split pass that writes one descriptor keeps the other half, so only
-  // its second descriptor or a whole net's one can end the patch.
+  // its second descriptor, its high one after a bypass or a whole net's
+  // one can end the patch.
   assign desc_whole = entry(addr_first, done, pass_path, pass_depth, slot_id[pass_slot], pass_bound_low);
   assign desc_low = entry(addr_first, 1'b0, path_low, child_depth, slot_id[pass_slot], pass_bound_low);
-  assign desc_high_first = entry(addr_first, 1'b0, path_high, child_depth, slot_id[pass_slot], pass_bound_high);
+  assign desc_high_first = entry(addr_first, done, path_high, child_depth, slot_id[pass_slot], pass_bound_high);
   assign desc_high_second = entry(addr_second, done, path_high, child_depth, slot_id[pass_slot], pass_bound_high);
 
-  assign push_first = commit & (descriptors != 2'd0);
-  assign data_first = pass_whole ? desc_whole : (leaf_low ? desc_low : desc_high_first);
-  assign push_second = commit & (descriptors == 2'd2);
+  assign push_first = commit & (buffered != 2'd0);
+  assign data_first = pass_whole ? desc_whole : ((leaf_low & ~head_pass) ? desc_low : desc_high_first);
+  assign push_second = commit & (buffered == 2'd2);
   assign data_second = desc_high_second;
+
+  assign bypass = commit & head_pass & bypass_any;
+  assign bypass_data = leaf_low ? desc_low : desc_high_first;
 
   // SEGMENTS AND PATCH ORDER
   assign alloc_low = commit & need_seg;
@@ -446,6 +499,7 @@ module hnb_split_commit
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(push & ~pool_found)) else $error("pending-half pool overflow");
+      assert (!(bypass & bypass_data[D_LAST-4])) else $error("last descriptor of a patch taken by the output bypass");
     end
   end
 

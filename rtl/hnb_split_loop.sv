@@ -24,6 +24,8 @@ module hnb_split_loop
   output logic [8*BOUND_W-1:0]   pass_bound_high,
   output logic [13:0]            pass_count_low,
   output logic [13:0]            pass_count_high,
+  output logic                   early_valid,    // pass one stage ahead of the decision
+  output logic [12:0]            early_meta,
 
   output logic                   active
 );
@@ -301,6 +303,8 @@ module hnb_split_loop
   assign pass_bound_high = decide_bound_high;
   assign pass_count_low = decide_count_low;
   assign pass_count_high = decide_count_high;
+  assign early_valid = stage_valid[3];
+  assign early_meta = reduce_meta;
 
   // HALVES, RE-DERIVED FROM THE PARENT
   // Halves stay in their parent's split order, in the pool too, and are

@@ -32,6 +32,17 @@ module hnb_split_output
   output logic [6:0]        read_addr,
   input  logic [DESC_W-1:0] read_data,
 
+  // OUTPUT BYPASS
+  output logic              bypass_open,       // the output register is free for a bypass
+  output logic              reader_active,
+  output logic [4:0]        reader_seg,        // newest segment of the patch being read
+  input  logic              reader_yield,      // no buffer read this cycle
+  input  logic              bypass_ready,      // a pass may bypass, decided early
+  input  logic              bypass,
+  /* verilator lint_off UNUSEDSIGNAL */     // the bypass has no buffer address
+  input  logic [180:0]      bypass_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+
   // DESCRIPTOR LINK
   input  logic              credit,
   output logic              desc_valid,
@@ -63,6 +74,15 @@ module hnb_split_output
 
   localparam logic [DESC_W-1:0] EOF_DESC = end_of_frame();
 
+  // The x and y fields come back to full width by their sign.
+  function automatic logic [DESC_W-1:0] unpack(input logic [PACKED-1:0] packed_desc);
+    return {14'd0, packed_desc[PACKED-1:D_SMIN-4],
+            packed_desc[3*(BOUND_W-1)+BOUND_W-2], packed_desc[3*(BOUND_W-1) +: BOUND_W-1],
+            packed_desc[2*(BOUND_W-1)+BOUND_W-2], packed_desc[2*(BOUND_W-1) +: BOUND_W-1],
+            packed_desc[BOUND_W-1+BOUND_W-2], packed_desc[BOUND_W-1 +: BOUND_W-1],
+            packed_desc[BOUND_W-2], packed_desc[0 +: BOUND_W-1]};
+  endfunction
+
   logic [SEGMENTS-1:0] seg_free_q;
   logic [5:0]          seg_count_q;
   logic [4:0]          seg_next [SEGMENTS];   // itself until the patch goes on in another
@@ -77,6 +97,7 @@ module hnb_split_output
   logic [4:0]          reader_seg_q;
   logic [2:0]          reader_pos_q;       // 4: segment read, next one not linked yet
   logic                reader_eof_q;
+  logic [4:0]          newest_seg_q;       // runs ahead of the reader to its patch's newest segment
   logic                eof_pending_q;
   logic [4:0]          credits_q;
   logic                read_q;
@@ -112,16 +133,11 @@ module hnb_split_output
 
   // BUFFER WRITE
   assign write_enable = queue_valid;
-  // The x and y fields come back to full width by their sign.
   logic [PACKED-1:0] packed_desc;
 
   assign packed_desc = queue_data[PACKED-1:0];
   assign write_addr = queue_data[PACKED +: 7];
-  assign write_data = {14'd0, packed_desc[PACKED-1:D_SMIN-4],
-                       packed_desc[3*(BOUND_W-1)+BOUND_W-2], packed_desc[3*(BOUND_W-1) +: BOUND_W-1],
-                       packed_desc[2*(BOUND_W-1)+BOUND_W-2], packed_desc[2*(BOUND_W-1) +: BOUND_W-1],
-                       packed_desc[BOUND_W-1+BOUND_W-2], packed_desc[BOUND_W-1 +: BOUND_W-1],
-                       packed_desc[BOUND_W-2], packed_desc[0 +: BOUND_W-1]};
+  assign write_data = unpack(packed_desc);
 
   // READER
   logic [6:0] reader_addr;
@@ -139,7 +155,7 @@ module hnb_split_output
   assign reader_at_end = (reader_pos_q == 3'd3);
   assign next_linked = (seg_next[reader_seg_q] != reader_seg_q);
   assign can_read = reader_active_q & ~reader_pos_q[2] & (seg_written_q[reader_seg_q] > reader_pos_q)
-                  & (credits_q != 5'd0) & ~eof_pending_q;
+                  & (credits_q != 5'd0) & ~eof_pending_q & ~reader_yield;
   assign read_last = seg_last_q[reader_seg_q] & (seg_written_q[reader_seg_q] == reader_pos_q + 3'd1);
   assign finish = can_read & read_last;
   assign move_on = reader_active_q & next_linked
@@ -151,6 +167,27 @@ module hnb_split_output
 
   assign read_enable = can_read;
   assign read_addr = reader_addr;
+
+  // BYPASS
+  // A descriptor from the split pass goes to the output register in a
+  // cycle when no buffer read lands there. It takes a credit of its own,
+  // beside a read started in the same cycle, so it needs two to leave the
+  // reader's late decision off the pass's room test.
+  assign bypass_open = reader_active_q & ~read_q & ~eof_q & (credits_q >= 5'd2);
+  assign reader_active = reader_active_q;
+  assign reader_seg = newest_seg_q;
+
+  // The newest segment follows its patch's links one a cycle. It starts
+  // with the reader and moves at least as often, so it is never a segment
+  // that the reader has released.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      newest_seg_q <= '0;
+    else if (order_pop)
+      newest_seg_q <= order_seg[order_read_q];
+    else if (seg_next[newest_seg_q] != newest_seg_q)
+      newest_seg_q <= seg_next[newest_seg_q];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -185,7 +222,7 @@ module hnb_split_output
     if (!rst_n)
       credits_q <= 5'(DESC_CREDITS);
     else
-      credits_q <= credits_q + 5'(credit) - 5'(can_read | eof_issue);
+      credits_q <= credits_q + 5'(credit) - 5'(can_read | eof_issue) - 5'(bypass);
   end
 
   // SEGMENT STATE
@@ -284,14 +321,21 @@ module hnb_split_output
     end else begin
       read_q <= can_read;
       eof_q <= eof_issue;
-      desc_valid <= read_q | eof_q;
+      desc_valid <= read_q | eof_q | bypass;
     end
   end
 
+  // The register loads on the early bypass condition to keep the late
+  // decision off the clock gate, and a load with no bypass is not valid.
   logic desc_clk;
-  hnb_cg u_cg_desc (.clk(clk), .enable(read_q | eof_q), .test_enable(scan_en), .gated_clk(desc_clk));
+  hnb_cg u_cg_desc (.clk(clk), .enable(read_q | eof_q | bypass_ready), .test_enable(scan_en), .gated_clk(desc_clk));
   always_ff @(posedge desc_clk) begin
-    desc_data <= eof_q ? EOF_DESC : read_data;
+    if (eof_q)
+      desc_data <= EOF_DESC;
+    else if (read_q)
+      desc_data <= read_data;
+    else
+      desc_data <= unpack(bypass_data[PACKED-1:0]);
   end
 
   assign active = reader_active_q | (order_count_q != 6'd0) | eof_pending_q | read_q | eof_q
@@ -304,6 +348,7 @@ module hnb_split_output
       assert (!(alloc_high & ~high_found)) else $error("descriptor segment taken while none is free");
       assert (!(alloc_low & alloc_high & (seg_low == seg_high))) else $error("one descriptor segment taken twice");
       assert (!(head_push & ~order_room)) else $error("patch order queue overflow");
+      assert (!(bypass & ~bypass_open)) else $error("descriptor bypass while the output register is taken");
     end
   end
 

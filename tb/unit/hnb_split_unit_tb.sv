@@ -299,6 +299,12 @@ module hnb_split_unit_tb;
   int deferred;
   int max_order;
   int expected_splits;
+  int bypassed;
+  int bypassed_seen;
+  int mixed_patches;
+  int patch_bypassed;
+  int patch_buffered;
+  bit bypass_q;
 
   always_ff @(posedge clk) begin
     cycle <= cycle + 1;
@@ -375,6 +381,12 @@ module hnb_split_unit_tb;
         $display("BENCH FAIL: descriptor %h with no patch outstanding", got);
         errors++;
       end else begin
+        if (bypass_q) begin
+          patch_bypassed++;
+          bypassed_seen++;
+        end else begin
+          patch_buffered++;
+        end
         key = got;
         key[D_LAST] = 1'b0;
         found = -1;
@@ -394,8 +406,13 @@ module hnb_split_unit_tb;
                    expected_patches[0].expected.size());
           errors++;
         end
-        if (got[D_LAST] || expected_patches[0].expected.size() == 0)
+        if (got[D_LAST] || expected_patches[0].expected.size() == 0) begin
           void'(expected_patches.pop_front());
+          if (patch_bypassed > 0 && patch_buffered > 0)
+            mixed_patches++;
+          patch_bypassed = 0;
+          patch_buffered = 0;
+        end
         descriptors_seen++;
       end
       if (first_out < 0)
@@ -408,6 +425,10 @@ module hnb_split_unit_tb;
         first_split = cycle;
       last_split = cycle;
     end
+    // A bypass decided in this cycle is in the output register in the next.
+    bypass_q = rst_n && dut.u_commit.bypass;
+    if (bypass_q)
+      bypassed++;
     if (rst_n) begin
       if (int'(dut.u_queue.count) > max_queue)
         max_queue = int'(dut.u_queue.count);
@@ -506,6 +527,12 @@ module hnb_split_unit_tb;
     whole_passes = 0;
     deferred = 0;
     max_order = 0;
+    bypassed = 0;
+    bypassed_seen = 0;
+    mixed_patches = 0;
+    patch_bypassed = 0;
+    patch_buffered = 0;
+    bypass_q = 1'b0;
     descriptors_seen = 0;
     eof_seen = 0;
 
@@ -600,6 +627,18 @@ module hnb_split_unit_tb;
     if (test_name != "reset" && whole_passes != patches + deferred) begin
       $display("BENCH FAIL: %0d whole-net passes for %0d patches and %0d kept descriptors", whole_passes, patches,
                deferred);
+      errors++;
+    end
+    $display("bypassed descriptors %0d (%0d seen at the output), patches with bypassed and buffered ones %0d",
+             bypassed, bypassed_seen, mixed_patches);
+    if (bypassed != bypassed_seen) begin
+      $display("BENCH FAIL: %0d descriptors bypassed but %0d came out in the next cycle", bypassed, bypassed_seen);
+      errors++;
+    end
+    // Deep and medium patches make runs of two-descriptor passes, which
+    // must use the bypass and mix it with buffer reads inside a patch.
+    if ((test_name == "deep" || test_name == "medium") && (bypassed == 0 || mixed_patches == 0)) begin
+      $display("BENCH FAIL: %0d bypassed descriptors and %0d patches that mix both paths", bypassed, mixed_patches);
       errors++;
     end
     if (errors == 0)
