@@ -210,9 +210,9 @@ table.
    * - R31. With the bound pass in the loop, deep patches cannot keep one split a cycle.
      - Eight depth-6 patches in flight. Runs of eight depth-5 passes make two descriptors each, the seven-entry queue fills, and the high halves that do not fit cost extra passes. All eight slots are held, so the new-patch preference cannot act. A model of the plan gives 0.81 descriptors a cycle for 8 patches and 0.88 for 64, and 63/64 is the best possible, since each patch needs a bound pass and one write a descriptor.
      - serious
-     - None within the split's scan flops. Sixteen entries give 0.95 in the model and cost about 1,700 flops, which the split's eight chains of 1,600 cannot take (the split has 12,394 flops).
+     - Sixteen queue entries give 0.95 in the model but cost about 1,700 flops, which the split's eight chains of 1,600 cannot take. Instead a split pass of the patch being read sends its first descriptor straight to the output register (plan, Split partition), which takes the split's own test from 0.87 to 0.97 splits a cycle at 12,400 flops.
      - The deep run's splits a cycle, at least 0.95.
-     - open: 806 to 877 split passes per 1,000 cycles
+     - open: 875 split passes per 1,000 cycles in the chip's deep run, where the descriptor credit loop now limits the output
    * - R32. The flush loop caps one slice at 4/9 of a beat a cycle.
      - Flat patches over four tiles of one tile row hit only slices 0 and 1, two entries a cycle each. Two slices can send 8 beats in 9 cycles, so appends settle at 3.56 a cycle against 4.
      - serious

@@ -89,6 +89,14 @@ Split partition
   pass that makes two descriptors puts the second into a queue of seven entries
   (R18). A pass that finds room for only one writes the low half and keeps the
   high half as a whole net, which writes its descriptor on a later pass.
+- A split pass of the patch that the output is reading sends its first
+  descriptor straight to the output register, in a cycle where no buffer read
+  lands there, and only its other descriptor goes to the buffer. The reader
+  skips one buffer read when such a patch's depth-5 pass is due, since that pass
+  always makes two descriptors. This gives the oldest patch two descriptor paths
+  a cycle, which the seven-entry queue alone cannot (R31). The first
+  descriptor of a pass never ends its patch, so the last descriptor always
+  leaves through the buffer.
 - The output sends one descriptor a cycle from the oldest patch.
 
 Bin slice
