@@ -32,7 +32,7 @@ table.
      - serious
      - Every pass is a split and decides both halves in the same pass. An input evaluator bounds the whole patch first.
      - Throughput run of small and medium patches, printing splits a cycle (at least 0.95 with eight patches in flight) and descriptors a cycle.
-     - open: small gives 1,001 descriptors per 1,000 cycles, and deep gives 806 to 877 split passes per 1,000 cycles against 950 (R31)
+     - open: small gives 1,001 descriptors per 1,000 cycles, and deep gives 875 split passes per 1,000 cycles against 950 (R31)
    * - R2. Per-patch slots and fixed 16-entry buffer regions starve the loop on deep patches.
      - Eight patches each split to depth 6 (127 passes, 64 descriptors). The younger regions fill after about 33 passes, the oldest runs once in 8 cycles, and output falls to 0.085 descriptors a cycle.
      - serious
@@ -62,7 +62,7 @@ table.
      - serious
      - The four appends a cycle are stated for lanes whose live tiles fit their 16 slots. The victim choice prefers whole beats. Part-filled beats and tail tables count in the bandwidth budget.
      - The workload run measures appends a cycle on a mesh-ordered stream. A second run measures and reports a low-locality stream.
-     - open: workload below 3,900 (lane queues, see the pending list); lowlocal reports 1,166 to 1,260
+     - closed: workload run, 3,966 entries per 1,000 cycles; lowlocal reports 1,200
    * - R7. A spare block kept across frames is granted twice.
      - A lane holds spare S at the end of frame N. The allocator restarts at POOL_BASE and grants S again in frame N + 1 while the lane links tile T to S.
      - serious
@@ -134,7 +134,7 @@ table.
      - serious
      - A queue of about eight second descriptors.
      - The deep-patch run's splits a cycle, at least 0.95.
-     - open: seven entries fit the split's scan flops and give 0.81 to 0.88 split passes a cycle (R31)
+     - open: seven entries fit the split's scan flops, and with the output bypass deep gives 875 split passes per 1,000 cycles (R31)
    * - R19. A core reset shorter than the reset pipeline leaves L2 with half a burst.
      - ``core_rst_n`` is low for two cycles. L2 leaves reset at once, while the block drives its old burst for two more cycles.
      - serious
@@ -146,7 +146,7 @@ table.
      - serious
      - Each slice gets a 4-entry queue at the top and starts with 4 credits. A slice then sends 4 beats per 6-cycle loop, and two slices with beats keep the AXI4 port busy. The top comes to about 9,500 core flops (estimate).
      - The top's chain list (chains 0 to 6 at most 1,600 flops), and the workload run at 3,900 appends per 1,000 cycles or more.
-     - open: the queues are 4 entries and the top's core chains hold at most 1,324 flops, but the workload run is below 3,900
+     - closed: the top's core chains hold at most 1,327 flops (run 15), and the workload run gives 3,966 entries per 1,000 cycles
    * - R21. Grants of an earlier frame can still be used after the fix of R16.
      - The epoch is one bit. If a stale grant leaves the queue only when a lane asks, a frame with one off-screen patch takes no grant, and two frames later the old grants match the epoch again and are used while the restarted pool grants the same blocks. Also, a lane that drops its spares at the end-of-frame descriptor and refills from its queue before the frame start keeps blocks of the ending frame.
      - serious

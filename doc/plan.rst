@@ -103,7 +103,12 @@ Bin slice
 ~~~~~~~~~
 
 - The input queue (12 entries) converts each bound to slice-local tile ranges
-  and hands it to the lanes through a 2-entry queue per lane.
+  and hands it to the lanes through a 2-entry queue per lane. A lane takes only
+  the descriptors whose box holds one of its tiles, and the end-of-frame
+  descriptor. The input queue pops once every lane that takes the head has
+  room, so a lane that waits on a miss holds up only descriptors that it needs
+  (the first design queued every descriptor in every lane, and one miss held
+  the slice to 0.5 descriptors a cycle).
 - Lanes are interleaved over the slice's 64 x 32 tiles, one tile of each 4 x 2
   group to each lane. Each lane tests one tile a cycle and appends on a hit.
 - A lane caches 16 blocks, with tags in flops (tile, block address, install
