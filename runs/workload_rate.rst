@@ -35,7 +35,9 @@ Fixes
   32% of cycles and held W to 0.957 beats a cycle. It now holds eight bursts
   (about 20 flops).
 - The split's output bypass (a first descriptor of the patch being read goes
-  straight to the output register) raised the descriptor rate further.
+  straight to the output register) was made for the deep-patch run. Built
+  alone on the split, without the lane fix, it also gave 3,966 on the
+  workload. We have not traced why it relieves the lanes' stalls as well.
 
 Figures
 -------
@@ -54,9 +56,11 @@ named commit.
      - 3,829
    * - with the top's order queue at 8, tried in a build copy
      - 3,991
-   * - committed lane fix (e3af9d0)
+   * - committed lane fix alone (e3af9d0)
      - 3,966
-   * - committed lane fix and split bypass (a6c67e8)
+   * - split bypass alone, on the RTL before the lane fix
+     - 3,966
+   * - both (a6c67e8)
      - 3,966
 
 The lane queues stay two entries deep: three or four entries gave 3,970 at
