@@ -1,0 +1,95 @@
+Split partition: scan flops against the split rate
+==================================================
+
+The specification gives the split eight scan chains of at most 1,600 flops,
+12,800 in all. The first complete split had 16,726 flops and missed the clock
+in synthesis by 169 ps, so the RTL was cut down before any placement.
+
+First synthesis
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Flops
+   * - split loop (eight stages)
+     - 8,209
+   * - second-descriptor queue (16 entries of 185 bits)
+     - 2,960
+   * - input evaluator
+     - 1,836
+   * - input register and skid
+     - 1,337
+   * - pending pool's path, depth and link flops
+     - 960
+   * - output and segments
+     - 905
+   * - slots and the rest
+     - 519
+
+The longest path ran from the skid's select into the evaluator's first stage
+(input multiplexer and two levels of comparisons, about 1.17 ns before repair).
+
+Changes
+-------
+
+- The evaluator was folded into the loop: a new patch's first pass takes the
+  whole net as its low half, so the loop's own bound logic bounds it
+  (-1,836 flops, and the longest path went with it).
+- The pool keeps only path and link beside each entry (-256).
+- The second-descriptor queue went to seven entries of 181 bits, and a pass
+  with room for one descriptor keeps its high half as a whole net for a later
+  pass (-1,684).
+- Loop stage 2 keeps only the low bits that the q0 and q2 averages drop
+  (-368), and the buffer's segments keep a fill count instead of a bit per
+  entry (-128).
+- A split pass of the patch being read sends its first descriptor straight to
+  the output register (the output bypass), which costs 6 flops.
+
+Figures
+-------
+
+Splits a cycle are from the split's own testbench with credits returned seven
+cycles after a descriptor leaves, and the chip figure from the testbench's deep
+run. Synthesis figures are from the synthesis tool's own estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Flops
+     - Cells
+     - Timing estimate
+     - Deep, splits a cycle
+     - Chip deep run
+   * - first complete split
+     - 16,726
+     - 75,716
+     - -169 ps
+     - 0.923
+     - 513 (write port bound case)
+   * - queue of 16, evaluator folded
+     - 14,642
+     - not kept
+     - not kept
+     - 0.932
+     - not run
+   * - queue of 7 with deferral
+     - 12,394
+     - 62,606
+     - +4 ps
+     - 0.871
+     - 843
+   * - with the output bypass (a6c67e8)
+     - 12,400
+     - not kept
+     - +1 ps
+     - 0.970
+     - 875
+
+The bypass closes the gap in the split's own test but not in the chip, where
+the descriptor credit loop is about ten cycles. With credits returned after
+ten cycles the split's own test also falls to 0.881. Raising the credits from
+12 to 16 in a build copy gave 886 in the chip run, so the number of credits is
+not the main limit. The deep run stays a listed miss (review R31).
