@@ -171,8 +171,42 @@ netlist, and runs 7 on use the outlines of the floorplan sizes record.
      - 5,115
      - 24,817
      - real netlists
+   * - 16
+     - ``hnb_split``
+     - placement
+     - +0.053
+     - 0
+     - -0.010
+     - 0.100
+     - 10,343
+     - 69,399
+     - CI dry run
+   * - 17
+     - ``hnb_slice``
+     - placement
+     - +0.089
+     - 0
+     - -0.011
+     - 0.099
+     - 10,478
+     - 55,064
+     - CI dry run
+   * - 18
+     - ``hanover_bin``
+     - placement
+     - +0.047
+     - 0
+     - -0.008
+     - 0.100
+     - 5,123
+     - 24,967
+     - CI dry run
 
-Placement pictures: ``hnb_split_place.png``, ``hnb_slice_place.png`` and
+Runs 16 to 18 are the CI steps run by hand in a fresh clone of commit
+2ec3234 (the lane fix and the split's output bypass in), with every step
+passing: placed utilization 61.4% (split) and 59.2% (slice), SLVT 23.0%,
+1.8% and 3.5%, and the split at 12,400 scan flops. Placement pictures:
+``hnb_split_place.png``, ``hnb_slice_place.png`` and
 ``hanover_bin_place.png``, drawn by the open tool from each level's placed
 DEF (runs 12, 13 and 15) by ``flow/picture.tcl``. The top's picture lays a
 placement density map over its channels and strip, in which the partitions
