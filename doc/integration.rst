@@ -8,8 +8,8 @@ its east edge, and is programmed over an AXI4-Lite slave on the same edge.
 Ports, registers and behaviour are specified in the Hanover-BIN interface
 description. These notes cover what the chip must provide around the block.
 
-The design is in its trial-netlist stage. No level is signed off, and no view
-listed below has been built yet.
+The design is in its trial-netlist stage. No level is signed off, and only the
+views that placement gives have been built.
 
 Clocks
 ------
@@ -197,13 +197,17 @@ The scan flops have only an inverted output, so a chain inverts or not
 depending on its flop count. The chain list is produced by the flow when it
 stitches the chains after placement, one file for each level in
 ``build/<level>/``, with every chain's flops in shift order and whether the
-chain inverts. No chain has been stitched yet.
+chain inverts (``build/<level>/scan_chains.txt``). The scan shift simulation
+(``make check-scan-shift``) shifts a pattern through all 64 chains of the
+placed netlists and checks every chain's length, order and inversion.
 
 Hand-off views
 --------------
 
 The Makefile is to build these views for each level into ``build/<level>/``.
-None has been built yet.
+Today the flow writes each level's placed netlist, each partition's abstract
+LEF and its Liberty timing views (slow, typical and fast, before the clock
+tree). The routed views, SPEF and GDS come with routing.
 
 .. list-table::
    :header-rows: 1
@@ -235,10 +239,14 @@ Not signed off
 
 The design is in its trial-netlist stage, and nothing is signed off yet.
 
-- No level has run the sign-off command, so timing, IR drop, DRC, LVS and
-  equivalence are all open.
-- The testbench, the MBIST run on all 70 macros in netlist simulation and the
-  scan shift simulation have not run.
-- The sizes in these notes are plan figures and estimates from the plan, not
-  results.
-- The design review lists 28 findings, all open until their tests pass.
+- Every level is synthesized, placed on its floorplan with positive setup
+  slack at the slow corner (ideal clocks), and proved equal to its RTL. No
+  level has a clock tree, routing or GDS, so timing with parasitics, IR drop,
+  DRC and LVS are open.
+- The testbench passes eleven of its twelve runs on the RTL, MBIST on all 70
+  macros among them. The deep-patch run misses its split rate. MBIST has not
+  run on a netlist yet.
+- The scan shift simulation and the four-state reset check pass on the placed
+  netlists of every level.
+- Sizes in these notes are plan figures unless a run is named. The design
+  review table gives the state of every finding.
