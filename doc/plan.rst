@@ -10,10 +10,10 @@ the bound covers. The lists leave through a 256-bit AXI4 write master on the
 east edge. We build it in ASAP7 at 1.05 GHz as one top level with two hardened
 partitions.
 
-No flow run has produced a figure yet. Every figure in this plan is either
-derived by hand from the kit LEFs and the specification, or is an estimate,
-and the tables say which. Figures that rest on the SRAM macros' typical-only
-views are estimates as well.
+Figures derived by hand from the kit LEFs and the specification, and
+estimates, are marked as such. Where the flow has measured a figure, the run
+is named (``runs/runs.rst``). Figures that rest on the SRAM macros'
+typical-only views are estimates as well.
 
 Levels
 ------
@@ -218,9 +218,35 @@ track) at the same offsets in every copy.
      - 18,628
      - 63.9%
 
-All figures in this table are estimates until the first placed design. The
-first synthesis replaces the cell counts, and the floorplan script then resizes
-the outlines in 8.64 um steps in y.
+The table above is the plan's first estimate. The first synthesis gave the
+split about 40% more cell area than planned, and scan and repair add 15 to 19%
+before placement, so the flow sizes the outlines from the placed cell area
+with 5% left for the clock tree and hold repair (floorplan sizes record in
+``runs/``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Placed cells and taps (um2)
+     - Macros (um2)
+     - Outline (um)
+     - Core (um2)
+     - Placed utilization
+   * - Slice
+     - 10,478 (run 17)
+     - 5,056
+     - 171.072 x 155.52 (18 x 8.64)
+     - 26,254
+     - 59.2%
+   * - Split
+     - 10,343 (run 16)
+     - 5,511
+     - 82.08 x 319.68 (37 x 8.64)
+     - 25,807
+     - 61.4%
+
+The routed figures are not measured yet.
 
 Floorplan
 ---------
@@ -228,21 +254,23 @@ Floorplan
 Die
 ~~~
 
-The die follows the data flow from west to east. Its height comes from the
-split, 302.4 um, plus one channel below it and a short one above. The width is
-then 1.4 times that.
+The die follows the data flow from west to east. Two slice rows and three
+channels set its height, and the split spans both slice rows and the channel
+between them. The width is then 1.4 times the height. The first plan figure
+was 440 x 314 um. The flow's outlines give:
 
-- Die: 440 x 314 um (1.40:1, plan figure).
-- West to east: channel 7.85, split 61.60, channel 7.85, west slices 166.00,
-  channel 7.85, east slices 166.00, channel 7.85, top strip 15.00 um. That sums
-  to 440 um.
-- South to north for the slices: channel 8.64, slice 146.88, channel 8.64,
-  slice 146.88, channel 2.96 um. The split runs from y = 8.64 to 311.04 um.
-- Partition origins in y are 8.64 and 164.16 um (1 and 19 steps of 8.64 um).
+- Die: 469.908 x 335.61 um (1.4002:1).
+- West to east: channel 7.344, split 82.08, channel 7.776, west slices
+  171.072, channel 7.776, east slices 171.072, channel 7.776, top strip
+  15.012 um.
+- South to north for the slices: channel 8.64, slice 155.52, channel 8.64,
+  slice 155.52, channel 7.29 um. The split runs from y = 8.64 to 328.32 um.
+- Partition origins in y are 8.64 and 172.8 um (1 and 20 steps of 8.64 um).
 
 Every channel is at most 10 um. The top's own logic (AXI4 master, AXI4-Lite
 slave, registers, allocator, BIST controller) takes the 15 um strip on the east
-edge, 4,710 um2. Its 3,200 um2 of cells (estimate) fill it to about 68%. The
+edge, about 5,000 um2. Its own cells and taps took 5,123 um2 in run 18, part of
+them placed in the channels. The
 broadcast registers T1 and T2 and the flush pin registers stand in the
 channels.
 
@@ -255,10 +283,11 @@ Inside the partitions
 - The slices form a 2 x 2 block, all in R0. Lanes 0 to 3 take the north half
   and lanes 4 to 7 the south half. Each lane's two macros stand in a column
   along the slice's north or south edge, pins toward the lane's logic.
-- A lane column is 33.6 + 42.0 = 75.6 um tall, more than half of 146.88 um
-  (73.44 um). North and south columns therefore sit at different x positions.
-  Eight columns take 8 x 8.36 = 66.9 um of the slice's 166 um width before
-  halos.
+- A lane column is 33.6 + 42.0 = 75.6 um tall. In the first outline that was
+  more than half of the 146.88 um slice, so north and south columns must sit at
+  different x positions. The columns stay staggered in the 155.52 um slice,
+  at a pitch of 18.576 um, so that each lane's logic has a full column pitch
+  west of its pins.
 
 Pins
 ~~~~
@@ -326,10 +355,10 @@ Layers
      - 0.080
      - Top power mesh
 
-A slice is 146.88 / 0.064 = 2,295 M6 tracks tall. The top keeps 765 of them and
-the slice routes on the other 1,530. The top's buses over each east slice
+A slice is 155.52 / 0.064 = 2,430 M6 tracks tall. The top keeps 810 of them and
+the slice routes on the other 1,620. The top's buses over each east slice
 (the west slice's flush bus and the configuration, allocator, status and BIST
-buses of the slices) need about 620 tracks (estimate), 81% of those kept. The
+buses of the slices) need about 620 tracks (estimate), 77% of those kept. The
 first top-level global route checks this.
 
 Clocks and timing
