@@ -160,6 +160,7 @@ module hnb_split
   logic [4:0]   reader_seg;
   logic         reader_yield;
   logic         bypass_ready;
+  logic         bypass_due;
   logic         bypass;
   logic [180:0] bypass_data;
 
@@ -208,6 +209,7 @@ module hnb_split
     .reader_active  (reader_active),
     .reader_seg     (reader_seg),
     .bypass_ready   (bypass_ready),
+    .bypass_due     (bypass_due),
     .reader_yield   (reader_yield),
     .bypass         (bypass),
     .bypass_data    (bypass_data),
@@ -268,6 +270,7 @@ module hnb_split
     .reader_seg    (reader_seg),
     .reader_yield  (reader_yield),
     .bypass_ready  (bypass_ready),
+    .bypass_due    (bypass_due),
     .bypass        (bypass),
     .bypass_data   (bypass_data),
     .credit        (credit_q),

@@ -64,6 +64,7 @@ module hnb_split_commit
   input  logic                 reader_active,
   input  logic [4:0]           reader_seg,       // newest segment of the patch being read
   output logic                 bypass_ready,     // this pass can bypass, before its leaves are known
+  output logic                 bypass_due,       // this pass can bypass a leaf, before its room test
   output logic                 reader_yield,     // leave the next output cycle to a bypass
   output logic                 bypass,
   output logic [180:0]         bypass_data,
@@ -193,6 +194,7 @@ module hnb_split_commit
   assign bypass_any = leaf_low | leaf_high;
   assign buffered = head_pass ? 2'(both_leaves) : descriptors;
   assign bypass_ready = head_pass;
+  assign bypass_due = head_pass & bypass_any;
 
   // A pass at depth 5 makes two descriptors, so when the next one belongs
   // to the patch being read, the reader skips a buffer read to leave the

@@ -38,6 +38,7 @@ module hnb_split_output
   output logic [4:0]        reader_seg,        // newest segment of the patch being read
   input  logic              reader_yield,      // no buffer read this cycle
   input  logic              bypass_ready,      // a pass may bypass, decided early
+  input  logic              bypass_due,        // a pass may bypass a leaf, before its room test
   input  logic              bypass,
   /* verilator lint_off UNUSEDSIGNAL */     // the bypass has no buffer address
   input  logic [180:0]      bypass_data,
@@ -150,12 +151,14 @@ module hnb_split_output
   logic       release_seg;
   logic       order_pop;
   logic       eof_issue;
+  logic       credit_one;
+  logic       credit_two;
 
   assign reader_addr = {reader_seg_q, reader_pos_q[1:0]};
   assign reader_at_end = (reader_pos_q == 3'd3);
   assign next_linked = (seg_next[reader_seg_q] != reader_seg_q);
   assign can_read = reader_active_q & ~reader_pos_q[2] & (seg_written_q[reader_seg_q] > reader_pos_q)
-                  & (credits_q != 5'd0) & ~eof_pending_q & ~reader_yield;
+                  & (credit_two | (credit_one & ~bypass_due)) & ~eof_pending_q & ~reader_yield;
   assign read_last = seg_last_q[reader_seg_q] & (seg_written_q[reader_seg_q] == reader_pos_q + 3'd1);
   assign finish = can_read & read_last;
   assign move_on = reader_active_q & next_linked
@@ -163,17 +166,18 @@ module hnb_split_output
   assign release_seg = finish | move_on;
   assign order_pop = (order_count_q != 6'd0) & (~reader_active_q | finish);
   assign order_room = (order_count_q != 6'(ORDER));
-  assign eof_issue = eof_pending_q & (credits_q != 5'd0);
+  assign eof_issue = eof_pending_q & credit_one;
 
   assign read_enable = can_read;
   assign read_addr = reader_addr;
 
   // BYPASS
   // A descriptor from the split pass goes to the output register in a
-  // cycle when no buffer read lands there. It takes a credit of its own,
-  // beside a read started in the same cycle, so it needs two to leave the
-  // reader's late decision off the pass's room test.
-  assign bypass_open = reader_active_q & ~read_q & ~eof_q & (credits_q >= 5'd2);
+  // cycle when no buffer read lands there. With a single credit the reader
+  // leaves it to a pass that may bypass a leaf, so the bypass never waits
+  // on the reader's late decision. Requiring two credits instead shut the
+  // bypass out whenever the credit loop ran at full rate.
+  assign bypass_open = reader_active_q & ~read_q & ~eof_q & ~eof_pending_q & credit_one;
   assign reader_active = reader_active_q;
   assign reader_seg = newest_seg_q;
 
@@ -218,6 +222,11 @@ module hnb_split_output
   end
 
   // CREDITS
+  // A returned credit is spent in the cycle it reaches the pin register,
+  // which keeps the counter's own cycle out of the broadcast loop.
+  assign credit_one = (credits_q != 5'd0) | credit;
+  assign credit_two = (credits_q > 5'd1) | ((credits_q == 5'd1) & credit);
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       credits_q <= 5'(DESC_CREDITS);
@@ -349,6 +358,10 @@ module hnb_split_output
       assert (!(alloc_low & alloc_high & (seg_low == seg_high))) else $error("one descriptor segment taken twice");
       assert (!(head_push & ~order_room)) else $error("patch order queue overflow");
       assert (!(bypass & ~bypass_open)) else $error("descriptor bypass while the output register is taken");
+      assert (!(bypass & ~bypass_due)) else $error("descriptor bypass that the reader did not leave room for");
+      assert ({1'b0, credits_q} + 6'(credit) >= 6'(can_read | eof_issue) + 6'(bypass))
+        else $error("descriptor sent without a credit");
+      assert (credits_q <= 5'(DESC_CREDITS)) else $error("more descriptor credits returned than sent");
     end
   end
 

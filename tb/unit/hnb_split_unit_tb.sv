@@ -4,8 +4,8 @@ module hnb_split_unit_tb;
 
 
   // TEST SETTINGS
-  // The credit of a descriptor reaches the pin seven cycles after the
-  // descriptor left, as in the partition links' broadcast loop.
+  // The credit of a descriptor reaches the pin eight cycles after the
+  // descriptor left, as in the chip when every slice pops at once.
   int     credit_delay;
   string  test_name;
   int     seed;
@@ -342,20 +342,53 @@ module hnb_split_unit_tb;
   end
 
   // CREDITS
+  // A run with +extra_credits returns that many credits that the split
+  // never spent, once its first descriptor is out, which the outstanding
+  // count below must catch.
   int credit_times [$];
+  int outstanding;
+  int most_outstanding;
+  int extra_credits;
+  bit extra_given;
+  bit credit_extra;                              // the credit on the pin is one of those
 
   always @(posedge clk) begin
     if (!rst_n) begin
       desc_credit <= 1'b0;
+      credit_extra <= 1'b0;
       credit_times.delete();
+      extra_given = 1'b0;
     end else begin
+      if (desc_valid && !extra_given) begin
+        for (int i = 0; i < extra_credits; i++)
+          credit_times.push_front(-1);
+        extra_given = 1'b1;
+      end
       if (desc_valid)
         credit_times.push_back(cycle + credit_delay - 1 + (credit_stalls ? $urandom_range(0, 6) : 0));
       if (credit_times.size() > 0 && credit_times[0] <= cycle) begin
         desc_credit <= 1'b1;
+        credit_extra <= (credit_times[0] < 0);
         void'(credit_times.pop_front());
       end else begin
         desc_credit <= 1'b0;
+        credit_extra <= 1'b0;
+      end
+    end
+  end
+
+  // Descriptors sent and not yet returned, never more than the credits.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      outstanding = 0;
+    end else begin
+      outstanding += int'(desc_valid) - int'(desc_credit && !credit_extra);
+      if (outstanding > most_outstanding)
+        most_outstanding = outstanding;
+      if (outstanding > DESC_CREDITS) begin
+        $display("BENCH FAIL: cycle %0d %0d descriptors outstanding for %0d credits", cycle, outstanding,
+                 DESC_CREDITS);
+        errors++;
       end
     end
   end
@@ -510,7 +543,9 @@ module hnb_split_unit_tb;
     if (!$value$plusargs("patches=%d", patches))
       patches = 200;
     if (!$value$plusargs("credit_delay=%d", credit_delay))
-      credit_delay = 7;
+      credit_delay = 8;
+    if (!$value$plusargs("extra_credits=%d", extra_credits))
+      extra_credits = 0;
     credit_stalls = $test$plusargs("stalls");
     input_gaps = $test$plusargs("gaps");
     void'($urandom(seed));
@@ -527,6 +562,7 @@ module hnb_split_unit_tb;
     whole_passes = 0;
     deferred = 0;
     max_order = 0;
+    most_outstanding = 0;
     bypassed = 0;
     bypassed_seen = 0;
     mixed_patches = 0;
@@ -618,6 +654,7 @@ module hnb_split_unit_tb;
              replays, replays_queue, idle_passes, max_queue, max_pool);
     $display("whole-net passes %0d, descriptors kept for a later pass %0d, most patches in order %0d",
              whole_passes, deferred, max_order);
+    $display("most descriptors outstanding %0d of %0d credits", most_outstanding, DESC_CREDITS);
     // Every split pass is one node of the reference tree, and a first pass
     // over a whole patch or a kept descriptor is not a split.
     if (test_name != "reset" && splits != expected_splits) begin
