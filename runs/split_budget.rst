@@ -87,9 +87,32 @@ run. Synthesis figures are from the synthesis tool's own estimate.
      - +1 ps
      - 0.970
      - 875
+   * - credits spent as they arrive (f549da7)
+     - 12,400
+     - not kept
+     - +10 ps
+     - 0.970
+     - 872
 
-The bypass closes the gap in the split's own test but not in the chip, where
-the descriptor credit loop is about ten cycles. With credits returned after
-ten cycles the split's own test also falls to 0.881. Raising the credits from
-12 to 16 in a build copy gave 886 in the chip run, so the number of credits is
-not the main limit. The deep run stays a listed miss (review R31).
+The bypass closes the gap in the split's own test but not in the chip. Two
+causes were found by tracing:
+
+- The split spent a returned credit two cycles after it reached the pin, so a
+  credit went round in the loop's delay plus four cycles, and with a ten-cycle
+  delay 12 credits gave at most 0.857 descriptors a cycle. The bypass also
+  needed two credits and rarely fired. Commit f549da7 spends a credit in the
+  cycle it arrives and lets the bypass take one, which holds 0.970 splits a
+  cycle up to a delay of nine cycles in the split's own test (0.909 at ten).
+- In the chip a credit comes back eight cycles after its descriptor leaves,
+  so the loop is not the limit there. The slices' 256-cycle tail
+  initialisation at frame start lets the split fill its buffer while their
+  queues are held. The output then reads about two patches behind the loop for
+  some 1,000 cycles, so no pass belongs to the patch being read, the bypass
+  cannot act, and the buffer's single write port sets the rate (0.80 to 0.92
+  splits a cycle while the output runs at 0.96 to 0.98).
+
+Raising the credits from 12 to 16 in a build copy gave 886, so the number of
+credits is not the limit either. Ideas not yet tried: cap how far younger
+patches fill the buffer while the slices hold their queues, or take shallow
+pending halves when the queue is nearly full. The deep run stays a listed miss
+(review R31).
