@@ -53,7 +53,10 @@ once all four have returned one, pulses the split's ``desc_credit`` from a
 register, taking one from each count. The split starts with 12 credits and
 sends a descriptor only while it holds one. The loop (counter, split output,
 T1, T2, slice input, pop, slice credit, top credit, top join, split credit
-input) is 10 cycles, and the queue holds the loop plus two.
+input) is 10 cycles, and the queue holds the loop plus two. In the testbench's
+deep run most credits reach the split's pin eight cycles after their
+descriptor leaves, since a slice pops a descriptor as soon as it arrives when
+its lanes have room, and the split spends a credit in the cycle it arrives.
 
 Configuration
 -------------
