@@ -51,7 +51,7 @@ rate and split budget records follow up.
      - 877
    * - runs passing
      - 0 of 12
-     - 9 of 12
+     - 10 of 12
 
 The small and deep cases were also redesigned, since the first ones were
 limited by write beats and did not measure the split.
