@@ -76,6 +76,7 @@ module hnb_split_commit
   localparam int SLOTS = 8;
   localparam int POOL = 64;
   localparam int QUEUE_LOW = 2;                // free queue entries at which new patches go first
+  localparam int SEG_AHEAD = 16;               // free segments below which only the patch being read takes one
 
   // Position of the lowest set bit of eight, of which bit 7 needs no look.
   function automatic logic [2:0] first_of_eight(input logic [6:0] bits);
@@ -206,12 +207,10 @@ module hnb_split_commit
   // A patch takes any free slot, so the order of the patches is kept apart
   // from the slot numbers, and a patch that stays long in the loop holds up
   // no younger one.
-  logic [SLOTS-1:0] oldest_busy;
   logic [SLOTS-1:0] oldest_pending;
   logic [2:0]       pending_slot;
   logic             any_busy;
   logic             any_pending;
-  logic             pass_oldest;
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
@@ -223,7 +222,6 @@ module hnb_split_commit
         else
           older[i][j] = 1'b0;
       end
-      oldest_busy[i] = busy_q[i] & ~|(busy_q & older[i]);
       oldest_pending[i] = pend_any_q[i] & ~|(pend_any_q & older[i]);
     end
   end
@@ -231,11 +229,15 @@ module hnb_split_commit
   assign any_busy = |busy_q;
   assign any_pending = |pend_any_q;
   assign pending_slot = index_of(oldest_pending);
-  assign pass_oldest = oldest_busy[pass_slot];
 
   // ROOM FOR THE PASS
   // Every descriptor of a pass gets its buffer address now, so the queue
   // always drains. A pass that finds no room keeps its parent and runs again.
+  // While fewer than SEG_AHEAD segments are free, only the patch being read
+  // takes one. Otherwise a long credit stall lets the loop run two patches
+  // ahead of the reader, the bypass stays shut, and the rate stays down for
+  // some thousand cycles after the credits return. The reader frees
+  // segments of patches that have left the loop without the loop's help.
   logic [6:0] work;
   logic [4:0] tail;
   logic [2:0] fill;
@@ -256,7 +258,7 @@ module hnb_split_commit
   assign fill = slot_fill[pass_slot];
   assign fill_after = {1'b0, fill} + {2'b00, buffered};
   assign need_seg = (fill_after > 4'd4);
-  assign seg_ok = ~need_seg | (seg_free_count >= (pass_oldest ? 6'd1 : 6'd2));
+  assign seg_ok = ~need_seg | (seg_free_count >= (head_match_q ? 6'd1 : 6'(SEG_AHEAD)));
   assign queue_ok = (queue_space >= SPACE_W'(buffered));
   assign commit = pass_valid & seg_ok & queue_ok;
   assign replay = pass_valid & ~commit;
@@ -267,8 +269,9 @@ module hnb_split_commit
   assign done = commit & (work_after == 7'd0);
 
   // NEW PATCH
-  // A patch younger than the oldest in the loop takes a segment only while
-  // two are free, so that the oldest can always write. A slot freed by
+  // A new patch takes a segment only while two are free, so that the patch
+  // being read can always write. Its first passes make no descriptor, which
+  // keeps the loop busy while the cap above holds the others. A slot freed by
   // this pass can start the next patch at once, which keeps one small
   // patch a cycle going through eight slots.
   logic [5:0]       seg_left;

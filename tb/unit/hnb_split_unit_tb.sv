@@ -12,6 +12,7 @@ module hnb_split_unit_tb;
   int     split_tiles;
   int     patches;
   bit     credit_stalls;
+  int     credit_hold;                            // cycles without credits after the first descriptor
   bit     input_gaps;
 
   // DUT
@@ -258,7 +259,7 @@ module hnb_split_unit_tb;
       case (test_name)
         "tiny": add_patch($urandom_range(16, 4000), $urandom_range(16, 2000), $urandom_range(1, 8), 4, eof);
         "small": add_patch($urandom_range(0, 4095), $urandom_range(0, 2047), $urandom_range(4, 40), 8, eof);
-        "deep": add_patch($urandom_range(1000, 3000), $urandom_range(500, 1500), 1800, 4000, eof);
+        "deep", "stall": add_patch($urandom_range(1000, 3000), $urandom_range(500, 1500), 1800, 4000, eof);
         "bist", "reset": add_patch($urandom_range(0, 4095), $urandom_range(0, 2047), $urandom_range(2, 800), 100, eof);
         "medium": add_patch($urandom_range(0, 4095), $urandom_range(0, 2047), $urandom_range(60, 400), 200, eof);
         default: begin
@@ -299,6 +300,9 @@ module hnb_split_unit_tb;
   int deferred;
   int max_order;
   int expected_splits;
+  int splits_after_hold;
+  int tenth_split;
+  int ninth_split;
   int bypassed;
   int bypassed_seen;
   int mixed_patches;
@@ -350,6 +354,7 @@ module hnb_split_unit_tb;
   int most_outstanding;
   int extra_credits;
   bit extra_given;
+  int hold_until;
   bit credit_extra;                              // the credit on the pin is one of those
 
   always @(posedge clk) begin
@@ -363,10 +368,11 @@ module hnb_split_unit_tb;
         for (int i = 0; i < extra_credits; i++)
           credit_times.push_front(-1);
         extra_given = 1'b1;
+        hold_until = cycle + credit_hold;
       end
       if (desc_valid)
         credit_times.push_back(cycle + credit_delay - 1 + (credit_stalls ? $urandom_range(0, 6) : 0));
-      if (credit_times.size() > 0 && credit_times[0] <= cycle) begin
+      if (credit_times.size() > 0 && credit_times[0] <= cycle && cycle >= hold_until) begin
         desc_credit <= 1'b1;
         credit_extra <= (credit_times[0] < 0);
         void'(credit_times.pop_front());
@@ -457,6 +463,12 @@ module hnb_split_unit_tb;
       if (first_split < 0)
         first_split = cycle;
       last_split = cycle;
+      if (credit_hold > 0 && cycle >= hold_until)
+        splits_after_hold++;
+      if (splits == (expected_splits + 9) / 10)
+        tenth_split = cycle;
+      if (splits == (expected_splits * 9 + 9) / 10)
+        ninth_split = cycle;
     end
     // A bypass decided in this cycle is in the output register in the next.
     bypass_q = rst_n && dut.u_commit.bypass;
@@ -539,13 +551,17 @@ module hnb_split_unit_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("tiles=%d", split_tiles))
-      split_tiles = 4;
+      split_tiles = (test_name == "stall") ? 0 : 4;
     if (!$value$plusargs("patches=%d", patches))
-      patches = 200;
+      patches = (test_name == "stall") ? 24 : 200;
     if (!$value$plusargs("credit_delay=%d", credit_delay))
       credit_delay = 8;
     if (!$value$plusargs("extra_credits=%d", extra_credits))
       extra_credits = 0;
+    // The stall case holds the credits as the slices do while they clear
+    // their tails at the first frame start.
+    if (!$value$plusargs("hold_credits=%d", credit_hold))
+      credit_hold = (test_name == "stall") ? 256 : 0;
     credit_stalls = $test$plusargs("stalls");
     input_gaps = $test$plusargs("gaps");
     void'($urandom(seed));
@@ -553,6 +569,7 @@ module hnb_split_unit_tb;
     errors = 0;
     splits = 0;
     first_split = -1;
+    splits_after_hold = 0;
     first_out = -1;
     max_queue = 0;
     max_pool = 0;
@@ -650,6 +667,12 @@ module hnb_split_unit_tb;
              real'(descriptors_seen) / real'(last_out - first_out + 1));
     $display("splits %0d in cycles %0d..%0d: %0.3f per cycle", splits, first_split, last_split,
              splits > 0 ? real'(splits) / real'(last_split - first_split + 1) : 0.0);
+    if (expected_splits > 0)
+      $display("splits from 10%% to 90%% in cycles %0d..%0d: %0.3f per cycle", tenth_split, ninth_split,
+               real'((expected_splits * 9 + 9) / 10 - (expected_splits + 9) / 10) / real'(ninth_split - tenth_split));
+    if (credit_hold > 0)
+      $display("splits after the credit hold %0d in cycles %0d..%0d: %0.3f per cycle", splits_after_hold,
+               hold_until, last_split, real'(splits_after_hold) / real'(last_split - hold_until + 1));
     $display("replays %0d (%0d for the queue), idle contexts %0d, most queue entries %0d, most pool entries %0d",
              replays, replays_queue, idle_passes, max_queue, max_pool);
     $display("whole-net passes %0d, descriptors kept for a later pass %0d, most patches in order %0d",
@@ -676,6 +699,12 @@ module hnb_split_unit_tb;
     // must use the bypass and mix it with buffer reads inside a patch.
     if ((test_name == "deep" || test_name == "medium") && (bypassed == 0 || mixed_patches == 0)) begin
       $display("BENCH FAIL: %0d bypassed descriptors and %0d patches that mix both paths", bypassed, mixed_patches);
+      errors++;
+    end
+    // After a long credit hold the split must win back the chip's split rate.
+    if (test_name == "stall" && real'(ninth_split - tenth_split) * 0.95
+        > real'((expected_splits * 9 + 9) / 10 - (expected_splits + 9) / 10)) begin
+      $display("BENCH FAIL: splits from 10%% to 90%% below 0.95 per cycle after the credit hold");
       errors++;
     end
     if (errors == 0)
