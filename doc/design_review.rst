@@ -32,7 +32,7 @@ table.
      - serious
      - Every pass is a split and decides both halves in the same pass. An input evaluator bounds the whole patch first.
      - Throughput run of small and medium patches, printing splits a cycle (at least 0.95 with eight patches in flight) and descriptors a cycle.
-     - open: small gives 1,001 descriptors per 1,000 cycles, and deep gives 872 split passes per 1,000 cycles against 950 (R31)
+     - open: small gives 1,001 descriptors per 1,000 cycles, and deep gives 944 split passes per 1,000 cycles against 950 (R31)
    * - R2. Per-patch slots and fixed 16-entry buffer regions starve the loop on deep patches.
      - Eight patches each split to depth 6 (127 passes, 64 descriptors). The younger regions fill after about 33 passes, the oldest runs once in 8 cycles, and output falls to 0.085 descriptors a cycle.
      - serious
@@ -134,7 +134,7 @@ table.
      - serious
      - A queue of about eight second descriptors.
      - The deep-patch run's splits a cycle, at least 0.95.
-     - open: seven entries fit the split's scan flops, and with the output bypass deep gives 872 split passes per 1,000 cycles (R31)
+     - open: seven entries fit the split's scan flops, and with the output bypass and the segment rule deep gives 944 split passes per 1,000 cycles (R31)
    * - R19. A core reset shorter than the reset pipeline leaves L2 with half a burst.
      - ``core_rst_n`` is low for two cycles. L2 leaves reset at once, while the block drives its old burst for two more cycles.
      - serious
@@ -212,7 +212,7 @@ table.
      - serious
      - Sixteen queue entries give 0.95 in the model but cost about 1,700 flops, which the split's eight chains of 1,600 cannot take. Instead a split pass of the patch being read sends its first descriptor straight to the output register (plan, Split partition), which takes the split's own test from 0.87 to 0.97 splits a cycle at 12,400 flops.
      - The deep run's splits a cycle, at least 0.95.
-     - open: 872 split passes per 1,000 cycles in the chip's deep run. The slices' tail initialisation at frame start lets the split fill its buffer, the output then reads about two patches behind the loop, and the bypass cannot act until it catches up
+     - open: 944 split passes per 1,000 cycles in the chip's deep run. After the slices' tail initialisation at frame start the output reads behind the loop, and only the patch being read may then take new segments, which recovers most but not all of the rate
    * - R32. The flush loop caps one slice at 4/9 of a beat a cycle.
      - Flat patches over four tiles of one tile row hit only slices 0 and 1, two entries a cycle each. Two slices can send 8 beats in 9 cycles, so appends settle at 3.56 a cycle against 4.
      - serious

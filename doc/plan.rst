@@ -83,8 +83,14 @@ Split partition
   when it starts, in accept order, and a 24-entry order queue keeps these first
   segments. The output follows each patch's chain and then the next entry of
   the order queue, so patch order holds after a slot has been freed and reused.
-  A start waits while the order queue is full. A younger patch takes a segment
-  only while two are free, so the oldest patch can always write.
+  A start waits while the order queue is full. While fewer than 16 of the 32
+  segments are free, only the patch that the output is reading may take a new
+  one, so that after a stall of the slices (their tail initialisation at frame
+  start) the loop works on the patch being read and the output bypass can act.
+  The reader frees the segments of patches that have left the loop without the
+  loop's help, so it always reaches the oldest patch in the loop, which may
+  then take segments again. A new patch still starts while two segments are
+  free, since its first passes make no descriptor.
 - A pass reserves room for all its descriptors before it writes any (R17). A
   pass that makes two descriptors puts the second into a queue of seven entries
   (R18). A pass that finds room for only one writes the low half and keeps the

@@ -93,6 +93,12 @@ run. Synthesis figures are from the synthesis tool's own estimate.
      - +10 ps
      - 0.970
      - 872
+   * - segments held for the patch being read (311d317)
+     - 12,400
+     - not kept
+     - +16 ps
+     - 0.967
+     - 944
 
 The bypass closes the gap in the split's own test but not in the chip. Two
 causes were found by tracing:
@@ -112,7 +118,18 @@ causes were found by tracing:
   splits a cycle while the output runs at 0.96 to 0.98).
 
 Raising the credits from 12 to 16 in a build copy gave 886, so the number of
-credits is not the limit either. Ideas not yet tried: cap how far younger
-patches fill the buffer while the slices hold their queues, or take shallow
-pending halves when the queue is nearly full. The deep run stays a listed miss
-(review R31).
+credits is not the limit either.
+
+Commit 311d317 lets only the patch being read take a new segment while fewer
+than 16 of the 32 are free, so the loop returns to that patch after a stall.
+The split's own test with credits held for 256 cycles went from 0.841 to
+0.960 splits a cycle between 10% and 90% of its splits, and the chip's deep
+run from 872 to 944. Other caps tried in build copies gave 929 (12 segments),
+940 (20) and 946 (16, with new patches capped too), but capping new patches
+cost the small case 0.947 against 0.812 descriptors a cycle. The cap costs
+mixed patches in the split's own test about 0.015 splits a cycle (0.925 to
+0.910), and 0.05 in one case at SPLIT_TILES 100. A trace shows the rest of
+the loss at 0.90 splits a cycle in cycles 500 to 900, still with few
+bypasses, and at the drain of the last patches. Taking shallow pending halves
+while the reader is behind is the next idea, not yet tried. The deep run stays
+a listed miss (review R31).
