@@ -201,11 +201,48 @@ netlist, and runs 7 on use the outlines of the floorplan sizes record.
      - 5,123
      - 24,967
      - CI dry run
+   * - 19
+     - ``hnb_split``
+     - placement
+     - +0.053
+     - 0
+     - -0.010
+     - 0.100
+     - 10,256
+     - 68,722
+     - CI dry run
+   * - 20
+     - ``hnb_slice``
+     - placement
+     - +0.089
+     - 0
+     - -0.011
+     - 0.099
+     - 10,478
+     - 55,064
+     - CI dry run
+   * - 21
+     - ``hanover_bin``
+     - placement
+     - -0.132
+     - -0.738
+     - -0.008
+     - 0.099
+     - 5,107
+     - 24,741
+     - CI dry run
 
 Runs 16 to 18 are the CI steps run by hand in a fresh clone of commit
 2ec3234 (the lane fix and the split's output bypass in), with every step
 passing: placed utilization 61.4% (split) and 59.2% (slice), SLVT 23.0%,
-1.8% and 3.5%, and the split at 12,400 scan flops. Placement pictures:
+1.8% and 3.5%, and the split at 12,400 scan flops. Runs 19 to 21 are the same
+steps on commit 8e92be5, after the split's credit and segment changes: the
+split placed at 61.1% with 18.8% SLVT, and the top missed setup by 0.132 ns
+on 13 endpoints, all from slice 2's flush queue pointer through the AXI4 burst
+arbiter to the address output register, about 180 um across slice 3. The
+top's netlist is the same as in run 18 (+0.047 ns), so only the partitions'
+timing views and the placement that follows from them moved it. The path
+needs a register stage in the RTL, and the miss is listed. Placement pictures:
 ``hnb_split_place.png``, ``hnb_slice_place.png`` and
 ``hanover_bin_place.png``, drawn by the open tool from each level's placed
 DEF (runs 12, 13 and 15) by ``flow/picture.tcl``. The top's picture lays a
