@@ -59,7 +59,7 @@ package hnb_pkg;
 
   // PARTITION LINKS
   localparam int DESC_CREDITS = 12;
-  localparam int FLUSH_CREDITS = 4;
+  localparam int FLUSH_CREDITS = 6;
   localparam int GRANT_CREDITS = 8;
 
   // SCAN

@@ -40,7 +40,7 @@ module hnb_top_flush_queue
       reset_seen <= 1'b1;
   end
 
-  localparam int DEPTH = FLUSH_CREDITS;           // a power of two
+  localparam int DEPTH = FLUSH_CREDITS;
   localparam int PTR_W = $clog2(DEPTH);
   localparam int COUNT_W = $clog2(DEPTH + 1);
   localparam int META_W = BEAT_ADDR_W + 2;
@@ -55,6 +55,9 @@ module hnb_top_flush_queue
   logic [COUNT_W-1:0] pending;                  // written, not yet committed
   logic               head_last;
   logic [COUNT_W-1:0] commit_size;
+  logic [PTR_W-1:0]   write_next;
+  logic [PTR_W-1:0]   commit_next;
+  logic [PTR_W-1:0]   read_next;
 
   // STORAGE
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -78,6 +81,13 @@ module hnb_top_flush_queue
   assign {beat_data, beat_strb} = payload[read_ptr];
 
   // POINTERS
+  // The depth need not be a power of two, so each pointer wraps at DEPTH.
+  assign write_next = (write_ptr == PTR_W'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
+  assign read_next = (read_ptr == PTR_W'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
+  assign commit_next = ({1'b0, commit_ptr} + {1'b0, PTR_W'(commit_size)} >= (PTR_W + 1)'(DEPTH)) ?
+                       PTR_W'({1'b0, commit_ptr} + {1'b0, PTR_W'(commit_size)} - (PTR_W + 1)'(DEPTH)) :
+                       PTR_W'({1'b0, commit_ptr} + {1'b0, PTR_W'(commit_size)});
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr <= '0;
@@ -88,10 +98,10 @@ module hnb_top_flush_queue
       flush_credit <= 1'b0;
     end else begin
       if (in_valid)
-        write_ptr <= write_ptr + 1'b1;
-      commit_ptr <= commit_ptr + PTR_W'(commit_size);
+        write_ptr <= write_next;
+      commit_ptr <= commit_next;
       if (pop)
-        read_ptr <= read_ptr + 1'b1;
+        read_ptr <= read_next;
       used <= used + COUNT_W'(in_valid) - COUNT_W'(pop);
       pending <= pending + COUNT_W'(in_valid) - commit_size;
       flush_credit <= pop;
