@@ -58,6 +58,44 @@ deep run most credits reach the split's pin eight cycles after their
 descriptor leaves, since a slice pops a descriptor as soon as it arrives when
 its lanes have room, and the split spends a credit in the cycle it arrives.
 
+Descriptor word
+---------------
+
+The bounds are signed whole pixels, 18 bits each, as the split's octagon gives
+them (see the interface description, Tile test and lists).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 17:0, 35:18
+     - xmin, xmax
+   * - 53:36, 71:54
+     - ymin, ymax
+   * - 89:72, 107:90
+     - smin, smax (x + y)
+   * - 125:108, 143:126
+     - dmin, dmax (x - y)
+   * - 167:144
+     - Patch ID
+   * - 170:168
+     - Depth
+   * - 176:171
+     - Path
+   * - 177
+     - Last descriptor of its patch, read by the top's PATCHES count
+   * - 178
+     - End of frame
+   * - 191:179
+     - Reserved, zero
+
+A slice reads neither bit 177 nor the reserved bits. It rounds smax and dmin
+down to whole tiles, since a tile meets the s range exactly when
+tx + ty <= smax >> 5 and the d range when tx - ty >= dmin >> 5, so their five
+low bits go unread as well. Its sign-off configuration allows these 24 unread
+inputs by name.
+
 Configuration
 -------------
 

@@ -48,6 +48,12 @@ name = "fakeram7_64x256"
 lef = "build/lef/fakeram7_64x256.lef"
 model = ["tb/hnb_fault_pkg.sv", "tb/macros/fakeram7_64x256.sv"]
 
+# UNREAD DESCRIPTOR BITS
+[[allow]]
+what = "unread_input"
+names = ["desc_data[90]", "desc_data[91]", "desc_data[92]", "desc_data[93]", "desc_data[94]", "desc_data[108]", "desc_data[109]", "desc_data[110]", "desc_data[111]", "desc_data[112]", "desc_data[177]", "desc_data[179]", "desc_data[180]", "desc_data[181]", "desc_data[182]", "desc_data[183]", "desc_data[184]", "desc_data[185]", "desc_data[186]", "desc_data[187]", "desc_data[188]", "desc_data[189]", "desc_data[190]", "desc_data[191]"]
+reason = "the slice rounds the highest x+y and the lowest x-y down to whole tiles, so their five low bits select nothing; bit 177 marks a patch's last descriptor for the top's patch count, and bits 191 to 179 are reserved and zero (Partition links, Descriptor word)"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
