@@ -23,7 +23,8 @@ flow_env = PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) RESULTS=$(BUILD)/$(1) NETLIST
 pnr_run = $(call flow_env,$(1)) $(PNR) -exit -no_splash -log $(BUILD)/$(1)/logs/$(2).log
 
 # STAGE INPUTS
-inputs_1_floorplan = flow/floorplan.tcl flow/floorplan_$(1).tcl $(call netlist,$(1)) $(call sdc,$(1)) constraints/*.sdc \
+inputs_1_floorplan = flow/floorplan.tcl flow/floorplan_$(1).tcl $(call netlist,$(1)) $(call sdc,$(1)) \
+  $(wildcard constraints/$(1)_*.sdc) constraints/partition_pins.sdc \
   $(if $(filter hanover_bin,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef $(BUILD)/$(p)/$(p)_slow.lib $(BUILD)/$(p)/$(p)_fast.lib))
 inputs_2_pdn = flow/pdn.tcl flow/pdn_partition.tcl flow/pdn_top.tcl $(BUILD)/$(1)/1_floorplan.odb
 inputs_3_scan = flow/scan_swap.tcl $(BUILD)/$(1)/2_pdn.odb
