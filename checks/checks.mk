@@ -203,3 +203,34 @@ flat-timing: $(foreach level,hnb_split hnb_slice hanover_bin,$(BUILD)/$(level)/f
 	@grep -c '^scene .* wns_ns' $(BUILD)/flat/flat_timing.rpt | grep -qx 12 \
 	  || { echo "flat timing: twelve scene lines expected"; exit 1; }
 	@grep '^scene' $(BUILD)/flat/flat_timing.rpt
+
+# TOP IR DROP WITH SPREAD PARTITION POWER
+# The sign-off run draws each partition's power at one node in its middle. This check spreads
+# it over the partition's V6 vias instead, on the layout, power and partition reports of the
+# whole sign-off runs under SIGNOFF_DIR. It is run by hand after those runs, and fails when a
+# report is missing.
+SIGNOFF_DIR ?= $(BUILD)/signoff
+IR_LIMIT = $(shell sed -n 's/^ir_drop_pct *= *\([0-9.]*\).*/\1/p' signoff/hanover_bin.limits.toml)
+ir_top_run = python3 checks/ir_top.py --def $(1) --net $(2) --volts 0.7 --rc $(PLATFORM_DIR)/setRC.tcl \
+  --lef $(BUILD)/hnb_split/hnb_split.lef --lef $(BUILD)/hnb_slice/hnb_slice.lef \
+  --partition u_split=$(SIGNOFF_DIR)/hnb_split/report.json \
+  $(foreach s,0 1 2 3,--partition u_slice$(s)=$(SIGNOFF_DIR)/hnb_slice/report.json) \
+  --cells $(SIGNOFF_DIR)/hanover_bin/power/instances.tsv --limit $(IR_LIMIT)
+
+.PHONY: check-ir-top check-ir-top-case
+check-ir-top:
+	@status=0; for net in VDD VSS; do \
+	  $(call ir_top_run,$(SIGNOFF_DIR)/hanover_bin/layout/final.def,$$net) > $(BUILD)/check_ir_top_$$net.log 2>&1 || status=1; \
+	  cat $(BUILD)/check_ir_top_$$net.log; \
+	  grep -q "^checked hanover_bin ir_top $$net: pass" $(BUILD)/check_ir_top_$$net.log || status=1; \
+	done; exit $$status
+
+# The same check on a copy of the top's DEF without the V7 vias over the split must fail.
+check-ir-top-case:
+	@python3 tests/cases/ir_top/cut_vias.py $(SIGNOFF_DIR)/hanover_bin/layout/final.def $(BUILD)/ir_top_case.def \
+	  7344 8640 89424 328320 || exit 1; \
+	if $(call ir_top_run,$(BUILD)/ir_top_case.def,VDD) > $(BUILD)/check_ir_top_case.log 2>&1; then \
+	  echo "MISSED the cut V7 vias over the split"; cat $(BUILD)/check_ir_top_case.log; exit 1; \
+	fi; \
+	grep -q "^FAIL VDD u_split" $(BUILD)/check_ir_top_case.log || { echo "BROKEN: no verdict on u_split"; cat $(BUILD)/check_ir_top_case.log; exit 1; }; \
+	echo "failed as expected: the top IR check without the V7 vias over the split"; grep "^FAIL" $(BUILD)/check_ir_top_case.log
