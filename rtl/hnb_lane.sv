@@ -509,9 +509,10 @@ module hnb_lane
   // As a descriptor enters the lookup stage, its first tile's tail is read if that tile differs from the last one
   // looked up. A lookup that misses then installs from the word at once, and its append follows in the next cycle
   // instead of two cycles later.
-  // The word is used only in the cycle after its read. An eviction in either cycle would write a newer tail, but a
-  // run's evictions need an append stage that holds a miss or a last entry, which stops the fetch or its use.
-  assign fetch_read = run && head_valid && !head.eof && !walk_started && head.first_hit && l_free &&
+  // The word is used only in the cycle after its read. An eviction in either cycle would write a newer tail. An
+  // eviction for a miss or a last entry holds the append stage, which stops the fetch or its use, an early eviction
+  // is never decided beside a fetch, and no fetch starts in the cycle of an eviction.
+  assign fetch_read = run && head_valid && !head.eof && !walk_started && head.first_hit && l_free && !evict_q &&
                       !(l_seen && first_tile == l_tile) && !tcmd_valid && !(a_valid && !a_hit);
 
   always_ff @(posedge clk) begin
@@ -540,6 +541,7 @@ module hnb_lane
   logic [SLOTS-1:0]        evict_slot_q;
   logic [SLOTS-1:0]        victim;
   logic                    want_slot;
+  logic                    early_evict;
   logic                    evict;
   logic [TILE_W-1:0]       v_tile;
   logic [BLOCK_ADDR_W-1:0] v_addr;
@@ -581,6 +583,13 @@ module hnb_lane
 
   assign victim_pick = victim_q & fill_slots & ~a_exclude;
   assign want_slot = a_valid && !miss_wait && free_none && (!a_hit || (!a_closed && a_last_entry));
+
+  // A lane with no free slot gives up an empty one early while it holds at least one more, so that its next new tile
+  // or block move finds a slot instead of waiting in the append stage for an eviction. Each tile whose block filled
+  // keeps an empty slot, so a lane that has moved on through 16 tiles would otherwise stall on the next one.
+  assign early_evict = run && free_none && !fetch_read && (class_empty_q & (class_empty_q - 1'b1)) != '0 &&
+                       (victim_pick & class_empty) != '0;
+
   // An eviction is decided in one cycle and carried out in the next, on its victim if that is still filling and not
   // the append stage's slot. A lookup in the cycle of the eviction ignores the victim, so its entry misses and
   // reads the tail that the eviction writes.
@@ -588,7 +597,7 @@ module hnb_lane
     if (clear)
       evict_q <= 1'b0;
     else
-      evict_q <= (want_slot || state == S_FLUSH) && victim_pick != '0;
+      evict_q <= (want_slot || early_evict || state == S_FLUSH) && victim_pick != '0;
   end
 
   always_ff @(posedge clk)

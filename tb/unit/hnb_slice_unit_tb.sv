@@ -346,6 +346,7 @@ module hnb_slice_unit_tb;
   longint walk_blocked [LANES];
   longint miss_stall [LANES];
   longint fill_stall [LANES];
+  longint slot_wait [LANES];
   longint walk_steps [LANES];
   longint pop_blocked = 0;
 
@@ -362,6 +363,8 @@ module hnb_slice_unit_tb;
         miss_stall[l]++;
       if (dut.g_lane[l].u_lane.a_valid && dut.g_lane[l].u_lane.a_hit && !dut.g_lane[l].u_lane.a_free)
         fill_stall[l]++;
+      if (dut.g_lane[l].u_lane.want_slot)
+        slot_wait[l]++;
     end
   end
 
@@ -384,8 +387,8 @@ module hnb_slice_unit_tb;
 
   task automatic print_stalls();
     for (int l = 0; l < LANES; l++)
-      $display("lane %0d: %0d steps, %0d starved, %0d walk blocked, %0d miss, %0d fill wait", l, walk_steps[l],
-               starved[l], walk_blocked[l], miss_stall[l], fill_stall[l]);
+      $display("lane %0d: %0d steps, %0d starved, %0d walk blocked, %0d miss, %0d fill wait, %0d slot wait", l,
+               walk_steps[l], starved[l], walk_blocked[l], miss_stall[l], fill_stall[l], slot_wait[l]);
     $display("input pops blocked by a full lane queue: %0d", pop_blocked);
   endtask
 
@@ -635,6 +638,11 @@ module hnb_slice_unit_tb;
       // descriptors. One cycle in four new tiles is allowed for the moves and grants around them.
       if (test_name == "newtile" && last_pop - first_pop + 1 > descriptors + descriptors / group / 4)
         fail($sformatf("%0d descriptors took %0d cycles at the input", descriptors, last_pop - first_pop + 1));
+      // Each lane takes more tiles a frame than it has slots, and every tile keeps an empty slot once its second
+      // block fills. The lane gives those up early, so no append waits for a free slot.
+      for (int l = 0; l < LANES; l++)
+        if (test_name == "newtile" && slot_wait[l] != 0)
+          fail($sformatf("lane %0d: appends waited %0d cycles for a free slot", l, slot_wait[l]));
       if ($test$plusargs("stalls"))
         print_stalls();
       b = '{131071, -131072, 131071, -131072, 131071, -131072, 131071, -131072};
