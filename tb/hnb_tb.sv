@@ -653,6 +653,84 @@ module hnb_tb;
       fail($sformatf("%s: an error response did not set STATUS.AXI_ERROR", what));
   endtask
 
+`ifdef HNB_BENCH_PROBES
+  // WINDOW STALL COUNTS
+  // These probes reach into the slices and lanes, so only the make target builds them. Over the measuring window
+  // they count the cycles without a write beat and, for each slice, its appends and the lane cycles lost by cause.
+  bit     window_open = 1'b0;
+  longint window_cycles;
+  longint w_idle;
+  longint w_unoffered;
+  longint split_idle;
+  longint slice_appends [4];
+  longint slice_blocked [4];
+  longint lane_miss [4];
+  longint lane_slot_wait [4];
+  longint lane_fill_wait [4];
+
+`define HNB_LANE_COUNT(SLICE) \
+  for (genvar l = 0; l < 8; l++) begin : g_probe_lane``SLICE \
+    always @(posedge sample_clk) begin \
+      if (window_open) begin \
+        if (dut.u_slice``SLICE.g_lane[l].u_lane.a_append) \
+          slice_appends[SLICE]++; \
+        if (dut.u_slice``SLICE.g_lane[l].u_lane.a_valid && !dut.u_slice``SLICE.g_lane[l].u_lane.a_hit) \
+          lane_miss[SLICE]++; \
+        if (dut.u_slice``SLICE.g_lane[l].u_lane.want_slot) \
+          lane_slot_wait[SLICE]++; \
+        if (dut.u_slice``SLICE.g_lane[l].u_lane.a_valid && dut.u_slice``SLICE.g_lane[l].u_lane.a_hit && \
+            !dut.u_slice``SLICE.g_lane[l].u_lane.a_free) \
+          lane_fill_wait[SLICE]++; \
+      end \
+    end \
+  end \
+  always @(posedge sample_clk) \
+    if (window_open && dut.u_slice``SLICE.head_valid && !dut.u_slice``SLICE.hold && !dut.u_slice``SLICE.desc_pop) \
+      slice_blocked[SLICE]++;
+
+  `HNB_LANE_COUNT(0)
+  `HNB_LANE_COUNT(1)
+  `HNB_LANE_COUNT(2)
+  `HNB_LANE_COUNT(3)
+`undef HNB_LANE_COUNT
+
+  always @(posedge sample_clk) begin
+    if (window_open) begin
+      window_cycles++;
+      if (!(axi_wvalid && axi_wready))
+        w_idle++;
+      if (!axi_wvalid)
+        w_unoffered++;
+      if (!dut.split_desc_valid)
+        split_idle++;
+    end
+  end
+
+  task automatic open_window();
+    window_cycles = 0;
+    w_idle = 0;
+    w_unoffered = 0;
+    split_idle = 0;
+    for (int s = 0; s < 4; s++) begin
+      slice_appends[s] = 0;
+      slice_blocked[s] = 0;
+      lane_miss[s] = 0;
+      lane_slot_wait[s] = 0;
+      lane_fill_wait[s] = 0;
+    end
+    window_open = 1'b1;
+  endtask
+
+  task automatic close_window();
+    window_open = 1'b0;
+    $display("window stalls: %0d cycles, %0d without a write beat (%0d with none offered), split output idle in %0d",
+             window_cycles, w_idle, w_unoffered, split_idle);
+    for (int s = 0; s < 4; s++)
+      $display("window stalls: slice %0d, %0d appends, input held by a lane %0d, lane cycles with a miss %0d, waiting for a slot %0d, with a hit waiting %0d",
+               s, slice_appends[s], slice_blocked[s], lane_miss[s], lane_slot_wait[s], lane_fill_wait[s]);
+  endtask
+`endif
+
   // Entries written per 1,000 cycles while the frame's entries go from 20% to 80% written.
   task automatic measure_entries();
     longint low;
@@ -667,8 +745,14 @@ module hnb_tb;
     edge0 = core_edge;
     entries0 = w_entries;
     beats0 = w_beats_by_id;
+`ifdef HNB_BENCH_PROBES
+    open_window();
+`endif
     while (w_entries < high && frame_running())
       @(posedge core_clk);
+`ifdef HNB_BENCH_PROBES
+    close_window();
+`endif
     checks++;
     if (core_edge - edge0 < 200 || !frame_running()) begin
       fail($sformatf("the measuring window is %0d cycles, too short to measure", core_edge - edge0));
