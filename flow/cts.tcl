@@ -39,6 +39,27 @@ foreach bterm [$block getBTerms] {
     puts "port buffer on [$bterm getName]"
   }
 }
+
+# An output whose net also feeds logic, as a chain's last flop may once the chain is reordered,
+# gets a buffer of its own.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set logic 1
+    }
+  }
+  if {$logic} {
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_ports [$bterm getName]] \
+      -buffer_name output_buffer]
+    set_dont_touch $buffer
+    puts "port buffer on [$bterm getName]"
+  }
+}
 detailed_placement
 
 read_modes
