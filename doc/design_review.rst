@@ -216,9 +216,9 @@ table.
    * - R32. The flush loop caps one slice at a third of a beat a cycle.
      - Flat patches over four tiles of tile rows 40 and 42 hit only slices 0 and 1, two entries a cycle each, so each slice must write half a beat a cycle. A two-beat burst's credits came back 12 cycles after its pick, not 9. The queue committed a burst only once its second beat was stored, and a beat pops only after the AXI4 arbiter's address stage, the address output register, the register of the accepted address and the count of accepted addresses. Two bursts a slice in 12 cycles allow 2,667 entries per 1,000 cycles from two slices.
      - serious
-     - The queue commits a two-beat burst when its second beat is at its input, since the slice always sends it in the next cycle, and the flush arbiter counts a returned credit in the cycle it leaves the slice's input register. The loop is then 10 cycles, with no flop added. To carry 3,900 entries per 1,000 cycles from two slices, the loop needs 6 entries a slice (about 2,536 more flops at the top), or 5 (1,268 more) with the commit taken from the top's pin register. Neither was made, because the lanes hold the tworow case below the flush loop's rate, and the commit from the pin register would lengthen the path from the queues through the AXI4 arbiter's choice, which synthesis of the top puts among its four worst (20 ps short of its margin before this fix and 13 ps after).
+     - The queue commits a two-beat burst when its second beat is at its input, since the slice always sends it in the next cycle, and the flush arbiter counts a returned credit in the cycle it leaves the slice's input register. The loop is then 10 cycles, with no flop added. To carry 3,900 entries per 1,000 cycles from two slices, the loop needs 6 entries a slice (about 2,536 more flops at the top), or 5 (1,268 more) with the commit taken from the top's pin register. Neither was made, because the lanes hold the tworow case below the flush loop's rate, and the commit from the pin register would lengthen the path from the queues through the AXI4 arbiter's choice, which synthesis of the top puts among its four worst (20 ps short of its margin before this fix and 13 ps after). Once the lanes reached that rate, the loop got 6 credits and 6 queue entries a slice (2,548 more scan flops at the top in run 31), with queue pointers that wrap at the depth, and the lane gives up an empty slot early when it has no free one.
      - The lowlocal run's tworow case, measured against the workload's goal of 3,900 entries per 1,000 cycles. The flush loop's unit test (``hnb_flush_loop_unit_tb``, built with the simulator from the flush arbiter, the top's flush port, flush queue, AXI4 master and the small modules they use) runs the real loop with lanes that fill two entries a cycle and checks every burst's address, data, strobes and last beat at the AXI4 pins. Its tworow case has two slices against the same goal, its four case four slices, and its stalls case four slices with half blocks and ready at 70%.
-     - open: tworow still gives 2,626 (lowlocal run, 454-cycle window, 148 and 150 beats). A trial with 8 credits and 8 queue entries, not kept, gave 2,626 too, so the flush loop no longer sets the rate. A trace of the case shows the lanes missing on every new tile, as in R31. During the two-cycle tail read the lane's two-entry descriptor queue fills, and each slice takes 4 descriptors in 6 cycles. In trials of the lowlocal run, not kept, descriptor queues of 8 entries in the lanes give 3,205, the flush loop's rate, and with 6 flush credits and queue entries as well 3,922. The flush loop's unit test gives 3,200 for tworow (2,665 before), 4,000 for four and passes stalls. With the trial loops it gives 3,556 at 5 entries, 4,000 at 6, and 3,555 and 4,000 at 4 and 5 entries with the commit from the pin register. The workload run went from 3,936 to 4,001 appends per 1,000 cycles. Before the lane change below, ``make bench-one RUN=lowlocal`` gave 3,858 with 6 flush credits and queue entries a slice, and the bench probes on that RTL show the 309-cycle window (edges 4,885 to 5,194) with 11 cycles without a write beat, and in each of them no beat was offered. The flush arbiters then held credits with no lane ready, so neither the AXI4 port nor the flush loop set the rate. The grant queues held 6 to 8 grants and no lane waited for a spare (a signal trace of the same run, not kept). Two causes remain. First, 20 appends were lost. A lane keeps an empty slot for every tile whose block has filled, so lane 0 of slices 0 and 1 found no free slot at its last tile of row 40 and held its miss 5 cycles for an eviction, and lane 1 held its last block move 3 cycles more. The full lane queue held each slice's input 5 cycles and, through the descriptor credits, the split's output 5 cycles. Second, 24 entries appended in the window are written only at the frame end, since tiles 124 to 126 of row 40 end with 6, 4 and 2 entries and tiles 0 to 2 of row 42 with 2, 4 and 6. That costs 6 cycles in any design that writes a block only once it is full or evicted, and bounds the case near 3,920. A lane with no free slot and at least two empty ones now gives one up early, with no flop added. ``make bench`` then passes all twelve runs, tworow gives 3,922 (304 cycles, 6 without a beat, no lane stall) and the workload 3,999 (3,999 before). The slice unit test's newtile case fails if an append waits for a free slot, which it did for 36 cycles a lane before the change. Synthesis of the slice keeps 17,545 flops and meets its layout estimate with 3 ps (2 ps before). The sign-off bench check has not been run on this change
+     - closed: tworow gave 2,626 at first (lowlocal run, 454-cycle window, 148 and 150 beats). A trial with 8 credits and 8 queue entries, not kept, gave 2,626 too, so the flush loop no longer sets the rate. A trace of the case shows the lanes missing on every new tile, as in R31. During the two-cycle tail read the lane's two-entry descriptor queue fills, and each slice takes 4 descriptors in 6 cycles. In trials of the lowlocal run, not kept, descriptor queues of 8 entries in the lanes give 3,205, the flush loop's rate, and with 6 flush credits and queue entries as well 3,922. The flush loop's unit test gives 3,200 for tworow (2,665 before), 4,000 for four and passes stalls. With the trial loops it gives 3,556 at 5 entries, 4,000 at 6, and 3,555 and 4,000 at 4 and 5 entries with the commit from the pin register. The workload run went from 3,936 to 4,001 appends per 1,000 cycles. Before the lane change below, ``make bench-one RUN=lowlocal`` gave 3,858 with 6 flush credits and queue entries a slice, and the bench probes on that RTL show the 309-cycle window (edges 4,885 to 5,194) with 11 cycles without a write beat, and in each of them no beat was offered. The flush arbiters then held credits with no lane ready, so neither the AXI4 port nor the flush loop set the rate. The grant queues held 6 to 8 grants and no lane waited for a spare (a signal trace of the same run, not kept). Two causes remain. First, 20 appends were lost. A lane keeps an empty slot for every tile whose block has filled, so lane 0 of slices 0 and 1 found no free slot at its last tile of row 40 and held its miss 5 cycles for an eviction, and lane 1 held its last block move 3 cycles more. The full lane queue held each slice's input 5 cycles and, through the descriptor credits, the split's output 5 cycles. Second, 24 entries appended in the window are written only at the frame end, since tiles 124 to 126 of row 40 end with 6, 4 and 2 entries and tiles 0 to 2 of row 42 with 2, 4 and 6. That costs 6 cycles in any design that writes a block only once it is full or evicted, and bounds the case near 3,920. A lane with no free slot and at least two empty ones now gives one up early, with no flop added. ``make bench`` then passes all twelve runs, tworow gives 3,922 (304 cycles, 6 without a beat, no lane stall) and the workload 3,999 (3,999 before). The slice unit test's newtile case fails if an append waits for a free slot, which it did for 36 cycles a lane before the change. Synthesis of the slice keeps 17,545 flops and meets its layout estimate with 3 ps (2 ps before). The sign-off command's bench, coverage and mutant checks of the slice then pass on this RTL (function checks at commit 2d55bc8, 16 minutes), and it is closed there
    * - R33. Patch order is lost once a slot is freed before its descriptors drain.
      - P0 (deep) holds slot 2, P1 and P2 (one descriptor each) free slots 5 and 0 at once, and P3 and P4 take them. If the output follows only live slots' age, P1's and P2's descriptors are never chosen.
      - serious
