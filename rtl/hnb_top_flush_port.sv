@@ -28,12 +28,38 @@ module hnb_top_flush_port
       beat_valid <= flush_valid;
   end
 
-  hnb_top_dreg #(.WIDTH(BEAT_ADDR_W + BEAT_W + 34)) u_beat (
+  // The slice strobes whole 64-bit entries, so one bit an entry is kept and widened again.
+  logic [3:0] entry_mask;
+  logic [3:0] beat_mask;
+
+  for (genvar e = 0; e < 4; e++) begin : g_mask
+    assign entry_mask[e] = flush_strb[8 * e];
+    assign beat_strb[8 * e +: 8] = {8{beat_mask[e]}};
+  end
+
+  hnb_top_dreg #(.WIDTH(BEAT_ADDR_W + BEAT_W + 6)) u_beat (
     .clk    (clk),
     .scan_en(scan_en),
     .load   (flush_valid),
-    .d      ({flush_addr, flush_data, flush_strb, flush_last, flush_eof}),
-    .q      ({beat_addr, beat_data, beat_strb, beat_last, beat_eof})
+    .d      ({flush_addr, flush_data, entry_mask, flush_last, flush_eof}),
+    .q      ({beat_addr, beat_data, beat_mask, beat_last, beat_eof})
   );
+
+  // CHECKS
+  // Registers start at random in simulation, so the check waits until reset has been low.
+  logic [2:0] reset_low = '0;
+  logic       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_low <= (!rst_n) ? reset_low + 3'(reset_low != 3'd7) : '0;
+    if (reset_low == 3'd6)
+      reset_seen <= 1'b1;
+  end
+
+  for (genvar e = 0; e < 4; e++) begin : g_whole_entries
+    a_whole_entry: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+                                    flush_valid |-> (flush_strb[8 * e +: 8] == {8{flush_strb[8 * e]}}))
+      else $error("flush strobe covers part of entry %0d", e);
+  end
 
 endmodule

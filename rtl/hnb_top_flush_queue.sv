@@ -44,7 +44,7 @@ module hnb_top_flush_queue
   localparam int PTR_W = $clog2(DEPTH);
   localparam int COUNT_W = $clog2(DEPTH + 1);
   localparam int META_W = BEAT_ADDR_W + 2;
-  localparam int LOAD_W = BEAT_W + 32;
+  localparam int LOAD_W = BEAT_W + 4;            // one strobe bit a 64-bit entry
 
   logic [META_W-1:0] meta [DEPTH];
   logic [LOAD_W-1:0] payload [DEPTH];
@@ -60,12 +60,20 @@ module hnb_top_flush_queue
   logic [PTR_W-1:0]   read_next;
 
   // STORAGE
+  logic [3:0] in_mask;
+  logic [3:0] beat_mask;
+
+  for (genvar e = 0; e < 4; e++) begin : g_mask
+    assign in_mask[e] = in_strb[8 * e];
+    assign beat_strb[8 * e +: 8] = {8{beat_mask[e]}};
+  end
+
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     hnb_top_dreg #(.WIDTH(META_W + LOAD_W)) u_entry (
       .clk    (clk),
       .scan_en(scan_en),
       .load   (in_valid && write_ptr == PTR_W'(i)),
-      .d      ({in_addr, in_last, in_eof, in_data, in_strb}),
+      .d      ({in_addr, in_last, in_eof, in_data, in_mask}),
       .q      ({meta[i], payload[i]})
     );
   end
@@ -78,7 +86,7 @@ module hnb_top_flush_queue
   assign head_ready = (pending != '0) & (~head_two | (pending >= COUNT_W'(2)) | in_valid);
   assign commit_size = commit ? (head_two ? COUNT_W'(2) : COUNT_W'(1)) : '0;
 
-  assign {beat_data, beat_strb} = payload[read_ptr];
+  assign {beat_data, beat_mask} = payload[read_ptr];
 
   // POINTERS
   // The depth need not be a power of two, so each pointer wraps at DEPTH.
