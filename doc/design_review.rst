@@ -237,3 +237,9 @@ table.
      - The allocator grants nothing before the first FRAME_START, so lanes hold no spare then.
      - Every run checks that every linked block of its first frame lies in the pool.
      - closed: every run's first frame
+   * - R36. Six flush entries a slice overflow the top's scan chains.
+     - With 6 flush credits and queue entries a slice (R32), the top held 11,953 scan flops in run 33. The lite_clk flops take a chain of their own, so the seven core chains held 1,695 flops each, over the limit of 1,600, and the layout checks failed.
+     - serious
+     - The slice strobes whole 64-bit entries, so the top's flush port and queue keep one strobe bit an entry instead of eight and widen it again at their outputs, 784 flops fewer. An assertion in the flush port checks that every strobe the slice sends covers whole entries.
+     - The layout checks' chain lengths on the routed top, the flush loop's unit test, which checks every burst's strobes at the AXI4 pins, and the bench's list checks.
+     - open until the top's chains are measured on the layout with the change (run 34)
