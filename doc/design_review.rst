@@ -242,4 +242,4 @@ table.
      - serious
      - The slice strobes whole 64-bit entries, so the top's flush port and queue keep one strobe bit an entry instead of eight and widen it again at their outputs, 784 flops fewer. An assertion in the flush port checks that every strobe the slice sends covers whole entries.
      - The layout checks' chain lengths on the routed top, the flush loop's unit test, which checks every burst's strobes at the AXI4 pins, and the bench's list checks.
-     - open until the top's chains are measured on the layout with the change (run 34)
+     - closed: the routed top of run 34 holds 11,169 scan flops in 8 chains, the longest 1,583 (layout checks)
