@@ -321,6 +321,86 @@ netlist, and runs 7 on use the outlines of the floorplan sizes record.
      - 6,381
      - 41,298
      - first sign-off
+   * - 31
+     - ``hnb_slice``
+     - GDS
+     - +0.004
+     - 0
+     - +0.007
+     - not noted
+     - 11,336
+     - 63,769
+     - closing the first pass
+   * - 31
+     - ``hanover_bin``
+     - GDS
+     - +0.007
+     - 0
+     - +0.005
+     - not noted
+     - 7,688
+     - 47,475
+     - closing the first pass
+   * - 32
+     - ``hnb_slice``
+     - GDS
+     - +0.003
+     - 0
+     - +0.005
+     - not noted
+     - 11,344
+     - not noted
+     - closing the first pass
+   * - 32
+     - ``hanover_bin``
+     - global route (stopped)
+     -
+     -
+     -
+     -
+     -
+     -
+     - closing the first pass
+   * - 33
+     - ``hnb_split``
+     - GDS
+     - +0.012
+     - 0
+     - +0.006
+     - 0 edges
+     - 11,109
+     - 79,223
+     - closing the first pass
+   * - 33
+     - ``hnb_slice``
+     - GDS
+     - +0.004
+     - 0
+     - +0.005
+     - 0 edges
+     - 11,378
+     - 64,020
+     - closing the first pass
+   * - 33
+     - ``hanover_bin``
+     - GDS (chains over 1,600)
+     - +0.001
+     - 0
+     - +0.006
+     - not noted
+     - 7,608
+     - 45,523
+     - closing the first pass
+   * - 34
+     - ``hanover_bin``
+     - GDS
+     - +0.002
+     - 0
+     - +0.007
+     - 2 edges
+     - 7,130
+     - 43,098
+     - closing the first pass
 
 Runs 16 to 18 are the CI steps run by hand in a fresh clone of commit
 2ec3234 (the lane fix and the split's output bypass in), with every step
@@ -355,3 +435,10 @@ run 27 the top with its lite_clk tree balanced against core_clk (first sign-off
 record). Runs 28 to 30 are the CI steps run by hand in a fresh clone of the
 commit that froze the RTL, with the lanes' early install and the shorter flush
 loop in.
+
+Runs 31 to 34 close the first pass (``runs/closing_runs.rst``). Run 31 gives
+the slice's scan inputs a quarter of the period and the top 6 flush entries a
+slice, run 32 the lane's early eviction, run 33 the flow's scan enable mode and
+output buffers at every level, and run 34 the top's one strobe bit an entry.
+Overflow and cell counts of runs 31 and 32 were not noted before the next run
+replaced their reports.
