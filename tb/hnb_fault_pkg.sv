@@ -51,4 +51,44 @@ package hnb_fault_pkg;
     return 1'b0;
   endfunction
 
+  // BIST ACCESS TRACE
+  // While trace_on is high every macro model notes its accesses here under its own name.
+  bit trace_on = 1'b0;
+  int trace_depth [string];
+  int trace_writes [string];
+  int trace_reads [string];
+  realtime trace_first_write [string];
+  realtime trace_first_read [string];
+  string trace_order [string];
+
+  function automatic void trace_clear();
+    trace_depth.delete();
+    trace_writes.delete();
+    trace_reads.delete();
+    trace_first_write.delete();
+    trace_first_read.delete();
+    trace_order.delete();
+  endfunction
+
+  function automatic void trace_access(string name, int depth, bit write, int addr);
+    int count;
+    if (!trace_depth.exists(name)) begin
+      trace_depth[name] = depth;
+      trace_writes[name] = 0;
+      trace_reads[name] = 0;
+    end
+    if (write) begin
+      count = trace_writes[name];
+      if (count == 0)
+        trace_first_write[name] = $realtime;
+      if (count < depth && addr != count && !trace_order.exists(name))
+        trace_order[name] = $sformatf("write %0d of the first element went to address %0d", count, addr);
+      trace_writes[name] = count + 1;
+    end else begin
+      if (trace_reads[name] == 0)
+        trace_first_read[name] = $realtime;
+      trace_reads[name] = trace_reads[name] + 1;
+    end
+  endfunction
+
 endpackage

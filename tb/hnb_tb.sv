@@ -1404,6 +1404,36 @@ module hnb_tb;
   endtask
 `endif
 
+  // BIST ACCESS ORDER
+  // Every macro takes the first element's writes at addresses 0 upwards, one a cycle, and since the address
+  // runs over 256 values whatever the depth, the second element's first read 256 cycles after the first write.
+  task automatic check_bist_order();
+    int macros;
+    int depth;
+    realtime gap;
+    macros = 0;
+    foreach (hnb_fault_pkg::trace_depth[name]) begin
+      macros++;
+      depth = hnb_fault_pkg::trace_depth[name];
+      checks += 3;
+      if (hnb_fault_pkg::trace_order.exists(name))
+        fail($sformatf("BIST at %s: %s", name, hnb_fault_pkg::trace_order[name]));
+      if (hnb_fault_pkg::trace_writes[name] != 5 * depth || hnb_fault_pkg::trace_reads[name] != 5 * depth)
+        fail($sformatf("BIST at %s: %0d writes and %0d reads, not %0d of each", name, hnb_fault_pkg::trace_writes[name],
+                       hnb_fault_pkg::trace_reads[name], 5 * depth));
+      if (hnb_fault_pkg::trace_writes[name] == 0 || hnb_fault_pkg::trace_reads[name] == 0)
+        continue;
+      gap = hnb_fault_pkg::trace_first_read[name] - hnb_fault_pkg::trace_first_write[name];
+      if (gap < 255.5 * period_ns || gap > 256.5 * period_ns)
+        fail($sformatf("BIST at %s: the first read came %0.1f cycles after the first write, not 256", name,
+                       gap / period_ns));
+    end
+    checks++;
+    if (macros != 70)
+      fail($sformatf("%0d macros were accessed in the BIST run, not 70", macros));
+    $display("BIST access order: %0d macros checked", macros);
+  endtask
+
   task automatic test_mbist();
     longint cycles;
     longint limit;
@@ -1420,6 +1450,8 @@ module hnb_tb;
     patch_run = 1'b1;
 
     // CTRL pairs while busy: a refused bit gives SLVERR, and a restarted run would show in MBIST_CYCLES
+    hnb_fault_pkg::trace_clear();
+    hnb_fault_pkg::trace_on = 1'b1;
     fork
       bist_run(cycles, ok);
       begin
@@ -1433,8 +1465,10 @@ module hnb_tb;
         reg_expect(R_STATUS, 32'h1, 32'h7f, "STATUS after CTRL pairs during BIST");
       end
     join
+    hnb_fault_pkg::trace_on = 1'b0;
     if (!ok)
       return;
+    check_bist_order();
     edges(4);
     settle();
     checks++;

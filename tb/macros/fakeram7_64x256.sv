@@ -33,4 +33,9 @@ module fakeram7_64x256 (
     end
   end
 
+  always @(posedge clk) begin
+    if (hnb_fault_pkg::trace_on && ce_in)
+      hnb_fault_pkg::trace_access(my_name, 64, we_in, int'(addr_in));
+  end
+
 endmodule

@@ -39,4 +39,14 @@ module fakeregfile_128x64 (
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
   end
 
+  always @(posedge wclk) begin
+    if (hnb_fault_pkg::trace_on && wen_in)
+      hnb_fault_pkg::trace_access(my_name, 128, 1'b1, int'(waddr_in));
+  end
+
+  always @(posedge rclk) begin
+    if (hnb_fault_pkg::trace_on && ren_in)
+      hnb_fault_pkg::trace_access(my_name, 128, 1'b0, int'(raddr_in));
+  end
+
 endmodule
