@@ -17,6 +17,7 @@ HELD_BLOCKS = 8 * model.SLICES + 2 * model.SLICES * model.LANES
 FLAG_EXHAUSTED = 1
 FLAG_NEXT_FRAME = 2
 FLAG_MARGIN = 4
+FLAG_ONE_BURST = 8
 
 
 # PATCH SHAPES
@@ -259,6 +260,18 @@ def case_fullslots():
     return [(config, patches, 0)]
 
 
+def case_resident():
+    """Every slot of every lane holding a tile at count 3, so nothing is evicted before the flush."""
+    patches = []
+    for _ in range(3):
+        for a in range(16):
+            for lane in range(model.LANES):
+                lane_patch(patches, lane, a, 0, 0x170000)
+    config = model.Config(split_tiles=4, list_base=0x1200_0000, tail_base=0x1210_0000,
+                          pool_base=0x1220_0000, pool_limit=0x1240_0000)
+    return [(config, patches, FLAG_ONE_BURST)]
+
+
 def case_lastposition():
     """Tiles evicted at count 7, then re-installed so that one append fills the block."""
     patches = []
@@ -426,6 +439,7 @@ CASES = {
     "exhaust": case_exhaust,
     "fullslots": case_fullslots,
     "lastposition": case_lastposition,
+    "resident": case_resident,
     "hottile": case_hottile,
     "idleframe": case_idleframe,
     "exactpool": case_exactpool,

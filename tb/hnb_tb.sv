@@ -1588,7 +1588,10 @@ module hnb_tb;
         case_list.push_back("fullslots");
         case_list.push_back("mixdeep");
       end
-      "reinstall": case_list.push_back("lastposition");
+      "reinstall": begin
+        case_list.push_back("lastposition");
+        case_list.push_back("resident");
+      end
       "twoframe": case_list.push_back("idleframe");
       "lowlocal": case_list.push_back("tworow");
       "exhaust": case_list.push_back("exactpool");

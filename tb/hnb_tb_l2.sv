@@ -87,6 +87,7 @@ module hnb_tb_l2
     burst_t burst;
     int region;
     int owner;
+    int unsigned key;
 
     if (axi_awlen > 1)
       fail($sformatf("AXI burst at %h has awlen %0d", axi_awaddr, axi_awlen));
@@ -118,6 +119,13 @@ module hnb_tb_l2
     if (outstanding > 32)
       fail($sformatf("%0d AXI bursts outstanding", outstanding));
     checks++;
+
+    key = axi_awaddr >> 6;
+    if (!l2_burst_frame.exists(key) || l2_burst_frame[key] != frame_number) begin
+      l2_burst_frame[key] = frame_number;
+      l2_block_bursts[key] = 0;
+    end
+    l2_block_bursts[key]++;
 
     burst.addr = axi_awaddr;
     burst.beats = int'(axi_awlen) + 1;

@@ -116,6 +116,8 @@ module hnb_tb_lists
     int slice;
     int used;
     int stray;
+    int blocks_written;
+    int twice;
     int unsigned pool_key;
 
     visited.delete();
@@ -221,6 +223,29 @@ module hnb_tb_lists
     checks++;
     if (stray > 4)
       fail($sformatf("%0d entries were written outside every list", stray));
+
+    // one burst a block
+    if (case_one_burst) begin
+      blocks_written = 0;
+      twice = 0;
+      foreach (l2_block_bursts[key]) begin
+        if (l2_burst_frame[key] != frame_number)
+          continue;
+        blocks_written++;
+        if (l2_block_bursts[key] > 1) begin
+          twice++;
+          if (twice <= 4)
+            fail($sformatf("block %h was written by %0d bursts, though no slot needs evicting before the flush",
+                           key << 6, l2_block_bursts[key]));
+        end
+      end
+      checks += 2;
+      if (twice > 4)
+        fail($sformatf("%0d blocks were written by more than one burst", twice));
+      if (blocks_written == 0)
+        fail("no block was written in a frame that counts bursts");
+      $display("bursts: %0d blocks written, %0d of them by more than one burst", blocks_written, twice);
+    end
 
     checks++;
     if (!case_exhaust && !case_margin && used != case_summary[4])

@@ -100,6 +100,8 @@ package hnb_tb_pkg;
   int l2_frame [int unsigned];                   // frame of the last write of each entry
   logic [3:0] l2_block_ids [int unsigned];       // by address bits 31:6, IDs that wrote the block
   int l2_block_frame [int unsigned];
+  int l2_block_bursts [int unsigned];            // by address bits 31:6, bursts in the frame that l2_burst_frame names
+  int l2_burst_frame [int unsigned];
   longint w_entries = 0;                         // strobed entries in accepted beats
   longint w_beats = 0;
   longint w_beats_by_id [4] = '{0, 0, 0, 0};    // accepted beats of each slice
@@ -139,6 +141,7 @@ package hnb_tb_pkg;
   int case_patch_count = 0;
   bit case_exhaust = 1'b0;
   bit case_margin = 1'b0;                        // pool inside the 96-block margin, so closing is free
+  bit case_one_burst = 1'b0;                     // no slot evicted before the flush
 
   function automatic bit file_exists(string path);
     int fd;
@@ -234,6 +237,7 @@ package hnb_tb_pkg;
     case_patch_count = int'(case_config[5]);
     case_exhaust = case_config[6][0];
     case_margin = case_config[6][2];
+    case_one_burst = case_config[6][3];
     if (case_config[5] == 0 || case_config[5] > MAX_PATCHES) begin
       fail($sformatf("case %s: patch count %0d is outside 1 to %0d", folder, case_config[5], MAX_PATCHES));
       ok = 1'b0;
