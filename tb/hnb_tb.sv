@@ -1199,6 +1199,24 @@ module hnb_tb;
     longint seen;
     longint deadline;
 
+    // every lane holding 16 filling slots, so that a slot that the reset leaves filling shows in the later frames
+    load_case({cases_folder, "/resident"}, ok);
+    if (!ok)
+      return;
+    program_case();
+    frame_start();
+    deadline = core_edge + 20000;
+    while (patches_accepted < case_patch_count / 2 && eof_edge < 0 && core_edge < deadline)
+      @(posedge core_clk);
+    checks++;
+    if (patches_accepted < case_patch_count / 2 || eof_edge >= 0) begin
+      fail("the resident frame was not half way when its core reset was due");
+      return;
+    end
+    core_reset(16);
+    out_of_reset();
+    check_reset_values("after the core reset with every slot filling");
+
     load_case({cases_folder, "/", case_folder}, ok);
     if (!ok)
       return;
