@@ -122,8 +122,62 @@ those after from the slice's on the last commit of this change. The two
 times come from different sign-off runs on a loaded machine and say little
 about the change, which adds 3,210 cycles, or 3%.
 
+Split and top
+-------------
+
+The same checks on the split (15fb0b5, ``--out`` of its own) caught 22 of 30
+in the all draw against a bar of 85%, with eight survivors there and four in
+the control draw:
+
+::
+
+  FAIL  mutants      1 of 2 items passed, 1174 s
+          fail all: 73.333 % (at least 85), 22 of 30 caught (1 others proved equivalent)
+
+Of these, survivor 7 (``hnb_split.sv``, ``bist_addr_q[0]`` inverted) is the
+split's copy of slice survivor 3. With it written into a scratch copy the
+mbist run now fails at both descriptor buffer files (write 0 of the first
+element went to address 1). The others are not answered:
+
+- 0, 16, 18 and 21 in ``hnb_split_max4`` and 3 in ``hnb_split_pick``, and 6
+  in ``hnb_split_rows``, change a bound or a pick inside the split loop. We
+  did not find a case that shows them. Our guess is that rounding a bound out
+  to whole tiles absorbs most of them, which no run has checked.
+- 2 holds bit 34 of a descriptor (bit 16 of the largest x) at zero on its
+  way into the buffer. That bit is set only for a negative x, where the patch
+  lies off the screen either way.
+- 92 (control) writes the third pending-half pool macro on every read. A pool entry is
+  read once after it is written, so this probably shows nowhere, but we did
+  not work it through.
+- 90 (``any_busy`` held high), 91 and 102 (segment 25 started, segment 22
+  linked), all control, need the descriptor buffer nearly full.
+
+For 91 and 102 we ran the deep case under the pressure run's AXI4 stalls on
+a scratch copy that reported the fewest free segments. It reached 10 free
+segments of 32, never the 22 or more taken that the two mutants need, and
+both passed. That case was left out of the bench.
+
+The top (``signoff run signoff/hanover_bin.toml``, on the commit before this
+record) draws its own mutants. Bench and coverage passed (the runs took 72 s
+in all), and the mutant check failed:
+
+::
+
+  FAIL  mutants      1 of 2 items passed, 2163 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+
+Its survivors are 10, 12, 21, 23 and 24 in the all draw and 96, 97 and 98 in
+the control draw. Five are in the split (bound reduction, rows, segment fill
+counts, pool clock enable), one in a lane's v range test
+(``hnb_slice_pkg.sv:101``), and three in the slices: ``rst_q`` held high for
+the epoch flag of slice 3, a slot never marked READ in lane 0 of slice 2, and
+``buffer_busy`` inverted in the state machine of lane 3 of slice 3. None of
+them has a new test yet.
+
 Not checked
 -----------
 
 - No proof that survivors 24, 28 and 100 change no output.
+- The split's and the top's survivors other than split survivor 7, and
+  whether the top's mutant check passes with a further test.
 - The bench time on a quiet machine.
