@@ -152,6 +152,14 @@ element went to address 1). The others are not answered:
 - 90 (``any_busy`` held high), 91 and 102 (segment 25 started, segment 22
   linked), all control, need the descriptor buffer nearly full.
 
+The split's checks, run again on the last bench commit, caught survivor 7
+in the mbist run and left the other eleven:
+
+::
+
+  FAIL  mutants      1 of 2 items passed
+          fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent)
+
 For 91 and 102 we ran the deep case under the pressure run's AXI4 stalls on
 a scratch copy that reported the fewest free segments. It reached 10 free
 segments of 32, never the 22 or more taken that the two mutants need, and
