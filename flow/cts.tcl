@@ -41,7 +41,7 @@ foreach bterm [$block getBTerms] {
 }
 
 # An output whose net also feeds logic, as a chain's last flop may once the chain is reordered,
-# gets a buffer of its own.
+# or that a partition's pin drives straight through the top, gets a buffer of its own.
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
@@ -49,7 +49,7 @@ foreach bterm [$block getBTerms] {
   }
   set logic 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {[$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
       set logic 1
     }
   }
