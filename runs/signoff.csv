@@ -33,3 +33,23 @@ hnb_slice,setup_slack_ns,0.05816
 hnb_slice,synth_cells,51686
 hnb_slice,timed_endpoints,110778
 hnb_slice,wire_length_um,653456
+hnb_split,bench_appends_per_kcycle,3999
+hnb_split,bench_cycles,5951
+hnb_split,bench_descriptors_per_kcycle,1001
+hnb_split,bench_lowlocal_appends_per_kcycle,1219
+hnb_split,bench_mbist_cycles,2580
+hnb_split,bench_mixed_descriptors_per_kcycle,677
+hnb_split,bench_splits_per_kcycle,961
+hnb_split,bench_two_slice_appends_per_kcycle,3922
+hnb_split,cell_area_um2,10986.4
+hnb_split,core_area_um2,25806.6
+hnb_split,die_area_um2,26239.3
+hnb_split,excepted_endpoints,0
+hnb_split,exceptions,2
+hnb_split,hold_slack_ns,0.00648
+hnb_split,period_ns,0.952
+hnb_split,power_mw,63.7258
+hnb_split,setup_slack_ns,0.019455
+hnb_split,synth_cells,62897
+hnb_split,timed_endpoints,78540
+hnb_split,wire_length_um,690528
