@@ -120,6 +120,30 @@ slice's 113.4 mW (run 29) on every slice it reads 0.91% on VDD at slice 1's
 pins and 0.85% on VSS. On a copy with the V7 vias over the split removed it
 reads 58% and fails, as it should.
 
+Whole runs on the final layouts
+-------------------------------
+
+The split's whole run on run 33 (commit 4333c3d, 1 h 40 min at 6 cores) passed
+26 checks and failed only the mutant check (``runs/signoff/hnb_split.txt``):
+
+::
+
+  FAIL  mutants      1 of 2 items passed, 3696 s
+        fail all: 73.333 % (at least 85), 22 of 30 caught (1 others proved equivalent)
+  SIGNOFF FAIL hnb_split (not signed off): 26 passed; failed: mutants
+
+The top's whole run on run 34 (commit 38093e6, with the partitions of run 33)
+passed timing in every mode and LVS on the merged GDS
+(``runs/signoff/hanover_bin.txt``). Its electrical check found two outputs
+without a buffer of their own, ``patch_ready``, which the split drives straight
+to the die's pin, and ``scan_out[18]`` from slice 0. The clock tree stage now
+buffers every output that a partition's pin drives (run 35, +0.0077 ns, hold
++0.0050 ns). Its IR check counted no partition power at all (8.3 mW in all),
+since the split's run was still going when the top's run started and the
+slice's run was on an older GDS, so its 0.40% says nothing of the partitions;
+our own check on the same layout reads 0.90%. The top's mutant check caught 24
+of 30 with the testbench of that commit.
+
 Before and after
 ----------------
 

@@ -401,6 +401,16 @@ netlist, and runs 7 on use the outlines of the floorplan sizes record.
      - 7,130
      - 43,098
      - closing the first pass
+   * - 35
+     - ``hanover_bin``
+     - GDS
+     - +0.008
+     - 0
+     - +0.005
+     - 1 edge
+     - 7,343
+     - 44,088
+     - closing the first pass
 
 Runs 16 to 18 are the CI steps run by hand in a fresh clone of commit
 2ec3234 (the lane fix and the split's output bypass in), with every step
@@ -436,9 +446,11 @@ record). Runs 28 to 30 are the CI steps run by hand in a fresh clone of the
 commit that froze the RTL, with the lanes' early install and the shorter flush
 loop in.
 
-Runs 31 to 34 close the first pass (``runs/closing_runs.rst``). Run 31 gives
+Runs 31 to 35 close the first pass (``runs/closing_runs.rst``). Run 31 gives
 the slice's scan inputs a quarter of the period and the top 6 flush entries a
 slice, run 32 the lane's early eviction, run 33 the flow's scan enable mode and
-output buffers at every level, and run 34 the top's one strobe bit an entry.
+output buffers at every level, run 34 the top's one strobe bit an entry, and run 35 the top's buffers on
+outputs that a partition drives (built in a build folder of its own while the
+top's whole run read run 34).
 Overflow and cell counts of runs 31 and 32 were not noted before the next run
 replaced their reports.
