@@ -427,6 +427,80 @@ def case_mixdeep():
     return [(config, patches, 0)]
 
 
+def bumped_net(rng, x0, y0, size, patch_id):
+    """A jittered grid whose row at random is shifted off the others along the diagonal."""
+    bump_row = rng.randrange(4)
+    bump = rng.uniform(-size / 2, size / 2)
+    points = []
+    for v in range(4):
+        for u in range(4):
+            x = x0 + size * u / 3 + rng.uniform(-size / 4, size / 4)
+            y = y0 + size * v / 3 + rng.uniform(-size / 4, size / 4)
+            if v == bump_row:
+                x += bump
+                y += bump
+            points.append((model.pixels_to_raw(x), model.pixels_to_raw(y)))
+    return model.Patch(points, patch_id)
+
+
+def flat_top_net(rng, x0, y0, scale, patch_id):
+    """Row 1 alone holds the greatest y, and the high half of its u split starts nearly flat in x."""
+    start = 10 * scale
+    high = [start, start - rng.uniform(0, 1.2), start - rng.uniform(0, 0.8), rng.uniform(-5, 5) * scale]
+    r0 = 2 * high[0] - high[1]
+    q1 = 2 * high[1] - high[2]
+    p2 = 2 * high[2] - high[3]
+    q0 = 2 * r0 - q1
+    p1 = 2 * q1 - p2
+    row = [2 * q0 - p1, p1, p2, high[3]]
+    drop = rng.uniform(30, 60)
+    points = []
+    for v in range(4):
+        for u in range(4):
+            if v == 1:
+                x = x0 + row[u]
+                y = y0
+            else:
+                x = x0 + rng.uniform(min(row), max(row))
+                y = y0 - drop - rng.uniform(0, 5)
+            points.append((model.pixels_to_raw(x), model.pixels_to_raw(y)))
+    return model.Patch(points, patch_id)
+
+
+def row_top_net(rng, tx, ty, row, patch_id):
+    """One row holds the greatest y at 31.5 pixels into its tile, so rounding out reaches the tile below."""
+    x0 = model.TILE * tx + rng.uniform(6, 12)
+    y0 = model.TILE * ty
+    points = []
+    for v in range(4):
+        for u in range(4):
+            x = x0 + 4 * u + rng.uniform(0, 2)
+            y = y0 + 31.5 if v == row else y0 + rng.uniform(8, 24)
+            points.append((model.pixels_to_raw(x), model.pixels_to_raw(y)))
+    return model.Patch(points, patch_id)
+
+
+def case_edges():
+    """Small patches whose bounds end near tile edges, with one row or one half holding an extreme."""
+    rng = random.Random(1515)
+    patches = []
+    for row in range(4):
+        for n in range(2):
+            patches.append(row_top_net(rng, 20 + 3 * (2 * row + n), 30, row, 0x180000 + len(patches)))
+    while len(patches) < EDGE_PATCHES:
+        patches.append(bumped_net(rng, rng.uniform(100, model.SCREEN_W - 200), rng.uniform(100, model.SCREEN_H - 200),
+                                  rng.uniform(25, 40), 0x180000 + len(patches)))
+    flat = [flat_top_net(rng, rng.uniform(100, model.SCREEN_W - 200), rng.uniform(100, model.SCREEN_H - 200),
+                         rng.uniform(0.5, 3), 0x190000 + n) for n in range(FLAT_PATCHES)]
+    config0 = model.Config(split_tiles=2, list_base=0x1300_0000, tail_base=0x1310_0000,
+                           pool_base=0x1320_0000, pool_limit=0x1340_0000)
+    config1 = model.Config(split_tiles=4, list_base=0x1300_0000, tail_base=0x1310_0000,
+                           pool_base=0x1320_0000, pool_limit=0x1340_0000)
+    return [(config0, patches, 0), (config1, flat, 0)]
+
+EDGE_PATCHES = 120
+FLAT_PATCHES = 48
+
 CASES = {
     "workload": case_workload,
     "small": case_small,
@@ -445,6 +519,7 @@ CASES = {
     "exactpool": case_exactpool,
     "tworow": case_tworow,
     "mixdeep": case_mixdeep,
+    "edges": case_edges,
 }
 
 

@@ -1602,6 +1602,7 @@ module hnb_tb;
     case_list = '{case_folder};
     case (test_name)
       "small": case_list.push_back("hottile");
+      "random": case_list.push_back("edges");
       "deep": begin
         case_list.push_back("fullslots");
         case_list.push_back("mixdeep");
