@@ -189,3 +189,202 @@ Not checked
 - The split's and the top's survivors other than split survivor 7, and
   whether the top's mutant check passes with a further test.
 - The bench time on a quiet machine.
+
+Split and top, second pass
+==========================
+
+The top's function checks on commit 2a7eb95 (``signoff run
+signoff/hanover_bin.toml --only lock,design,bench,coverage,mutants -j 4``)
+gave the same count as before the change to the flush port and queue, and
+the same survivors in the whole draw. The control draw passed.
+
+::
+
+  OPEN  mutants      1 of 2 items passed, 2152 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and number
+     - Place and change
+   * - split 0
+     - ``hnb_split_max4``, greatest y of row 2 of the low half, bit 4 stuck at 0
+   * - split 2
+     - ``hnb_sram_rf``, bit 34 of the write data of ``u_dbuf0`` stuck at 0
+   * - split 3
+     - ``hnb_split_pick``, bit 4 of the group firsts inverted in the pool pick
+   * - split 6
+     - ``hnb_split_rows``, ``rlow0[1]`` inverted in the midpoint of row 0, x, of ``u_halves``
+   * - split 16
+     - ``hnb_split_max4``, s of row 1 of the high half, ``key1[1]`` stuck at 1 in ``key0 <= key1``
+   * - split 18
+     - ``hnb_split_max4``, x of row 2 of the high half, ``key1[4]`` stuck at 1 in the output of pick 1
+   * - split 21
+     - ``hnb_split_max4``, d of row 3 of the high half, ``key0[3]`` stuck at 0 in ``key0 <= key2``
+   * - top 10
+     - ``hnb_split_min4``, d of row 2 of the low half, ``le13`` inverted in pick 1
+   * - top 12
+     - ``hnb_split_rows``, ``rlow0[0]`` stuck at 1 in the midpoint of row 3, x, of the derivation
+   * - top 21
+     - ``hnb_slice_pkg``, ``v_low < -32`` read as ``v_low < 0`` in lane 4 of slice 1
+   * - top 23
+     - ``hnb_split_output``, a segment taken as the low one starts with all entries written
+   * - top 24
+     - ``hnb_slice``, ``rst_q`` stuck at 1 for ``epoch_seen`` and ``frame_start`` of slice 3
+
+Cause
+-----
+
+Every bound mutant of the split changes one row of one half, and only when
+that row alone holds the extreme and the changed bit moves the rounded bound
+across a tile edge. The cases so far put their patches on a 16-pixel grid or
+at random, so a single row rarely decides an extreme, and bounds that end on
+a grid line keep bit 3 of the pixel clear. Mutant 0 clears that bit and
+changes a bound only when the greatest y lies 30 or 31 pixels into a tile.
+Mutant 16 makes the comparison of the first two points of a row ignore a
+one-pixel difference, so it shows only when the high half of a row starts
+nearly flat in x + y and that row alone reaches the greatest s.
+
+Fix
+---
+
+We added a case, ``edges``, to the random run. It has two frames.
+
+- At SPLIT_TILES 2, eight patches put the greatest y of one row at 31.5
+  pixels into a tile, two for each row. The other 112 are jittered grids of
+  25 to 40 pixels with one row shifted along the diagonal, which split to
+  depth 3 or so and give 1,764 descriptors.
+- At SPLIT_TILES 4, 48 patches have a row 1 that lies above the other rows
+  and whose high half after the first split starts nearly flat.
+
+The patches come from fixed seeds in the generator. We sized the first two
+frames with a model of the split's row-wise reductions, written outside the
+repository, which found each of the five split mutants changing at least one
+list. That model is not part of the bench, and the runs below are the
+evidence.
+
+Each line below comes from a scratch copy of the RTL with the mutants
+written in behind plus-arguments, built with ``make bench-build
+BENCH_RTL_DIR=...``, and names the mutant, the run and its first failure.
+The random run failed first in the ``edges`` case in every line, after the
+random case's own frames had passed.
+
+::
+
+  mut0 random FAIL :: BENCH FAIL: DESCRIPTORS: register 024 reads 000006e3, expected 000006e4
+  mut6 random FAIL :: BENCH FAIL: DESCRIPTORS: register 024 reads 000006e3, expected 000006e4
+  mut16 random FAIL :: BENCH FAIL: tile 5866: tail word 1305ba80, the model 1305ba81
+  mut18 random FAIL :: BENCH FAIL: DESCRIPTORS: register 024 reads 000006e6, expected 000006e4
+  mut21 random FAIL :: BENCH FAIL: tile 1015: tail word 1300fdc4, the model 1300fdc5
+
+Split survivors with no visible change
+--------------------------------------
+
+- Split 2 clears bit 16 of the largest x on its way into the descriptor
+  buffer. A 16.4 input lies in [-32768, 32767.9375], so the largest x of a
+  bound lies in [-32767, 32769]. A positive one has bit 16 clear already. A
+  negative one has bits 17 and 16 set, and clearing bit 16 leaves it
+  negative. The slice input tests ``xmax < 0`` and takes bits 11:5 only when
+  ``xmax`` is above 4095, so the descriptor is off the screen either way. The
+  end-of-frame descriptor has the bit clear. With the mutant written in, the
+  random run (with ``edges``) and the deep run pass.
+- Split 3 inverts, in the netlist that the mutant check reads, bit 1 of the
+  first free entry of group 6 of the pending-half pool (entries 48 to 55).
+  The select of that multiplexer is the inverted group number, so the second
+  slice of its data is group 6 and not group 1. Group 6 is picked only when
+  entries 0 to 47 are all taken. The pool holds at most five halves for
+  each of the eight slots (one for each depth from 1 to 5, since a pass at
+  depth 5 pushes nothing), 40 in all, so that never happens. A scratch copy
+  that inverts the same bit for group 1 instead hangs the deep run (10 of 24
+  patches accepted, no progress for 5,000 cycles), which agrees with this
+  reading, since the sign-off run found the real mutant surviving the deep
+  run. The top's control survivor 98 (entry 50 never takes its link and
+  path) is out of reach for the same reason.
+- Split 90, 91, 92 and 102 of the control draw are as described above.
+
+The split again
+---------------
+
+The split's function checks on commit db1493e, the bench with ``edges``,
+pass both mutant bars. The check itself fails only because the pending row
+is still listed, which the next commit removes.
+
+::
+
+  FAIL  mutants      2 of 3 items passed, 995 s
+          fail pending/*: nothing fails under the pending row hnb_split:mutants: remove the row
+
+The report gives 93.333 % (at least 85), 28 of 30 caught in the whole draw,
+and 85 % (at least 70), 17 of 20 caught in the control draw. Survivors 2 and
+3 remain in the whole draw and 90, 91 and 92 in the control draw. Split 102
+is now caught.
+
+Top survivors
+-------------
+
+We did not rerun the top's checks after adding ``edges``, and we wrote no
+test for its five survivors. What we found is below.
+
+- Top 10 changes the least d of row 2 of the low half. When the second
+  point alone is least, no pick is set and the row's least becomes zero,
+  which widens dmin for a patch right of the diagonal. A patch whose d bound
+  cuts its box, with point 9 alone nearest the diagonal in row 2, should show
+  it. We generated such bands but had no time to run them on a scratch copy,
+  so they are not in the bench.
+- Top 12 adds one unit in the last place to the midpoint of row 3, x, in the
+  derivation, and only when the low parts give an odd sum. Input points have
+  four zero fraction bits, so this needs a pass at depth 2 or more, and it
+  changes a bound only when that midpoint is a whole pixel that decides an
+  extreme at a tile edge. We found no case for it. The scratch copy with
+  ``edges`` passes the random and lowlocal runs with it.
+- Top 21 lets lane 4 of slice 1 take the lowest v as -32 whenever the
+  bound's lowest v is negative, so the lane tests tiles that the d bound
+  excludes. The same bands left of the diagonal should show it. Not run.
+- Top 23 marks a newly taken low segment of the descriptor buffer as fully
+  written. It shows only if the reader reaches the segment before its first
+  write. Not analysed further.
+- Top 24 keeps ``epoch_seen`` of slice 3 through a core reset. After a reset
+  that follows an odd number of frames, slice 3 sees a frame start at once
+  and sets its tails with the reset LIST_BASE. A frame programmed and started
+  within about 256 cycles of the reset might show it. Not tried.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - split, whole draw
+     - 23 of 30 (earlier record)
+     - 28 of 30 (db1493e)
+   * - split, control draw
+     - 16 of 20 (earlier record)
+     - 17 of 20 (db1493e)
+   * - top, whole draw
+     - 25 of 30 (2a7eb95)
+     - not rerun
+   * - random run, cycles
+     - 13,278 (top's check on 2a7eb95)
+     - 19,950 (``make bench`` on db1493e)
+   * - all twelve runs, cycles
+     - 106,917
+     - 113,589
+
+All twelve runs pass on the real RTL with ``edges`` (``make bench``, 51 s
+in all on our build). The split's bench check on db1493e notes 79 s for its
+runs, against 71 s in the top's check before, on a loaded machine.
+
+Not checked
+-----------
+
+- The top's function checks with ``edges``. Its pending row stays.
+- No proof that split survivors 2 and 3 change no output. The reading of
+  the multiplexer order for survivor 3 comes from the mutated netlist and
+  the hang of the group 1 variant, not from a tool.
+- Top survivors 10, 12, 21, 23 and 24 have no test.
+- The scratch copy kept the RTL's assertions. Every failure quoted above is
+  a BENCH FAIL of the list, count or register checks, not an assertion.
