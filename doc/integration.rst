@@ -252,7 +252,7 @@ the whole sign-off runs (``runs/closing_runs.rst`` for the latest).
   the levels (setup +0.0016 ns, hold +0.0059 ns).
 - The split's whole sign-off run passed 26 checks, LVS, DRC, IR drop, timing,
   slew and the netlist simulations among them, and failed only its mutant
-  check. The slice's whole run (run 29) passed LVS, DRC, IR drop and timing;
+  check, which its function checks pass since the testbench's edges case. The slice's whole run (run 29) passed LVS, DRC, IR drop and timing;
   its slew and port buffer misses are fixed in the flow since. The top's whole
   run on run 34 passed timing and LVS; two ports without a buffer are fixed in
   the flow since (run 35).
