@@ -138,7 +138,8 @@ passed timing in every mode and LVS on the merged GDS
 without a buffer of their own, ``patch_ready``, which the split drives straight
 to the die's pin, and ``scan_out[18]`` from slice 0. The clock tree stage now
 buffers every output that a partition's pin drives (run 35, +0.0077 ns, hold
-+0.0050 ns). Its IR check counted no partition power at all (8.3 mW in all),
++0.0050 ns), and the electrical check alone on run 35 passed 19 of 19 items
+(``runs/signoff/hanover_bin_run35_electrical.txt``). Its IR check counted no partition power at all (8.3 mW in all),
 since the split's run was still going when the top's run started and the
 slice's run was on an older GDS, so its 0.40% says nothing of the partitions;
 our own check on the same layout reads 0.90%. The top's mutant check caught 24
