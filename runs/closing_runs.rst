@@ -133,7 +133,8 @@ The split's whole run on run 33 (commit 4333c3d, 1 h 40 min at 6 cores) passed
   SIGNOFF FAIL hnb_split (not signed off): 26 passed; failed: mutants
 
 The top's whole run on run 34 (commit 38093e6, with the partitions of run 33)
-passed timing in every mode and LVS on the merged GDS
+passed 25 checks in 2 h 11 min, timing in every mode, LVS and DRC on the
+merged GDS among them, and failed the mutant, IR and electrical checks
 (``runs/signoff/hanover_bin.txt``). Its electrical check found two outputs
 without a buffer of their own, ``patch_ready``, which the split drives straight
 to the die's pin, and ``scan_out[18]`` from slice 0. The clock tree stage now

@@ -1,20 +1,24 @@
 name,figure,value
-hanover_bin,bench_appends_per_kcycle,3936
-hanover_bin,bench_cycles,6003
+hanover_bin,bench_appends_per_kcycle,3999
+hanover_bin,bench_cycles,5951
 hanover_bin,bench_descriptors_per_kcycle,1001
+hanover_bin,bench_lowlocal_appends_per_kcycle,1219
 hanover_bin,bench_mbist_cycles,2580
-hanover_bin,cell_area_um2,6094.47
+hanover_bin,bench_mixed_descriptors_per_kcycle,677
+hanover_bin,bench_splits_per_kcycle,961
+hanover_bin,bench_two_slice_appends_per_kcycle,3922
+hanover_bin,cell_area_um2,6832.74
 hanover_bin,core_area_um2,156837
 hanover_bin,die_area_um2,157706
 hanover_bin,excepted_endpoints,0
 hanover_bin,exceptions,6
-hanover_bin,hold_slack_ns,0.001954
+hanover_bin,hold_slack_ns,0.004476
 hanover_bin,period_ns,0.952
-hanover_bin,power_mw,71.4464
-hanover_bin,setup_slack_ns,-0.059447
-hanover_bin,synth_cells,18593
-hanover_bin,timed_endpoints,63370
-hanover_bin,wire_length_um,846938
+hanover_bin,power_mw,8.30174
+hanover_bin,setup_slack_ns,0.021948
+hanover_bin,synth_cells,20860
+hanover_bin,timed_endpoints,73978
+hanover_bin,wire_length_um,851480
 hnb_slice,bench_appends_per_kcycle,3971
 hnb_slice,bench_cycles,5989
 hnb_slice,bench_descriptors_per_kcycle,1001
