@@ -254,7 +254,7 @@ the whole sign-off runs (``runs/closing_runs.rst`` for the latest).
   slew and the netlist simulations among them, and failed only its mutant
   check, which its function checks pass since the testbench's edges case. The slice's whole run (run 29) passed LVS, DRC, IR drop and timing;
   its slew and port buffer misses are fixed in the flow since. The top's whole
-  run on run 34 passed timing and LVS; two ports without a buffer are fixed in
+  run on run 34 passed timing, LVS and DRC; two ports without a buffer are fixed in
   the flow since (run 35).
 - The sign-off command's IR check sets each partition's power on one node in
   its middle. Our own check, with that power spread over each partition's
