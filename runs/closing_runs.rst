@@ -144,7 +144,10 @@ buffers every output that a partition's pin drives (run 35, +0.0077 ns, hold
 since the split's run was still going when the top's run started and the
 slice's run was on an older GDS, so its 0.40% says nothing of the partitions;
 our own check on the same layout reads 0.90%. The top's mutant check caught 24
-of 30 with the testbench of that commit.
+of 30 with the testbench of that commit. With the testbench's edges case
+(``runs/slice_mutants.rst``) the top's function checks at commit c20f1cd catch
+26 of 30 in the whole draw (one by a hang) and 17 of 20 in control logic, and
+pass both bars (``runs/signoff/hanover_bin_function.txt``).
 
 Before and after
 ----------------
