@@ -84,3 +84,15 @@ min = 3900                       # four entries per cycle sustained, one write b
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 10000
+
+# OUTLINE
+# One split and four slices at their utilization, channels of at most 10 um and the east strip.
+[[goal]]
+figure = "die_area_um2"
+max = 164000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.39                       # rectangle, 1.4:1 wide
+max = 1.41

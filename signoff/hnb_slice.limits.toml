@@ -26,3 +26,11 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0                 # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.030]
+
+# OUTLINE
+# The frozen slice holds about 16,435 um2 of cells, taps and macros (routed); 60% utilization
+# within 2 points gives the die area below.
+[[goal]]
+figure = "die_area_um2"
+min = 26860                      # 62%
+max = 28690                      # 58%

@@ -26,3 +26,11 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0                 # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.030]
+
+# OUTLINE
+# The frozen split holds about 16,620 um2 of cells, taps and macros (routed); 64% utilization
+# within 2 points gives the die area below.
+[[goal]]
+figure = "die_area_um2"
+min = 25610                      # 66%
+max = 27240                      # 62%
