@@ -9,7 +9,7 @@ set_routing_layers -signal $signal_layers
 # A lane's column (block cache over tile tails) is 75.6 um, about half the slice, so north
 # columns (lanes 0-3) and south columns (lanes 4-7) alternate in x. Pins face west, to the lane's logic.
 set column_first 21.6
-set column_pitch 18.576
+set column_pitch 19.008
 set row 0.27
 set core_top [expr {$slice_height - $core_margin}]
 
