@@ -9,7 +9,7 @@ detailed_route -output_drc $results/9_route_drc.rpt -verbose 1
 
 # TIMING REPAIR ON EXTRACTED WIRES
 set rules $platform/rcx_patterns.rules
-repair_routed_timing -extract_args [list -ext_model_file $rules] -hold_margin 5
+source $flow_dir/../tools/routed_repair.tcl
 
 # FILL
 filler_placement $fill_cells
