@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/modes.tcl
-load_timed_stage 9_route
+load_timed_stage 10_eco
 
 # EXTRACTION
 # The kit has one set of extraction rules, so one SPEF serves every corner.
@@ -16,7 +16,7 @@ report_clock_skew > $results/final_skew.rpt
 detailed_route -check_only -output_drc $results/final_drc.rpt
 
 # VIEWS
-save_stage 10_final
+save_stage 11_final
 write_def $results/final.def
 write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fill_cells] $results/final.v
 foreach mode [level_modes] {

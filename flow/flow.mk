@@ -6,7 +6,7 @@
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_LEVELS := hnb_split hnb_slice hanover_bin
 PARTITIONS := hnb_split hnb_slice
-STAGES := 1_floorplan 2_pdn 3_scan 4_gpl 5_stitch 6_place 7_cts 8_grt 9_route 10_final
+STAGES := 1_floorplan 2_pdn 3_scan 4_gpl 5_stitch 6_place 7_cts 8_grt 9_route 10_eco 11_final
 
 MACRO_LEFS := $(foreach macro,fakeregfile_128x64 fakeram7_256x32 fakeram7_64x256,$(BUILD)/lef/$(macro).lef)
 flow_common := flow/setup.tcl flow/sizes.tcl $(MACRO_LEFS)
@@ -34,9 +34,10 @@ inputs_6_place = flow/place.tcl flow/report.tcl $(BUILD)/$(1)/5_stitch.odb
 inputs_7_cts = flow/cts.tcl flow/scan_reorder.tcl flow/modes.tcl flow/report.tcl $(foreach mode,func mbist shift,$(wildcard constraints/$(1)_$(mode).sdc)) $(BUILD)/$(1)/6_place.odb
 inputs_8_grt = flow/global_route.tcl flow/modes.tcl flow/report.tcl $(BUILD)/$(1)/7_cts.odb
 inputs_9_route = flow/route.tcl tools/routed_repair.tcl flow/modes.tcl flow/report.tcl $(BUILD)/$(1)/8_grt.odb
-inputs_10_final = flow/final.tcl flow/scan_reorder.tcl flow/modes.tcl $(BUILD)/$(1)/9_route.odb
+inputs_10_eco = flow/eco.tcl flow/modes.tcl flow/report.tcl $(BUILD)/$(1)/9_route.odb
+inputs_11_final = flow/final.tcl flow/scan_reorder.tcl flow/modes.tcl $(BUILD)/$(1)/10_eco.odb
 inputs_abstract = flow/abstract.tcl $(BUILD)/$(1)/2_pdn.odb
-inputs_timing_model = flow/timing_model.tcl $(BUILD)/$(1)/10_final.odb
+inputs_timing_model = flow/timing_model.tcl $(BUILD)/$(1)/11_final.odb
 script_1_floorplan := flow/floorplan.tcl
 script_2_pdn := flow/pdn.tcl
 script_3_scan := flow/scan_swap.tcl
@@ -46,7 +47,8 @@ script_6_place := flow/place.tcl
 script_7_cts := flow/cts.tcl
 script_8_grt := flow/global_route.tcl
 script_9_route := flow/route.tcl
-script_10_final := flow/final.tcl
+script_10_eco := flow/eco.tcl
+script_11_final := flow/final.tcl
 
 .PHONY: flow flow-partitions FORCE
 flow: $(foreach level,$(FLOW_LEVELS),flow-$(level))
@@ -80,7 +82,7 @@ $(BUILD)/$(1)/abstract.sum: FORCE $(MACRO_LEFS) $(BUILD)/$(1)/2_pdn.odb
 $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/abstract.sum
 	$(call pnr_run,$(1),abstract) flow/abstract.tcl
 
-$(BUILD)/$(1)/timing_model.sum: FORCE $(MACRO_LEFS) $(BUILD)/$(1)/10_final.odb
+$(BUILD)/$(1)/timing_model.sum: FORCE $(MACRO_LEFS) $(BUILD)/$(1)/11_final.odb
 	@cat $(flow_common) $(call inputs_timing_model,$(1)) | md5sum > $$@.new
 	@cmp -s $$@.new $$@ || mv $$@.new $$@
 	@rm -f $$@.new
@@ -96,8 +98,8 @@ $(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
 # TOP VIEWS
 # The chip's views of the block: an abstract of the routed top and a timing view for each corner,
 # one corner a session, as for the partitions.
-$(BUILD)/hanover_bin/views.sum: FORCE $(MACRO_LEFS) $(BUILD)/hanover_bin/10_final.odb
-	@cat $(flow_common) flow/top_abstract.tcl flow/timing_model.tcl $(BUILD)/hanover_bin/10_final.odb | md5sum > $@.new
+$(BUILD)/hanover_bin/views.sum: FORCE $(MACRO_LEFS) $(BUILD)/hanover_bin/11_final.odb
+	@cat $(flow_common) flow/top_abstract.tcl flow/timing_model.tcl $(BUILD)/hanover_bin/11_final.odb | md5sum > $@.new
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
 
@@ -147,7 +149,7 @@ level_gds = $(GDS_CELLS) $(if $(filter hanover_bin,$(1)),$(foreach p,$(PARTITION
 # The final stage writes the DEF beside its database; the empty recipe makes make look at its
 # date again, so the GDS follows it.
 define final_rules
-$(BUILD)/$(1)/final.def: $(BUILD)/$(1)/10_final.odb
+$(BUILD)/$(1)/final.def: $(BUILD)/$(1)/11_final.odb
 	@test -f $$@
 
 $(BUILD)/$(1)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(call level_lefs,$(1))

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 # One corner a session: with both loaded, the fast view would take the slow clock-to-output.
 # The view is written from the routed partition with its tree and extracted wires.
 set corner $::env(CORNER)
-read_db $results/10_final.odb
+read_db $results/11_final.odb
 foreach file [corner_libraries $corner] {
   read_liberty $file
 }

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
-read_db $results/10_final.odb
+read_db $results/11_final.odb
 
 # The block routes on every layer up to M9, so each used layer is blocked over the whole die and
 # only the pins stay open.
