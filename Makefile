@@ -16,5 +16,11 @@ include tools/tools.mk
 -include flow/flow.mk
 -include checks/checks.mk
 
+# SIGN-OFF
+# Every level to GDS, the whole sign-off runs and the project's own checks, ending in one line a
+# verdict (checks/signoff.sh).
+signoff:
+	checks/signoff.sh
+
 clean:
 	rm -rf $(BUILD)/*
