@@ -70,99 +70,99 @@ set out [open $report a]
 set needed [expr {[dict get $before setup_ends] + [dict get $before hold_ends] + [dict get $before slew] \
   + [dict get $before capacitance] + [dict get $before fanout]}]
 
+# An ECO with nothing to mend leaves the routed database as it is.
 if {$needed == 0} {
   puts $out "eco     changes      none"
   close $out
   save_stage 10_eco
-  return
-}
-
-# REPAIR
-# Only new and resized cells may move, and only their nets are routed again.
-set old_masters [masters]
-remove_fillers
-global_route -start_incremental
-estimate_parasitics -global_routing
-if {[dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] > 0} {
-  repair_design
-}
-if {[dict get $before setup_ends] > 0} {
-  repair_timing -setup -setup_margin $setup_margin
-}
-if {[dict get $before hold_ends] > 0} {
-  repair_timing -hold -hold_margin $hold_margin
-}
-
-set block [ord::get_db_block]
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $old_masters $name] && [dict get $old_masters $name] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  } else {
-    lappend touched $inst
+} else {
+  # REPAIR
+  # Only new and resized cells may move, and only their nets are routed again.
+  set old_masters [masters]
+  remove_fillers
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  if {[dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] > 0} {
+    repair_design
   }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
+  if {[dict get $before setup_ends] > 0} {
+    repair_timing -setup -setup_margin $setup_margin
   }
-}
+  if {[dict get $before hold_ends] > 0} {
+    repair_timing -hold -hold_margin $hold_margin
+  }
 
-set nets {}
-foreach inst $touched {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
+  set block [ord::get_db_block]
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $old_masters $name] && [dict get $old_masters $name] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+    } else {
+      lappend touched $inst
     }
   }
-}
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
   }
-}
-global_route -end_incremental
-detailed_route -output_drc $results/10_eco_drc.rpt -verbose 1
-filler_placement $fill_cells
-check_placement -verbose
-detailed_route -check_only -output_drc $results/10_eco_drc.rpt
 
-# CHANGES
-set added 0
-set resized 0
-set new_masters [masters]
-dict for {name master} $new_masters {
-  if {[string match FILLER* $name]} {
-    continue
+  set nets {}
+  foreach inst $touched {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
   }
-  if {![dict exists $old_masters $name]} {
-    incr added
-    puts $out "added   $name $master"
-  } elseif {[dict get $old_masters $name] ne $master} {
-    incr resized
-    puts $out "resized $name [dict get $old_masters $name] $master"
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
-}
-set removed 0
-dict for {name master} $old_masters {
-  if {![string match FILLER* $name] && ![dict exists $new_masters $name]} {
-    incr removed
-  }
-}
-puts $out "eco     changes      added $added resized $resized removed $removed nets [dict size $nets]"
+  global_route -end_incremental
+  detailed_route -output_drc $results/10_eco_drc.rpt -verbose 1
+  filler_placement $fill_cells
+  check_placement -verbose
+  detailed_route -check_only -output_drc $results/10_eco_drc.rpt
 
-# AFTER
-extract $results/10_eco.spef
-write_misses $out after [eco_misses]
-close $out
-write_scene_report $report
-source $flow_dir/report.tcl
-write_placement_report $results/10_eco_place.rpt
+  # CHANGES
+  set added 0
+  set resized 0
+  set new_masters [masters]
+  dict for {name master} $new_masters {
+    if {[string match FILLER* $name]} {
+      continue
+    }
+    if {![dict exists $old_masters $name]} {
+      incr added
+      puts $out "added   $name $master"
+    } elseif {[dict get $old_masters $name] ne $master} {
+      incr resized
+      puts $out "resized $name [dict get $old_masters $name] $master"
+    }
+  }
+  set removed 0
+  dict for {name master} $old_masters {
+    if {![string match FILLER* $name] && ![dict exists $new_masters $name]} {
+      incr removed
+    }
+  }
+  puts $out "eco     changes      added $added resized $resized removed $removed nets [dict size $nets]"
 
-save_stage 10_eco
+  # AFTER
+  extract $results/10_eco.spef
+  write_misses $out after [eco_misses]
+  close $out
+  write_scene_report $report
+  source $flow_dir/report.tcl
+  write_placement_report $results/10_eco_place.rpt
+
+  save_stage 10_eco
+}
