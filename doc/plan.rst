@@ -259,9 +259,50 @@ with 5% left for the clock tree and hold repair (floorplan sizes record in
      - 61.4%
 
 Routed, the split holds 64.14% (runs 23 and 28) and the slice 61.81% (run 24)
-and 62.25% (run 29, after the lane's early install), which is 0.25 points over
-its band and stands in the pending list. These outlines are the ones frozen
-with the RTL.
+and 62.25% (run 29, after the lane's early install). Run 33 took the slice to
+16,655 um2 of cells, taps and macros, 62.60% of its core and 0.6 points over
+its band. Those outlines were frozen with the RTL.
+
+The outline is then set from the routed area. At 60% the slice would need a
+core of 27,760 um2, 9.7 um wider than the frozen slice at its height. The die
+cannot give that much:
+
+- Two slice rows on the 8.64 um grid, the channel between them and the south
+  channel fix the height at 328.32 um plus the north channel, so with channels
+  of at most 10 um the die is at most 338.32 um tall.
+- At 1.41:1 that caps the width at 477.0 um, 7.1 um more than the frozen die.
+  Two slices share it, which leaves 3.456 um for each on the 0.432 um grid.
+- One more 8.64 um step in the slices' height makes the die at least 345.6 um
+  tall and, at 1.39:1, 480.4 um wide. That is 166,000 um2 even with no north
+  channel, over the 164,000 um2 limit.
+
+So the slice grows to 174.528 x 155.52 um (27,143 um2 of die, core 26,787 um2).
+The extra width goes between the lane columns, whose pitch grows from 18.576
+to 19.008 um, since each lane's tag and flush logic sits in the gap west of its
+own macros' pins. The split keeps its outline. Routed in run 36 with the frozen
+RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline (um)
+     - Die (um2)
+     - Cells and taps (um2)
+     - Macros (um2)
+     - Utilization
+   * - Slice
+     - 174.528 x 155.52
+     - 27,143
+     - 11,358
+     - 5,056
+     - 61.28%
+   * - Split
+     - 82.08 x 319.68
+     - 26,239
+     - 11,109
+     - 5,511
+     - 64.40%
 
 Floorplan
 ---------
@@ -272,15 +313,20 @@ Die
 The die follows the data flow from west to east. Two slice rows and three
 channels set its height, and the split spans both slice rows and the channel
 between them. The width is then 1.4 times the height. The first plan figure
-was 440 x 314 um. The flow's outlines give:
+was 440 x 314 um. The routed outlines give:
 
-- Die: 469.908 x 335.61 um (1.4002:1).
+- Die: 476.82 x 338.31 um (1.4094:1, 161,313 um2).
 - West to east: channel 7.344, split 82.08, channel 7.776, west slices
-  171.072, channel 7.776, east slices 171.072, channel 7.776, top strip
+  174.528, channel 7.776, east slices 174.528, channel 7.776, top strip
   15.012 um.
 - South to north for the slices: channel 8.64, slice 155.52, channel 8.64,
-  slice 155.52, channel 7.29 um. The split runs from y = 8.64 to 328.32 um.
-- Partition origins in y are 8.64 and 172.8 um (1 and 20 steps of 8.64 um).
+  slice 155.52, channel 9.99 um. The split runs from y = 8.64 to 328.32 um.
+- Partition origins in y are 8.64 and 172.8 um (1 and 20 steps of 8.64 um),
+  and in x 97.2 and 279.504 um for the slices.
+
+The frozen die was 469.908 x 335.61 um. The wider slices take 6.912 um of the
+width, and the height grows by 2.7 um at the north channel to keep the die
+within 1.41:1. The top's own logic gains that strip along the north edge.
 
 Every channel is at most 10 um. The top's own logic (AXI4 master, AXI4-Lite
 slave, registers, allocator, BIST controller) takes the 15 um strip on the east
@@ -301,7 +347,7 @@ Inside the partitions
 - A lane column is 33.6 + 42.0 = 75.6 um tall. In the first outline that was
   more than half of the 146.88 um slice, so north and south columns must sit at
   different x positions. The columns stay staggered in the 155.52 um slice,
-  at a pitch of 18.576 um, so that each lane's logic has a full column pitch
+  at a pitch of 19.008 um, so that each lane's logic has a full column pitch
   west of its pins.
 
 Pins
