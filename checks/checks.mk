@@ -234,3 +234,58 @@ check-ir-top-case:
 	fi; \
 	grep -q "^FAIL VDD u_split" $(BUILD)/check_ir_top_case.log || { echo "BROKEN: no verdict on u_split"; cat $(BUILD)/check_ir_top_case.log; exit 1; }; \
 	echo "failed as expected: the top IR check without the V7 vias over the split"; grep "^FAIL" $(BUILD)/check_ir_top_case.log
+
+# SCAN CHAIN TABLE
+# doc/scan_chains.rst is generated from each level's chain list and netlist, the routed ones
+# once the level is routed. The check writes it into the build folder and fails on any
+# difference from the committed page, and on any chain that the netlists and lists disagree on.
+CHAIN_TABLE := doc/scan_chains.rst
+CHAIN_TABLE_BUILD := $(BUILD)/doc/scan_chains.rst
+# $(1) page to write, $(2) the slice's chain list
+chain_table_run = python3 checks/chain_table.py --out $(1) \
+  --top "$(call latest_netlist,hanover_bin)" $(call chain_list,hanover_bin) \
+  --split "$(call latest_netlist,hnb_split)" $(call chain_list,hnb_split) \
+  --slice "$(call latest_netlist,hnb_slice)" $(2) \
+  $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) --sdc constraints/hanover_bin_shift.sdc
+# $(1) the slice's chain list, $(2) the committed page
+define chain_table_check
+mkdir -p $(dir $(CHAIN_TABLE_BUILD)); rm -f $(CHAIN_TABLE_BUILD); status=0; \
+$(call chain_table_run,$(CHAIN_TABLE_BUILD),$(1)) || status=1; \
+if [ $$status = 0 ]; then \
+  diff -u $(2) $(CHAIN_TABLE_BUILD) || { echo "FAIL chain table: $(2) differs from the build, see the diff above"; status=1; }; \
+else \
+  echo "FAIL chain table: no table written"; \
+fi; \
+[ $$status = 0 ] && echo "pass chain table: $(2) matches the build"
+endef
+
+.PHONY: chain-table check-chain-table check-chain-table-case
+chain-table:
+	$(call chain_table_run,$(CHAIN_TABLE),$(call chain_list,hnb_slice))
+
+check-chain-table:
+	@$(call chain_table_check,$(call chain_list,hnb_slice),$(CHAIN_TABLE)); exit $$status
+
+# The check must fail twice: on the slice's chain list with chain 3 cut short by one flop, which the
+# walk through the netlist refuses, and on the committed page with one chain's flop count changed,
+# which the diff shows.
+CHAIN_CASE_DIR := $(BUILD)/cases/chain_table
+check-chain-table-case:
+	@mkdir -p $(CHAIN_CASE_DIR); status=0; \
+	python3 tests/cases/chain_table/cut_chain.py $(call chain_list,hnb_slice) $(CHAIN_CASE_DIR)/scan_chains.txt 3 || exit 1; \
+	if ( $(call chain_table_check,$(CHAIN_CASE_DIR)/scan_chains.txt,$(CHAIN_TABLE)); exit $$status ) > $(CHAIN_CASE_DIR)/cut.log 2>&1; then \
+	  echo "MISSED the chain list with chain 3 cut short"; cat $(CHAIN_CASE_DIR)/cut.log; status=1; \
+	elif ! grep -q '^chain table: hnb_slice chain 3: length' $(CHAIN_CASE_DIR)/cut.log; then \
+	  echo "BROKEN: the cut chain list failed for another reason"; cat $(CHAIN_CASE_DIR)/cut.log; status=1; \
+	else \
+	  echo "failed as expected: the slice's chain 3 cut short"; grep -E '^(chain table|FAIL)' $(CHAIN_CASE_DIR)/cut.log; \
+	fi; \
+	python3 tests/cases/chain_table/change_count.py $(CHAIN_TABLE) $(CHAIN_CASE_DIR)/scan_chains.rst 20 || exit 1; \
+	if ( $(call chain_table_check,$(call chain_list,hnb_slice),$(CHAIN_CASE_DIR)/scan_chains.rst); exit $$status ) > $(CHAIN_CASE_DIR)/page.log 2>&1; then \
+	  echo "MISSED the page with chain 20's flop count changed"; cat $(CHAIN_CASE_DIR)/page.log; status=1; \
+	elif ! grep -q '^FAIL chain table: .* differs from the build' $(CHAIN_CASE_DIR)/page.log; then \
+	  echo "BROKEN: the changed page failed for another reason"; cat $(CHAIN_CASE_DIR)/page.log; status=1; \
+	else \
+	  echo "failed as expected: chain 20's flop count changed on the page"; grep -E '^[-+] |^FAIL' $(CHAIN_CASE_DIR)/page.log; \
+	fi; \
+	exit $$status

@@ -13,3 +13,5 @@ Hanover-BIN is the tessellation tile binner of the GPU, built in ASAP7 at
   cover them.
 - `Integration notes <integration.html>`_: what the chip provides around the
   block.
+- `Scan chains <scan_chains.html>`_: the 64 chains with their ports, clocks and
+  lengths, and the shift protocol (generated).
