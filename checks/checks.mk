@@ -235,57 +235,87 @@ check-ir-top-case:
 	grep -q "^FAIL VDD u_split" $(BUILD)/check_ir_top_case.log || { echo "BROKEN: no verdict on u_split"; cat $(BUILD)/check_ir_top_case.log; exit 1; }; \
 	echo "failed as expected: the top IR check without the V7 vias over the split"; grep "^FAIL" $(BUILD)/check_ir_top_case.log
 
-# SCAN CHAIN TABLE
-# doc/scan_chains.rst is generated from each level's chain list and netlist, the routed ones
-# once the level is routed. The check writes it into the build folder and fails on any
-# difference from the committed page, and on any chain that the netlists and lists disagree on.
-CHAIN_TABLE := doc/scan_chains.rst
-CHAIN_TABLE_BUILD := $(BUILD)/doc/scan_chains.rst
-# $(1) page to write, $(2) the slice's chain list
+# GENERATED TABLES
+# doc/scan_chains.rst and doc/mbist_macros.inc are generated from each level's netlist, and the
+# chain table from its chain list too, the routed ones once the level is routed. Each check writes
+# its table into the build folder and fails on any difference from the committed page, and when
+# the generator stops on a chain or fail bit that the netlists do not bear out.
+TABLE_DIR := $(BUILD)/doc
+# $(1) generator command, $(2) table it writes, $(3) committed page, $(4) name
+define table_check
+mkdir -p $(TABLE_DIR); rm -f $(2); status=0; \
+$(1) || status=1; \
+if [ $$status = 0 ]; then \
+  diff -u $(3) $(2) || { echo "FAIL $(4): $(3) differs from the build, see the diff above"; status=1; }; \
+else \
+  echo "FAIL $(4): no table written"; \
+fi; \
+[ $$status = 0 ] && echo "pass $(4): $(3) matches the build"
+endef
+
+# $(1) table to write, $(2) the slice's chain list
 chain_table_run = python3 checks/chain_table.py --out $(1) \
   --top "$(call latest_netlist,hanover_bin)" $(call chain_list,hanover_bin) \
   --split "$(call latest_netlist,hnb_split)" $(call chain_list,hnb_split) \
   --slice "$(call latest_netlist,hnb_slice)" $(2) \
   $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) --sdc constraints/hanover_bin_shift.sdc
-# $(1) the slice's chain list, $(2) the committed page
-define chain_table_check
-mkdir -p $(dir $(CHAIN_TABLE_BUILD)); rm -f $(CHAIN_TABLE_BUILD); status=0; \
-$(call chain_table_run,$(CHAIN_TABLE_BUILD),$(1)) || status=1; \
-if [ $$status = 0 ]; then \
-  diff -u $(2) $(CHAIN_TABLE_BUILD) || { echo "FAIL chain table: $(2) differs from the build, see the diff above"; status=1; }; \
-else \
-  echo "FAIL chain table: no table written"; \
-fi; \
-[ $$status = 0 ] && echo "pass chain table: $(2) matches the build"
-endef
+# $(1) table to write
+macro_table_run = python3 checks/macro_table.py --out $(1) --top "$(call latest_netlist,hanover_bin)" \
+  --partition "$(call latest_netlist,hnb_split)" --partition "$(call latest_netlist,hnb_slice)" \
+  $(foreach lef,$(CELL_LEFS),--lef $(lef)) $(foreach lef,$(MACRO_LEFS),--macro-lef $(lef)) --regs rtl/hnb_top_regs.sv
 
-.PHONY: chain-table check-chain-table check-chain-table-case
+CHAIN_TABLE := doc/scan_chains.rst
+MACRO_TABLE := doc/mbist_macros.inc
+chain_table_check = $(call table_check,$(call chain_table_run,$(TABLE_DIR)/scan_chains.rst,$(1)),$(TABLE_DIR)/scan_chains.rst,$(2),chain table)
+macro_table_check = $(call table_check,$(call macro_table_run,$(TABLE_DIR)/mbist_macros.inc),$(TABLE_DIR)/mbist_macros.inc,$(1),macro table)
+
+.PHONY: chain-table check-chain-table check-chain-table-case macro-table check-macro-table check-macro-table-case
 chain-table:
 	$(call chain_table_run,$(CHAIN_TABLE),$(call chain_list,hnb_slice))
 
 check-chain-table:
 	@$(call chain_table_check,$(call chain_list,hnb_slice),$(CHAIN_TABLE)); exit $$status
 
-# The check must fail twice: on the slice's chain list with chain 3 cut short by one flop, which the
-# walk through the netlist refuses, and on the committed page with one chain's flop count changed,
-# which the diff shows.
-CHAIN_CASE_DIR := $(BUILD)/cases/chain_table
+macro-table:
+	$(call macro_table_run,$(MACRO_TABLE))
+
+check-macro-table:
+	@$(call macro_table_check,$(MACRO_TABLE)); exit $$status
+
+# The chain table check must fail twice: on the slice's chain list with chain 3 cut short by one
+# flop, which the walk through the netlist refuses, and on the committed page with one chain's
+# flop count changed, which the diff shows.
+CASE_TABLE_DIR := $(BUILD)/cases/tables
 check-chain-table-case:
-	@mkdir -p $(CHAIN_CASE_DIR); status=0; \
-	python3 tests/cases/chain_table/cut_chain.py $(call chain_list,hnb_slice) $(CHAIN_CASE_DIR)/scan_chains.txt 3 || exit 1; \
-	if ( $(call chain_table_check,$(CHAIN_CASE_DIR)/scan_chains.txt,$(CHAIN_TABLE)); exit $$status ) > $(CHAIN_CASE_DIR)/cut.log 2>&1; then \
-	  echo "MISSED the chain list with chain 3 cut short"; cat $(CHAIN_CASE_DIR)/cut.log; status=1; \
-	elif ! grep -q '^chain table: hnb_slice chain 3: length' $(CHAIN_CASE_DIR)/cut.log; then \
-	  echo "BROKEN: the cut chain list failed for another reason"; cat $(CHAIN_CASE_DIR)/cut.log; status=1; \
+	@mkdir -p $(CASE_TABLE_DIR); status=0; \
+	python3 tests/cases/chain_table/cut_chain.py $(call chain_list,hnb_slice) $(CASE_TABLE_DIR)/scan_chains.txt 3 || exit 1; \
+	if ( $(call chain_table_check,$(CASE_TABLE_DIR)/scan_chains.txt,$(CHAIN_TABLE)); exit $$status ) > $(CASE_TABLE_DIR)/cut.log 2>&1; then \
+	  echo "MISSED the chain list with chain 3 cut short"; cat $(CASE_TABLE_DIR)/cut.log; status=1; \
+	elif ! grep -q '^chain table: hnb_slice chain 3: length' $(CASE_TABLE_DIR)/cut.log; then \
+	  echo "BROKEN: the cut chain list failed for another reason"; cat $(CASE_TABLE_DIR)/cut.log; status=1; \
 	else \
-	  echo "failed as expected: the slice's chain 3 cut short"; grep -E '^(chain table|FAIL)' $(CHAIN_CASE_DIR)/cut.log; \
+	  echo "failed as expected: the slice's chain 3 cut short"; grep -E '^(chain table|FAIL)' $(CASE_TABLE_DIR)/cut.log; \
 	fi; \
-	python3 tests/cases/chain_table/change_count.py $(CHAIN_TABLE) $(CHAIN_CASE_DIR)/scan_chains.rst 20 || exit 1; \
-	if ( $(call chain_table_check,$(call chain_list,hnb_slice),$(CHAIN_CASE_DIR)/scan_chains.rst); exit $$status ) > $(CHAIN_CASE_DIR)/page.log 2>&1; then \
-	  echo "MISSED the page with chain 20's flop count changed"; cat $(CHAIN_CASE_DIR)/page.log; status=1; \
-	elif ! grep -q '^FAIL chain table: .* differs from the build' $(CHAIN_CASE_DIR)/page.log; then \
-	  echo "BROKEN: the changed page failed for another reason"; cat $(CHAIN_CASE_DIR)/page.log; status=1; \
+	python3 tests/cases/chain_table/change_count.py $(CHAIN_TABLE) $(CASE_TABLE_DIR)/scan_chains.rst 20 || exit 1; \
+	if ( $(call chain_table_check,$(call chain_list,hnb_slice),$(CASE_TABLE_DIR)/scan_chains.rst); exit $$status ) > $(CASE_TABLE_DIR)/page.log 2>&1; then \
+	  echo "MISSED the page with chain 20's flop count changed"; cat $(CASE_TABLE_DIR)/page.log; status=1; \
+	elif ! grep -q '^FAIL chain table: .* differs from the build' $(CASE_TABLE_DIR)/page.log; then \
+	  echo "BROKEN: the changed page failed for another reason"; cat $(CASE_TABLE_DIR)/page.log; status=1; \
 	else \
-	  echo "failed as expected: chain 20's flop count changed on the page"; grep -E '^[-+] |^FAIL' $(CHAIN_CASE_DIR)/page.log; \
+	  echo "failed as expected: chain 20's flop count changed on the page"; grep -E '^[-+] |^FAIL' $(CASE_TABLE_DIR)/page.log; \
+	fi; \
+	exit $$status
+
+# The macro table check must fail on the committed table with the instances of macros 6 and 7
+# swapped.
+check-macro-table-case:
+	@mkdir -p $(CASE_TABLE_DIR); status=0; \
+	python3 tests/cases/macro_table/swap_macros.py $(MACRO_TABLE) $(CASE_TABLE_DIR)/mbist_macros.inc 6 7 || exit 1; \
+	if ( $(call macro_table_check,$(CASE_TABLE_DIR)/mbist_macros.inc); exit $$status ) > $(CASE_TABLE_DIR)/macros.log 2>&1; then \
+	  echo "MISSED the table with macros 6 and 7 swapped"; cat $(CASE_TABLE_DIR)/macros.log; status=1; \
+	elif ! grep -q '^FAIL macro table: .* differs from the build' $(CASE_TABLE_DIR)/macros.log; then \
+	  echo "BROKEN: the swapped table failed for another reason"; cat $(CASE_TABLE_DIR)/macros.log; status=1; \
+	else \
+	  echo "failed as expected: macros 6 and 7 swapped in the table"; grep -E '^[-+] |^FAIL' $(CASE_TABLE_DIR)/macros.log; \
 	fi; \
 	exit $$status
