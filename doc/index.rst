@@ -13,5 +13,7 @@ Hanover-BIN is the tessellation tile binner of the GPU, built in ASAP7 at
   cover them.
 - `Integration notes <integration.html>`_: what the chip provides around the
   block.
+- `Test procedures <test.html>`_: the memory BIST procedure over AXI4-Lite with
+  the register map of the 70 macros.
 - `Scan chains <scan_chains.html>`_: the 64 chains with their ports, clocks and
   lengths, and the shift protocol (generated).
