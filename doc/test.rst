@@ -172,9 +172,8 @@ into macros 1, 44 and 69 in turn and finds each one's bit set alone.
 Scan
 ----
 
-The scan chains and the shift protocol are on the scan chain page
-(``doc/scan_chains.rst``), which ``make chain-table`` generates from the
-routed netlists and chain lists. The scan ports' timing in shift is in the
+The scan chains and the shift protocol are on the page Scan chains, which
+``make chain-table`` generates from the routed netlists and chain lists. The scan ports' timing in shift is in the
 implementation plan, section Port budgets, and the scan shift simulation
 (``make check-scan-shift``) shifts a pattern through every chain of the
 netlists. We did not run that simulation for these notes.
