@@ -259,15 +259,15 @@ chain_table_run = python3 checks/chain_table.py --out $(1) \
   --split "$(call latest_netlist,hnb_split)" $(call chain_list,hnb_split) \
   --slice "$(call latest_netlist,hnb_slice)" $(2) \
   $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) --sdc constraints/hanover_bin_shift.sdc
-# $(1) table to write
+# $(1) table to write, $(2) the slice's netlist
 macro_table_run = python3 checks/macro_table.py --out $(1) --top "$(call latest_netlist,hanover_bin)" \
-  --partition "$(call latest_netlist,hnb_split)" --partition "$(call latest_netlist,hnb_slice)" \
+  --partition "$(call latest_netlist,hnb_split)" --partition "$(2)" \
   $(foreach lef,$(CELL_LEFS),--lef $(lef)) $(foreach lef,$(MACRO_LEFS),--macro-lef $(lef)) --regs rtl/hnb_top_regs.sv
 
 CHAIN_TABLE := doc/scan_chains.rst
 MACRO_TABLE := doc/mbist_macros.inc
 chain_table_check = $(call table_check,$(call chain_table_run,$(TABLE_DIR)/scan_chains.rst,$(1)),$(TABLE_DIR)/scan_chains.rst,$(2),chain table)
-macro_table_check = $(call table_check,$(call macro_table_run,$(TABLE_DIR)/mbist_macros.inc),$(TABLE_DIR)/mbist_macros.inc,$(1),macro table)
+macro_table_check = $(call table_check,$(call macro_table_run,$(TABLE_DIR)/mbist_macros.inc,$(1)),$(TABLE_DIR)/mbist_macros.inc,$(2),macro table)
 
 .PHONY: chain-table check-chain-table check-chain-table-case macro-table check-macro-table check-macro-table-case
 chain-table:
@@ -277,10 +277,10 @@ check-chain-table:
 	@$(call chain_table_check,$(call chain_list,hnb_slice),$(CHAIN_TABLE)); exit $$status
 
 macro-table:
-	$(call macro_table_run,$(MACRO_TABLE))
+	$(call macro_table_run,$(MACRO_TABLE),$(call latest_netlist,hnb_slice))
 
 check-macro-table:
-	@$(call macro_table_check,$(MACRO_TABLE)); exit $$status
+	@$(call macro_table_check,$(call latest_netlist,hnb_slice),$(MACRO_TABLE)); exit $$status
 
 # The chain table check must fail twice: on the slice's chain list with chain 3 cut short by one
 # flop, which the walk through the netlist refuses, and on the committed page with one chain's
@@ -306,12 +306,22 @@ check-chain-table-case:
 	fi; \
 	exit $$status
 
-# The macro table check must fail on the committed table with the instances of macros 6 and 7
-# swapped.
+# The macro table check must fail twice: on a copy of the slice's netlist with the data inputs of
+# its bist_fail[0] and bist_fail[1] registers swapped, which moves the cache and tail macros of
+# lane 0 between fail bits in every slice, and on the committed table with the instances of macros
+# 6 and 7 swapped.
 check-macro-table-case:
 	@mkdir -p $(CASE_TABLE_DIR); status=0; \
+	python3 tests/cases/macro_table/swap_fail_bits.py "$(call latest_netlist,hnb_slice)" $(CASE_TABLE_DIR)/hnb_slice.v 0 1 || exit 1; \
+	if ( $(call macro_table_check,$(CASE_TABLE_DIR)/hnb_slice.v,$(MACRO_TABLE)); exit $$status ) > $(CASE_TABLE_DIR)/netlist.log 2>&1; then \
+	  echo "MISSED the slice netlist with two fail bits swapped"; cat $(CASE_TABLE_DIR)/netlist.log; status=1; \
+	elif ! grep -q '^FAIL macro table: .* differs from the build' $(CASE_TABLE_DIR)/netlist.log; then \
+	  echo "BROKEN: the swapped netlist failed for another reason"; cat $(CASE_TABLE_DIR)/netlist.log; status=1; \
+	else \
+	  echo "failed as expected: fail bits 0 and 1 swapped in the slice's netlist"; grep -E '^[-+] |^FAIL' $(CASE_TABLE_DIR)/netlist.log; \
+	fi; \
 	python3 tests/cases/macro_table/swap_macros.py $(MACRO_TABLE) $(CASE_TABLE_DIR)/mbist_macros.inc 6 7 || exit 1; \
-	if ( $(call macro_table_check,$(CASE_TABLE_DIR)/mbist_macros.inc); exit $$status ) > $(CASE_TABLE_DIR)/macros.log 2>&1; then \
+	if ( $(call macro_table_check,$(call latest_netlist,hnb_slice),$(CASE_TABLE_DIR)/mbist_macros.inc); exit $$status ) > $(CASE_TABLE_DIR)/macros.log 2>&1; then \
 	  echo "MISSED the table with macros 6 and 7 swapped"; cat $(CASE_TABLE_DIR)/macros.log; status=1; \
 	elif ! grep -q '^FAIL macro table: .* differs from the build' $(CASE_TABLE_DIR)/macros.log; then \
 	  echo "BROKEN: the swapped table failed for another reason"; cat $(CASE_TABLE_DIR)/macros.log; status=1; \
