@@ -29,7 +29,8 @@ Starting a run
   bit is ignored and the write gets SLVERR. This is how a second run is started
   with the pin still high.
 
-The procedure we expect on the tester:
+The procedure we expect on the tester is below, and the register accesses
+that it makes are in the table after it.
 
 #. Wait for BUSY low, on ``stat_busy`` or STATUS bit 0.
 #. Drive ``mbist_mode`` high. ``scan_en`` stays low. Both clocks run at their
@@ -41,6 +42,38 @@ The procedure we expect on the tester:
 #. For a further run, write CTRL.MBIST_START and poll again.
 #. Drive ``mbist_mode`` low and apply a core reset of at least 16 core cycles
    before functional use, because the macros hold test patterns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Access
+     - Offset
+     - Value
+     - Response
+   * - Start a further run
+     - write CTRL
+     - 0x000
+     - 0x0000_0004 (MBIST_START)
+     - OKAY with ``mbist_mode`` high and BUSY low, else SLVERR and no run
+   * - Poll
+     - read STATUS
+     - 0x004
+     - 0x01 during the run, 0x08 after a passing run, 0x18 after a failing one
+     - OKAY
+   * - Fail bits
+     - read MBIST_FAIL0, MBIST_FAIL1, MBIST_FAIL2
+     - 0x040, 0x044, 0x048
+     - one bit for each failing macro (register map below)
+     - OKAY
+   * - Cycle count
+     - read MBIST_CYCLES
+     - 0x04C
+     - cycles of the last run
+     - OKAY
+
+The STATUS values assume that FRAME_DONE, POOL_EXHAUSTED and AXI_ERROR are
+clear, as they are after a core reset.
 
 While ``mbist_mode`` is high, ``patch_ready`` stays low and FRAME_START is
 refused with SLVERR. The mbist run offers a patch throughout its BIST runs and
@@ -57,20 +90,21 @@ Run length
      - Source
    * - First edge that samples ``mbist_mode`` high to ``stat_mbist_done`` high
      - 2,580 (2.46 us at 0.952 ns)
-     - bench figure, mbist run (``FIGURE mbist_cycles 2580``)
+     - bench figure, mbist run (``make bench-one RUN=mbist``, ``FIGURE mbist_cycles 2580``)
    * - The same, with a stuck-at fault in one macro
      - 2,580 in each of three runs
-     - bench, mbist_fault run
+     - bench, mbist_fault run (``make bench-one RUN=mbist_fault``)
    * - Limit
      - 10,000
      - specification
 
-The 2,580 cycles are made of two register stages from the pin to the
-controller's start, one cycle to leave idle and one clear cycle, the 2,560
-operations (10 for each of 256 addresses), the controller's 16-cycle wait
-after its last read, and the status register. The wait covers the fail bits'
-path back from the partitions. The mbist run measures that path at 7 cycles
-at most, from a read to its fail bit at the controller.
+Counted from the edge that samples the pin high, the start pulse follows one
+cycle later. The controller then takes one cycle to leave idle and one clear
+cycle, runs the 2,560 operations (10 for each of 256 addresses) and waits 16
+cycles after its last read, and STATUS.MBIST_DONE is set one cycle after the
+wait, which makes 1 + 1 + 1 + 2,560 + 16 + 1 = 2,580. The wait covers the fail
+bits' path back from the partitions, which the mbist run measures at 7 cycles
+at most from a read to its fail bit at the controller.
 
 MBIST_CYCLES counts the cycles in which the controller is out of idle: the
 clear cycle, the 2,560 operations and the 16-cycle wait, 2,577 by the RTL's
@@ -149,7 +183,7 @@ Runs outside BIST mode and under reset
      - No run starts, and none starts by itself later, because the rise has passed. MBIST_START is needed once BUSY is low. The interface description does not allow this change either.
      - not tested
    * - Core reset during a run
-     - Four core cycles after the pin is sampled low, the controller returns to idle and drops the BIST enables, and the wrappers' fail flops, the fail registers, MBIST_CYCLES and STATUS are cleared. The run is abandoned and MBIST_DONE stays low. AXI4-Lite transfers in that time get SLVERR, as for any core reset.
+     - Four core cycles after the pin is sampled low, the controller returns to idle and drops the BIST enables, and the wrappers' fail flops, the fail registers, MBIST_CYCLES and STATUS are cleared. The run is abandoned and MBIST_DONE stays low. As for any core reset, the slave then accepts no new transfer and answers those that it has accepted with SLVERR until the core leaves reset.
      - mbist run, third run, ended by a core reset with ``mbist_mode`` falling as the reset ends. It checks that the status outputs are low and that STATUS and MBIST_FAIL0 read zero. MBIST_FAIL1, MBIST_FAIL2 and MBIST_CYCLES are not read after that reset.
    * - ``mbist_mode`` held high through a core reset
      - The record of the pin's last value is reset too, so a new run starts by itself once the core has left reset.
@@ -173,10 +207,19 @@ Scan
 ----
 
 The scan chains and the shift protocol are on the page Scan chains, which
-``make chain-table`` generates from the routed netlists and chain lists. The scan ports' timing in shift is in the
-implementation plan, section Port budgets, and the scan shift simulation
-(``make check-scan-shift``) shifts a pattern through every chain of the
-netlists. We did not run that simulation for these notes.
+``make chain-table`` generates from the routed netlists and chain lists.
+
+In shift the constraints take ``scan_in`` and ``scan_en`` as arriving up to
+4.0 ns after a rising edge of their chain's clock, and ``scan_out`` as needed
+4.0 ns before the next rising edge, each counted from the mean clock arrival
+at the registers (implementation plan, section Port budgets). A tester that
+changes its scan inputs early in the 10 ns period and strobes the scan outputs
+late in it stays inside those budgets.
+
+The scan shift simulation (``make check-scan-shift``) shifts a pattern through
+every chain of the netlists. We did not run it for these notes. The project
+has no capture procedure or pattern set yet, so these notes cover the shift
+alone.
 
 Checks of these pages
 ---------------------
