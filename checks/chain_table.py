@@ -1,3 +1,4 @@
+#!/usr/bin/env python3
 """Writes the scan chain table of the whole block from each level's chain list and routed netlist."""
 
 import argparse

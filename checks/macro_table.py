@@ -1,3 +1,4 @@
+#!/usr/bin/env python3
 """Writes the MBIST macro table: every macro's fail bit, traced through the routed netlists."""
 
 import argparse
