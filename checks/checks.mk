@@ -192,6 +192,46 @@ check-netlist-cases: $(NETSIM_CELLS)/cells.f
 	  fi; \
 	done; exit $$status
 
+# CHIP MBIST
+# The BIST procedure over AXI4-Lite on the assembled chip: the top's netlist with the split's
+# and the slice's (four times) linked in, and the macros' models. The clean run must pass on all
+# 70 macros, and each fault run must show its stuck read data bit on its macro's fail bit alone.
+# A fault is run:instance:bit:value:macro number. Each run is its own simulation, and counts only
+# with its summary line and both BIST runs' result lines.
+CHIP_MBIST_DIR := $(NETSIM_DIR)/chip_mbist
+CHIP_MBIST_FAULTS := 'pool:u_split.u_pool1:130:1:1' 'cache:u_slice2.g_lane[3].u_lane.u_cache:41:0:44' \
+  'tail:u_slice3.g_lane[7].u_lane.u_tail:17:1:69'
+
+.PHONY: check-chip-mbist
+check-chip-mbist: SIM4_THREADS = 1
+check-chip-mbist: SIM4_BUILD_THREADS = 1
+check-chip-mbist: $(NETSIM_CELLS)/cells.f
+	@status=0; dir=$(CHIP_MBIST_DIR); mkdir -p $$dir; rm -f $$dir/*; \
+	if ! tclsh checks/chip_mbist.tcl $$dir/chip_mbist_tb.sv hanover_bin "$(call latest_netlist,hanover_bin)" \
+	    > $$dir/chip_mbist_tb.log 2>&1; then \
+	  echo "FAIL hanover_bin chip mbist: no testbench"; cat $$dir/chip_mbist_tb.log; exit 1; \
+	fi; \
+	cat $$dir/chip_mbist_tb.log; \
+	for spec in clean $(CHIP_MBIST_FAULTS); do \
+	  run=$${spec%%:*}; \
+	  { cat $(NETSIM_CELLS)/cells.f; \
+	    for file in "$(call latest_netlist,hanover_bin)" $(call partition_netlists,hanover_bin); do echo $$file; done; \
+	    echo $$dir/chip_mbist_tb.sv; echo "+run=$$run"; \
+	    echo "$$spec" | awk -F: 'NF == 5 {print "+fault=" $$2; print "+fault_bit=" $$3; print "+fault_value=" $$4; print "+fault_macro=" $$5}'; \
+	  } > $$dir/$$run.f; \
+	  start=$$(date +%s); \
+	  $(call sim4_netlist,$$dir/$$run.f,chip_mbist_tb,$$dir/$$run.log); code=$$?; \
+	  grep -E '^(FAIL|chip mbist:)' $$dir/$$run.log; \
+	  echo "chip mbist: $$run: the simulation ended with $$code after $$(( $$(date +%s) - start )) s"; \
+	  [ $$code = 0 ] || { echo "FAIL $$run: the simulator ended with $$code (124 is the time-out)"; status=1; }; \
+	  grep -q "^chip mbist: $$run: 2 BIST runs, .* 0 failed$$" $$dir/$$run.log \
+	    && [ $$(grep -cE "^chip mbist: $$run (mode|MBIST_START): .*: pass$$" $$dir/$$run.log) = 2 ] \
+	    && ! grep -q '^FAIL' $$dir/$$run.log \
+	    || { echo "FAIL $$run: see $$dir/$$run.log"; tail -3 $$dir/$$run.log; status=1; }; \
+	done; \
+	[ $$status = 0 ] && echo "chip mbist: clean run and $(words $(CHIP_MBIST_FAULTS)) fault runs passed"; \
+	exit $$status
+
 # FLAT TIMING
 # Both levels' routed netlists and parasitics in one session, every mode at the slow and fast
 # corners. It fails only when it cannot run; the figures go to the run record.
