@@ -264,6 +264,9 @@
     scan_en = 1'b0;
     core_rst_n = 1'b0;
     lite_rst_n = 1'b0;
+    @(negedge core_clock);
+    void'(check($isunknown({stat_busy, stat_mbist_done, stat_mbist_fail, lite_bvalid, lite_rvalid}),
+                "no status or lite output is unknown after the first edge, so the run did not start from X"));
     wait (core_edge == RESET_EDGES);
     @(negedge core_clock);
     core_rst_n = 1'b1;
