@@ -196,11 +196,12 @@ check-netlist-cases: $(NETSIM_CELLS)/cells.f
 # The BIST procedure over AXI4-Lite on the assembled chip: the top's netlist with the split's
 # and the slice's (four times) linked in, and the macros' models. The clean run must pass on all
 # 70 macros, and each fault run must show its stuck read data bit on its macro's fail bit alone.
-# A fault is run:instance:bit:value:macro number. Each run is its own simulation, and counts only
-# with its summary line and both BIST runs' result lines.
+# A fault is run:instance:bit:value:macro number, and the last one, in every macro's u_mem, must
+# show on all 70 fail bits. Each run is its own simulation, and counts only with its summary line
+# and both BIST runs' result lines.
 CHIP_MBIST_DIR := $(NETSIM_DIR)/chip_mbist
 CHIP_MBIST_FAULTS := 'pool:u_split.u_pool1:130:1:1' 'cache:u_slice2.g_lane[3].u_lane.u_cache:41:0:44' \
-  'tail:u_slice3.g_lane[7].u_lane.u_tail:17:1:69'
+  'tail:u_slice3.g_lane[7].u_lane.u_tail:17:1:69' 'every:u_mem:31:0:all'
 
 .PHONY: check-chip-mbist
 check-chip-mbist: SIM4_THREADS = 1

@@ -235,28 +235,34 @@
   // PROCEDURE
   initial begin
     string fault_inst;
+    string fault_macro;
     int fault_bit;
     int fault_value;
-    int fault_macro;
+    int macro;
+    bit complete;
     logic [69:0] want;
     logic [31:0] status;
     logic [31:0] first_cycles;
     logic [31:0] second_cycles;
 
+    // A fault names its macro by number, or by all where its instance matches every macro.
     void'($value$plusargs("run=%s", run_name));
     fault_inst = "";
-    fault_macro = -1;
     want = '0;
     if ($value$plusargs("fault=%s", fault_inst)) begin
-      if (!check($value$plusargs("fault_bit=%d", fault_bit) && $value$plusargs("fault_value=%d", fault_value)
-                 && $value$plusargs("fault_macro=%d", fault_macro) && fault_macro >= 0 && fault_macro < MACROS,
-                 "a fault needs +fault_bit, +fault_value and +fault_macro")) begin
+      complete = $value$plusargs("fault_bit=%d", fault_bit) && $value$plusargs("fault_value=%d", fault_value)
+                 && $value$plusargs("fault_macro=%s", fault_macro);
+      macro = fault_macro.atoi();
+      if (complete && fault_macro == "all")
+        want = '1;
+      else if (complete && $sformatf("%0d", macro) == fault_macro && macro >= 0 && macro < MACROS)
+        want[macro] = 1'b1;
+      if (!check(want != '0, "a fault needs +fault_bit, +fault_value and +fault_macro, a macro number or all")) begin
         $error("chip mbist: %s: bad plusargs", run_name);
         $finish;
       end
-      want[fault_macro] = 1'b1;
-      $display("chip mbist: %s: read data bit %0d of %s stuck at %0d, expected on macro %0d", run_name,
-               fault_bit, fault_inst, fault_value, fault_macro);
+      $display("chip mbist: %s: read data bit %0d of %s stuck at %0d, expected on %s", run_name,
+               fault_bit, fault_inst, fault_value, fault_macro == "all" ? "every macro" : {"macro ", fault_macro});
     end
 
     // POWER-ON RESET
