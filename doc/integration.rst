@@ -176,6 +176,11 @@ with one fail bit for each macro. The register map is given in the interface
 description, section Registers, and the macro numbers with their instance
 names in section Memory BIST.
 
+We run the procedure of section Modes on the block's routed netlists in a
+four-state simulation, a clean run and runs with a stuck read data bit in one
+macro of each type and in all 70 at once. Each fault is reported on its own
+fail bits alone (run record MBIST on the assembled chip, on runs 33 and 35).
+
 Scan
 ----
 
