@@ -101,12 +101,12 @@ and the whole check 158 s, with at most 1.8 GB resident.
    * - States
      - two, from random values and from all ones
      - four, from X
-   * - Start of the run
-     - the mode pin
-     - the mode pin, then CTRL.MBIST_START
    * - Faults
-     - one macro (``u_split.u_pool1``)
+     - the bench's three, one of each macro type
      - one of each macro type, and all 70 at once
+   * - Simulator
+     - the sign-off command's, on the bench
+     - the project's four-state check, on a bench of its own
 
 The README's table of targets and results gives 2,580 cycles from the bench's mbist run
 on the RTL, counted from the first edge that sees the mode high. Here the
