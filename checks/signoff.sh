@@ -70,6 +70,8 @@ step reset-x make check-reset-x
 step flat-timing make flat-timing
 step ir-top make check-ir-top
 step layout-targets make check-flow
+step chip-mbist make check-chip-mbist
+step test-tables make -k check-chain-table check-macro-table
 step clock-report make clock-report
 
 # VERDICTS
