@@ -370,3 +370,15 @@ check-macro-table-case:
 	  echo "failed as expected: macros 6 and 7 swapped in the table"; grep -E '^[-+] |^FAIL' $(CASE_TABLE_DIR)/macros.log; \
 	fi; \
 	exit $$status
+
+# WORST PATHS
+# The five worst setup and hold ends of each routed level over its scenes, for the run record.
+.PHONY: worst-paths
+worst-paths:
+	@status=0; for level in $(CHECK_LEVELS); do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$$level RESULTS=$(BUILD)/$$level NETLIST=$(BUILD)/$$level/final.v \
+	    SDC=constraints/$${level}_func.sdc REPORT=$(BUILD)/$$level/worst_paths.rpt \
+	    timeout 900 $(PNR) -exit -no_splash -log $(BUILD)/$$level/logs/worst_paths.log checks/worst_paths.tcl > /dev/null 2>&1 || status=1; \
+	  grep -q "^checked $$level worst paths" $(BUILD)/$$level/logs/worst_paths.log || { echo "FAIL $$level: no worst paths"; status=1; }; \
+	  cat $(BUILD)/$$level/worst_paths.rpt; \
+	done; exit $$status
