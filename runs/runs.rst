@@ -411,6 +411,36 @@ netlist, and runs 7 on use the outlines of the floorplan sizes record.
      - 7,343
      - 44,088
      - closing the first pass
+   * - 36
+     - ``hnb_split``
+     - GDS
+     - +0.012
+     - 0
+     - +0.006
+     - 4 edges
+     - 11,109
+     - 79,223
+     - closure
+   * - 36
+     - ``hnb_slice``
+     - GDS
+     - +0.019
+     - 0
+     - +0.006
+     - 1 edge
+     - 11,358
+     - 63,940
+     - closure
+   * - 36
+     - ``hanover_bin``
+     - GDS
+     - +0.002
+     - 0
+     - +0.005
+     - 2 edges
+     - 7,268
+     - 44,960
+     - closure
 
 Runs 16 to 18 are the CI steps run by hand in a fresh clone of commit
 2ec3234 (the lane fix and the split's output bypass in), with every step
@@ -454,3 +484,9 @@ outputs that a partition drives (built in a build folder of its own while the
 top's whole run read run 34).
 Overflow and cell counts of runs 31 and 32 were not noted before the next run
 replaced their reports.
+
+Run 36 lays every level out again in the outline that the routed area gives
+(slices 174.528 um wide, die 476.82 x 338.31 um) with the ECO stage after
+detailed routing, which found nothing to mend at any level
+(``runs/closure.rst``). The split's layout is the same as in run 33 to the
+last cell.
