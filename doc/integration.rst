@@ -2,7 +2,8 @@ Hanover-BIN integration notes
 =============================
 
 Hanover-BIN is delivered as one hard block, ``hanover_bin``, of
-469.908 x 335.61 um in ASAP7 (the flow's outline, derived in the plan). It takes patches from the shader pipe on
+476.82 x 338.31 um in ASAP7 (161,313 um2, 1.409:1, the outline derived in the
+plan from the routed partitions). It takes patches from the shader pipe on
 its west edge, writes tile lists to L2 through a 256-bit AXI4 write master on
 its east edge, and is programmed over an AXI4-Lite slave on the same edge.
 Ports, registers and behaviour are specified in the Hanover-BIN interface
@@ -107,6 +108,45 @@ A BIST run goes as follows:
 ``scan_en`` is also the test enable of every clock gate, so every scan flop is
 clocked while it is high.
 
+Budgets
+-------
+
+The die ports take the specification's budgets, counted from the mean clock
+arrival at the block's port registers (sign-off's convention). Inside the
+block every partition pin is registered on both sides, and the partitions are
+signed off against these budgets, as their SDCs give them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside the block or partition (ns)
+   * - ``patch_*``, in and out
+     - ``core_clk``
+     - 0.480
+   * - ``axi_*``, in and out
+     - ``core_clk``
+     - 0.380
+   * - ``lite_*``, in and out
+     - ``lite_clk``
+     - 0.860
+   * - ``stat_*``, out
+     - ``core_clk``
+     - 0.335
+   * - ``scan_*`` in scan shift
+     - both, 10 ns
+     - 4.000
+   * - Partition pins, in and out
+     - ``core_clk``
+     - 0.571 (60% of the period, the top's side)
+   * - Slice ``scan_in``
+     - ``core_clk``
+     - 0.714 (75%, fed unregistered from the die's pins)
+
+Every output drives 4 fF in the block's and partitions' constraints, and every
+input is driven by a ``BUFx4`` (left out when the timing views are written).
+
 Tie-offs
 --------
 
@@ -140,8 +180,12 @@ Edges and layers
      - none
      -
 
-The block routes signals on M1 to M7 and puts its power mesh on M8 and M9. It
-uses every routing layer of the kit, so the chip routes nothing over it.
+The block routes signals on M1 to M7 and puts its power mesh on M8 and M9,
+which the chip's grid feeds from its bumps. The chip routes no signal over the
+block. Pins are on M4 (west and east edges) and M5 (south edge), at least two
+tracks apart. The core and its rows sit 0.54 um inside the die edge, and the
+block's cells and wires stay inside the die, so the chip's own spacing to
+neighbouring blocks is all the keep-out that it needs.
 
 Inside the block the partitions route on M1 to M6. Over each slice every third
 M6 track is kept for the top's broadcast and flush buses. The slice's abstract
