@@ -3,3 +3,7 @@
 # $(1) file list, $(2) testbench module, $(3) log
 SIM4_TIMEOUT ?= 900
 sim4_netlist = timeout $(SIM4_TIMEOUT) $(SIM4) sim -f $(1) --top $(2) -nospecify --threads 3 -I checks > $(3) 2>&1
+
+# HAND-OFF DATABASE
+# The final database is the layout tool's own format, which only that tool reads.
+handoff_db_load = $(PNR) -exit -no_splash -threads 2 tools/handoff_db.tcl
