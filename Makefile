@@ -15,6 +15,7 @@ include tools/tools.mk
 -include model/protocol/protocol.mk
 -include flow/flow.mk
 -include checks/checks.mk
+-include flow/handoff.mk
 
 clean:
 	rm -rf $(BUILD)/*
