@@ -26,11 +26,13 @@ foreach line [split $text \n] {
   if {![string match " *" $line] || $name eq ""} {
     continue
   }
+  # A port's net carries the port's name.
   set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    set pin [get_ports -quiet $name]
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } else {
+    set net [get_nets -quiet $name]
   }
-  set net [expr {$pin eq "" ? "NULL" : [get_nets -quiet -of_objects $pin]}]
   set ends 0
   if {$net ni {NULL ""}} {
     set ends [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]]}]

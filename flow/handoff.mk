@@ -61,6 +61,69 @@ handoff:
 	@status=0; for level in $(HANDOFF_LEVELS); do \
 	  echo "== $$level"; $(MAKE) --no-print-directory handoff-$$level || status=1; \
 	done; \
-	cat $(HANDOFF_DIR)/logs/*.log 2>/dev/null | grep -h '^loaded ' > $(HANDOFF_DIR)/handoff.txt; \
-	echo "handoff: $$(grep -c ': pass' $(HANDOFF_DIR)/handoff.txt) views loaded, $$(grep -vc ': pass' $(HANDOFF_DIR)/handoff.txt) failed"; \
-	exit $$status
+	sessions=0; passed=0; rm -f $(HANDOFF_DIR)/handoff.txt; \
+	for log in $(HANDOFF_DIR)/logs/*.log; do \
+	  sessions=$$((sessions + 1)); \
+	  line=$$(grep -h '^loaded ' $$log | tail -n 1); \
+	  echo "$${line:-no result in $$log}" >> $(HANDOFF_DIR)/handoff.txt; \
+	  case "$$line" in *": pass;"*) passed=$$((passed + 1));; esac; \
+	done; \
+	echo "handoff: $$sessions sessions, $$passed passed, $$((sessions - passed)) failed"; \
+	[ $$passed = $$sessions ] && exit $$status || exit 1
+
+# BAD INPUTS
+# Each case breaks one view of the split in a copy of its hand-off folder, the other views linked
+# to the good ones, and passes only when that view's load fails on the fault that was put in.
+# The collect case breaks a constraint file in a copy of the build folder. The cases read the
+# hand-off that `make handoff` wrote. Each case is fault:view:file:expected failure, with dots for
+# spaces.
+HANDOFF_CASE_DIR := $(BUILD)/handoff_case
+HANDOFF_CASES := 'constraints_port:mode-func:hnb_split_func.sdc:constraints:.Warning.*not.found' \
+  'constraints_include:collect:final_func.sdc:not.standalone' \
+  'parasitics_net:parasitics:hnb_split.spef:parasitics:.Warning' \
+  'layout_master:layout:hnb_split.def:hnb_split.def:.*unknown.library.cell' \
+  'liberty_pin:liberty:hnb_split_slow.lib:slow:.*pins' \
+  'gds_cut:gds:hnb_split.gds:unread' \
+  'chains_flop:chains:hnb_split_scan_chains.txt:chain.0:.no.instance' \
+  'database_other:database:hnb_split.odb:the.database.holds.hnb_slice'
+
+handoff-case:
+	@status=0; for spec in $(HANDOFF_CASES); do \
+	  fault=$${spec%%:*}; rest=$${spec#*:}; view=$${rest%%:*}; rest=$${rest#*:}; file=$${rest%%:*}; expected=$${rest#*:}; \
+	  dir=$(HANDOFF_CASE_DIR)/$$fault; rm -rf $$dir; mkdir -p $$dir/hnb_split $$dir/logs; \
+	  ln -s $(HANDOFF_DIR)/memories $$dir/memories; \
+	  if [ $$view = collect ]; then \
+	    mkdir -p $$dir/build/hnb_split; ln -s $(BUILD)/hnb_split/* $$dir/build/hnb_split/; rm $$dir/build/hnb_split/$$file; \
+	    source=$(BUILD)/hnb_split/$$file; target=$$dir/build/hnb_split/$$file; \
+	  else \
+	    ln -s $(HANDOFF_DIR)/hnb_split/* $$dir/hnb_split/; rm $$dir/hnb_split/$$file; \
+	    source=$(HANDOFF_DIR)/hnb_split/$$file; target=$$dir/hnb_split/$$file; \
+	  fi; \
+	  if [ $$fault = database_other ]; then \
+	    ln -s $(HANDOFF_DIR)/hnb_slice/hnb_slice.odb $$target; \
+	  elif ! python3 tests/cases/handoff/break_view.py $$fault $$source $$target; then \
+	    echo "BROKEN $$fault: the faulty view was not written"; status=1; continue; \
+	  fi; \
+	  case $$view in \
+	    collect) command="python3 flow/handoff_collect.py --level hnb_split --build $$dir/build --stage $(FINAL_STAGE) \
+	      --modes func --signoff $$dir/signoff --out $$dir/out";; \
+	    database) command="$(handoff_db_load)";; \
+	    layout) command="openroad -exit -no_splash -threads 2 checks/handoff_layout.tcl";; \
+	    gds) command="$(PYTHON_EXE) checks/handoff_gds.py --level hnb_split --gds $$target --def $$dir/hnb_split/hnb_split.def";; \
+	    liberty) command="sta -exit -no_splash checks/handoff_liberty.tcl";; \
+	    mode-func) command="env MODE=func sta -exit -no_splash checks/handoff_sdc.tcl";; \
+	    chains) command="sta -exit -no_splash checks/handoff_chains.tcl";; \
+	    parasitics) command="env SPEF=hnb_split.spef sta -exit -no_splash checks/handoff_spef.tcl";; \
+	  esac; \
+	  log=$$dir/logs/$$view.log; \
+	  if timeout $(HANDOFF_TIMEOUT) env PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF=$$dir LEVEL=hnb_split VIEW=$$view $$command > $$log 2>&1 \
+	      || grep -q "^loaded hnb_split $$view: pass" $$log; then \
+	    echo "MISSED $$fault: the $$view load passed"; status=1; \
+	  elif ! grep -q "^loaded hnb_split $$view: FAIL" $$log; then \
+	    echo "BROKEN $$fault: the $$view load did not run to its end"; tail -3 $$log; status=1; \
+	  elif ! grep -Eq "^FAIL hnb_split $$view: $$expected" $$log; then \
+	    echo "MISSED $$fault: the $$view load failed for another reason"; grep '^FAIL' $$log | head -4; status=1; \
+	  else \
+	    echo "failed as expected: $$fault"; grep -E "^FAIL hnb_split $$view: $$expected" $$log | head -2; \
+	  fi; \
+	done; exit $$status
