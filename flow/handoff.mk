@@ -72,32 +72,38 @@ handoff:
 	[ $$passed = $$sessions ] && exit $$status || exit 1
 
 # BAD INPUTS
-# Each case breaks one view of the split in a copy of its hand-off folder, the other views linked
+# Each case breaks one view of a level in a copy of its hand-off folder, the other views linked
 # to the good ones, and passes only when that view's load fails on the fault that was put in.
 # The collect case breaks a constraint file in a copy of the build folder. The cases read the
-# hand-off that `make handoff` wrote. Each case is fault:view:file:expected failure, with dots for
-# spaces.
+# hand-off that `make handoff` wrote. Each case is level:fault:view:file:expected failure, with
+# dots for spaces.
 HANDOFF_CASE_DIR := $(BUILD)/handoff_case
-HANDOFF_CASES := 'constraints_port:mode-func:hnb_split_func.sdc:constraints:.Warning.*not.found' \
-  'constraints_include:collect:final_func.sdc:not.standalone' \
-  'parasitics_net:parasitics:hnb_split.spef:parasitics:.Warning' \
-  'layout_master:layout:hnb_split.def:hnb_split.def:.*unknown.library.cell' \
-  'liberty_pin:liberty:hnb_split_slow.lib:slow:.*pins' \
-  'gds_cut:gds:hnb_split.gds:unread' \
-  'chains_flop:chains:hnb_split_scan_chains.txt:chain.0:.no.instance' \
-  'database_other:database:hnb_split.odb:the.database.holds.hnb_slice'
+HANDOFF_CASES := 'hnb_split:constraints_port:mode-func:hnb_split_func.sdc:constraints:.Warning.*not.found' \
+  'hnb_split:constraints_delay:mode-func:hnb_split_func.sdc:check_setup:.Warning:.There.is.1.output.port.missing.set_output_delay' \
+  'hnb_split:constraints_include:collect:final_func.sdc:not.standalone' \
+  'hnb_split:parasitics_net:parasitics:hnb_split.spef:parasitics:.Warning' \
+  'hnb_split:parasitics_drop:parasitics:hnb_split.spef:1.drivers.of.loaded.nets.have.no.parasitics' \
+  'hnb_split:layout_master:layout:hnb_split.def:hnb_split.def:.*unknown.library.cell' \
+  'hnb_split:abstract_pin:layout:hnb_split.lef:1.pins.of.the.layout.missing.from.the.abstract' \
+  'hnb_slice:abstract_track:layout:hnb_slice.lef:809.M6.tracks.open.of.2430' \
+  'hnb_split:liberty_pin:liberty:hnb_split_slow.lib:.*_cut' \
+  'hnb_split:gds_cut:gds:hnb_split.gds:unread' \
+  'hnb_split:gds_drop:gds:hnb_split.gds:1.masters.placed.other.than.in.the.DEF' \
+  'hnb_split:chains_flop:chains:hnb_split_scan_chains.txt:chain.0:.no.instance' \
+  'hnb_split:database_other:database:hnb_split.odb:the.database.holds.hnb_slice'
 
 handoff-case:
 	@status=0; for spec in $(HANDOFF_CASES); do \
-	  fault=$${spec%%:*}; rest=$${spec#*:}; view=$${rest%%:*}; rest=$${rest#*:}; file=$${rest%%:*}; expected=$${rest#*:}; \
-	  dir=$(HANDOFF_CASE_DIR)/$$fault; rm -rf $$dir; mkdir -p $$dir/hnb_split $$dir/logs; \
+	  level=$${spec%%:*}; rest=$${spec#*:}; fault=$${rest%%:*}; rest=$${rest#*:}; view=$${rest%%:*}; rest=$${rest#*:}; \
+	  file=$${rest%%:*}; expected=$${rest#*:}; \
+	  dir=$(HANDOFF_CASE_DIR)/$$fault; rm -rf $$dir; mkdir -p $$dir/$$level $$dir/logs; \
 	  ln -s $(HANDOFF_DIR)/memories $$dir/memories; \
 	  if [ $$view = collect ]; then \
-	    mkdir -p $$dir/build/hnb_split; ln -s $(BUILD)/hnb_split/* $$dir/build/hnb_split/; rm $$dir/build/hnb_split/$$file; \
-	    source=$(BUILD)/hnb_split/$$file; target=$$dir/build/hnb_split/$$file; \
+	    mkdir -p $$dir/build/$$level; ln -s $(BUILD)/$$level/* $$dir/build/$$level/; rm $$dir/build/$$level/$$file; \
+	    source=$(BUILD)/$$level/$$file; target=$$dir/build/$$level/$$file; \
 	  else \
-	    ln -s $(HANDOFF_DIR)/hnb_split/* $$dir/hnb_split/; rm $$dir/hnb_split/$$file; \
-	    source=$(HANDOFF_DIR)/hnb_split/$$file; target=$$dir/hnb_split/$$file; \
+	    ln -s $(HANDOFF_DIR)/$$level/* $$dir/$$level/; rm $$dir/$$level/$$file; \
+	    source=$(HANDOFF_DIR)/$$level/$$file; target=$$dir/$$level/$$file; \
 	  fi; \
 	  if [ $$fault = database_other ]; then \
 	    ln -s $(HANDOFF_DIR)/hnb_slice/hnb_slice.odb $$target; \
@@ -105,25 +111,25 @@ handoff-case:
 	    echo "BROKEN $$fault: the faulty view was not written"; status=1; continue; \
 	  fi; \
 	  case $$view in \
-	    collect) command="python3 flow/handoff_collect.py --level hnb_split --build $$dir/build --stage $(FINAL_STAGE) \
+	    collect) command="python3 flow/handoff_collect.py --level $$level --build $$dir/build --stage $(FINAL_STAGE) \
 	      --modes func --signoff $$dir/signoff --out $$dir/out";; \
 	    database) command="$(handoff_db_load)";; \
 	    layout) command="openroad -exit -no_splash -threads 2 checks/handoff_layout.tcl";; \
-	    gds) command="$(PYTHON_EXE) checks/handoff_gds.py --level hnb_split --gds $$target --def $$dir/hnb_split/hnb_split.def";; \
+	    gds) command="$(PYTHON_EXE) checks/handoff_gds.py --level $$level --gds $$dir/$$level/$$level.gds --def $$dir/$$level/$$level.def";; \
 	    liberty) command="sta -exit -no_splash checks/handoff_liberty.tcl";; \
 	    mode-func) command="env MODE=func sta -exit -no_splash checks/handoff_sdc.tcl";; \
 	    chains) command="sta -exit -no_splash checks/handoff_chains.tcl";; \
-	    parasitics) command="env SPEF=hnb_split.spef sta -exit -no_splash checks/handoff_spef.tcl";; \
+	    parasitics) command="env SPEF=$$level.spef sta -exit -no_splash checks/handoff_spef.tcl";; \
 	  esac; \
 	  log=$$dir/logs/$$view.log; \
-	  if timeout $(HANDOFF_TIMEOUT) env PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF=$$dir LEVEL=hnb_split VIEW=$$view $$command > $$log 2>&1 \
-	      || grep -q "^loaded hnb_split $$view: pass" $$log; then \
+	  if timeout $(HANDOFF_TIMEOUT) env PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF=$$dir LEVEL=$$level VIEW=$$view $$command > $$log 2>&1 \
+	      || grep -q "^loaded $$level $$view: pass" $$log; then \
 	    echo "MISSED $$fault: the $$view load passed"; status=1; \
-	  elif ! grep -q "^loaded hnb_split $$view: FAIL" $$log; then \
+	  elif ! grep -q "^loaded $$level $$view: FAIL" $$log; then \
 	    echo "BROKEN $$fault: the $$view load did not run to its end"; tail -3 $$log; status=1; \
-	  elif ! grep -Eq "^FAIL hnb_split $$view: $$expected" $$log; then \
+	  elif ! grep -Eq "^FAIL $$level $$view: $$expected" $$log; then \
 	    echo "MISSED $$fault: the $$view load failed for another reason"; grep '^FAIL' $$log | head -4; status=1; \
 	  else \
-	    echo "failed as expected: $$fault"; grep -E "^FAIL hnb_split $$view: $$expected" $$log | head -2; \
+	    echo "failed as expected: $$fault on $$level"; grep -E "^FAIL $$level $$view: $$expected" $$log | head -2; \
 	  fi; \
 	done; exit $$status

@@ -18,11 +18,22 @@ def main():
         sys.exit("usage: break_view.py FAULT SOURCE TARGET")
     fault, source, target = sys.argv[1:]
 
-    # A truncated stream is binary, so it is cut without being decoded.
+    # Streams are binary: one is cut short, the other loses one memory placement.
     if fault == "gds_cut":
         size = os.path.getsize(source)
         with open(source, "rb") as handle, open(target, "wb") as out:
             out.write(handle.read(size // 2))
+        return
+    if fault == "gds_drop":
+        import klayout.db as db
+        layout = db.Layout()
+        layout.read(source)
+        memory = next((instance for instance in layout.top_cell().each_inst()
+                       if instance.cell.name.startswith("fakeregfile")), None)
+        if memory is None:
+            sys.exit("break_view: no memory placed in the top cell")
+        memory.delete()
+        layout.write(target)
         return
 
     with open(source) as handle:
@@ -34,6 +45,18 @@ def main():
                              r"\1\nsource [file join [file dirname [info script]] partition_pins.sdc]")
     elif fault == "parasitics_net":
         text = replace_first(text, r"^(\*1 \S+)$", r"\1_cut")
+    elif fault == "parasitics_drop":
+        text = replace_first(text, r"(?s)^\*D_NET \*1 .*?^\*END\n", "")
+    elif fault == "constraints_delay":
+        text = replace_first(text, r"^set_output_delay .*\[get_ports \{desc_valid\}\]\n", "")
+        text = replace_first(text, r"^set_output_delay .*\[get_ports \{desc_valid\}\]\n", "")
+    elif fault == "abstract_pin":
+        name = re.search(r"^  PIN (\S+)$", text, flags=re.MULTILINE).group(1)
+        text = replace_first(text, rf"^  PIN {re.escape(name)}$", f"  PIN {name}_cut")
+        text = replace_first(text, rf"^  END {re.escape(name)}$", f"  END {name}_cut")
+    elif fault == "abstract_track":
+        width = re.search(r"^  SIZE (\S+) BY", text, flags=re.MULTILINE).group(1)
+        text = replace_first(text, r"^(  OBS\n(?:.*\n)*?    LAYER M6 ;\n)", rf"\g<1>      RECT 0.000 0.000 {width} 0.032 ;\n")
     elif fault == "layout_master":
         text = replace_first(text, r"^(    - \S+ )fakeregfile_128x64 ", r"\1fakeregfile_cut ")
     elif fault == "liberty_pin":
