@@ -207,38 +207,172 @@ placed netlists and checks every chain's length, order and inversion.
 Hand-off views
 --------------
 
-``make flow`` builds these views for each level into ``build/<level>/`` from
-the routed layout. Each Liberty view is written in a session of its own, with
-one corner loaded and no driving cell on the inputs, so that the fast view
-keeps the fast clock-to-output delays.
+``make flow`` writes each level's views into ``build/<level>/``. Each Liberty
+view is written in a session of its own, with one corner loaded and no driving
+cell on the inputs, so that the fast view keeps the fast clock-to-output
+delays.
+
+``make handoff`` then copies the views of every level from its final layout
+into ``build/handoff/<level>/``, one folder a level, with the memories'
+abstracts beside them in ``build/handoff/memories/``. The final stage is named
+by ``FINAL_STAGE`` (``10_final``). Every view is then read once in a fresh
+session of the open tools, as we expect an integrator's first step to be, and
+the target fails when any view does not load cleanly.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Top
-     - Partitions
+   * - File
+     - View
+     - What it is for
+   * - ``<level>.odb``
+     - The final routed database
+     - Reopening the layout in the layout tool, which alone reads this format
+   * - ``<level>.def``
+     - The same layout as DEF
+     - The routed layout for the open tools and for sign-off
+   * - ``<level>.gds``
+     - GDS
+     - Tape-out. The top's stream holds both partitions and places the 70
+       memories, whose cells are empty because the kit has no layout for them
+   * - ``<level>.lef``
+     - Abstract: die, pins and obstructions
+     - The chip floorplan (top), or the top's floorplan (partitions). The slice
+       leaves every third M6 track open for the top's buses
+   * - ``<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - Timing models at SS, TT and FF
+     - Chip timing (top), or the top's timing (partitions)
+   * - ``<level>.v``
+     - The routed netlist, with scan and MBIST in place
+     - Gate-level simulation, equivalence and flat timing
+   * - ``<level>.spef``
+     - The flow's extracted parasitics
+     - Timing at every corner, since the kit has one set of extraction rules
+   * - ``<level>_signoff_SS.spef``, ``_TT``, ``_FF``
+     - The sign-off run's parasitics
+     - Present only where a sign-off run was made on this same DEF
+   * - ``<level>_func.sdc``, ``_mbist.sdc`` (top), ``_shift.sdc``
+     - Constraints, one file a mode
+     - Timing the netlist. Each file stands alone, with the port budgets
+       resolved to reference pins and no file sourced
+   * - ``<level>_scan_chains.txt``
+     - The chain list of the final layout
+     - Test pattern generation and the chip's chain stitching
+   * - ``views.tsv``
+     - The list of files, with size, checksum and source
+     - Checking that a delivery is complete and unchanged
+
+The sessions and what each must show to pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Tool
+     - Passes when
+   * - Database
+     - The layout tool
+     - The database reads without warnings and holds as many components, pins
+       and nets as the DEF declares
+   * - Layout
+     - OpenROAD
+     - The kit's LEFs, the memories', the partitions' (top) and the level's own
+       abstract read without warnings, then the DEF. Every section of the DEF
+       reads in full, the abstract matches the die and every pin in use and
+       direction, every routing layer in use is obstructed, and the open M6
+       tracks are every third one over a slice and none elsewhere
    * - GDS
-     - ``final.gds``, merged with both partitions and the macros
-     - ``final.gds``, each partition alone
-   * - LEF abstract
-     - ``hanover_bin.lef``, for the chip floorplan
-     - ``hnb_split.lef``, ``hnb_slice.lef``, for the top's floorplan
-   * - Liberty timing model
-     - ``hanover_bin_slow.lib``, ``_typical``, ``_fast``, for chip timing
-     - the same per partition, for the top's timing
-   * - Verilog netlist
-     - ``final.v``, with scan and MBIST in place
-     - ``final.v``, with scan and MBIST in place
-   * - SPEF
-     - ``final.spef``, the routed top with the partitions as blocks
-     - ``final.spef``, each routed partition
-   * - SDC
-     - ``final_func.sdc``, ``final_mbist.sdc``, ``final_shift.sdc``
-     - ``final_func.sdc``, ``final_shift.sdc``, with the partition budgets
+     - KLayout
+     - The stream has one top cell of the level's name, the die's outline, every
+       DEF master placed as often as the DEF places it, no empty cell but the
+       memories, 70 memories in the top's tree, and at the top each
+       partition's cell with the outline and placements of its own stream
+   * - Liberty
+     - OpenSTA
+     - All three corners read without warnings, in one session, and each has
+       the abstract's signal pins with the same directions, and timing arcs
+   * - Constraints, one session a mode
+     - OpenSTA
+     - The netlist links with no cell missing, the SDC reads without a warning,
+       the clocks are those of the level, and the setup check is empty
    * - Scan chains
-     - ``scan_chains_final.txt``: chain, ports, length, first and last flop
-     - the same per partition
+     - OpenSTA
+     - The list has the level's chains, with their ports and scan flops in the
+       netlist and at most 1,600 flops a chain
+   * - Parasitics, one session a SPEF
+     - OpenSTA
+     - The SPEF reads without an unmatched net or pin, and every driver of a
+       loaded net is annotated. The top reads the partitions as their
+       Liberty views. The session then prints the functional setup slack at
+       SS, which it does not judge
+
+On the layout of run 35, ``make handoff`` passed all 31 sessions of the three
+levels, three of them the collection itself (``runs/handoff_views.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``hnb_split``
+     - ``hnb_slice``
+     - ``hanover_bin``
+   * - Components, pins, nets (DEF and database)
+     - 164,308, 925, 82,552
+     - 144,631, 665, 65,298
+     - 130,022, 1,267, 46,615
+   * - Open M6 tracks in the abstract
+     - 0 of 4,995
+     - 810 of 2,430
+     - 0 of 5,244
+   * - Memories in the GDS tree
+     - 6
+     - 16
+     - 70
+   * - Liberty signal pins and arc sets, each corner
+     - 923, 1,832
+     - 663, 1,278
+     - 1,265, 2,462
+   * - Chains, flops, longest chain
+     - 8, 12,400, 1,550
+     - 12, 17,545, 1,463
+     - 8, 11,169, 1,583
+   * - Unannotated drivers, all on unloaded nets
+     - 89
+     - 15
+     - 128
+   * - Functional setup slack at SS with the flow's SPEF (OpenSTA)
+     - +11.73 ps
+     - +4.59 ps
+     - +7.94 ps
+
+The sign-off parasitics were present for the top only, from its electrical
+sign-off run on the same DEF. Its SS, TT and FF files are one file, byte for
+byte. They read with 138 unannotated drivers, all on unloaded nets, and the
+same session gives +42.53 ps where the flow's SPEF gives +7.94 ps. We have not
+looked into that difference.
+
+``make handoff-case`` puts one fault at a time into a copy of one view, in
+thirteen cases (all on the split but the slice's kept M6 tracks), and passes
+only when that view's load fails on the fault put in. It passed all thirteen
+on the same layout.
+
+Some limits of the hand-off as it stands:
+
+- In the scan shift mode, OpenSTA 3.1.0 turns off the clock gates' CLK to GCLK
+  arc when ``scan_en`` is held at 1, so the flops behind a gate lose their
+  rising clock edge. The shift SDC as handed off then leaves 20,522 endpoints
+  unconstrained in the split, 19,045 in the slice and 20,584 at the top. The
+  check notes that count and checks the mode again with the constant on the
+  scan flops' enables alone, where no endpoint is left unconstrained. An
+  integrator who times scan shift in OpenSTA needs the same step.
+- The SDC files name the slow buffer's library in their driving cells, so we
+  read them against the slow libraries. We have not read them against the
+  others.
+- The memories have no layout in the kit. Their cells in every GDS are empty,
+  so the stream is not complete for tape-out.
+- The sign-off run's parasitics are taken only when that run's record gives the
+  same DEF checksum as the collected DEF. The partitions had no such run on
+  run 35, so their folders hold the flow's SPEF alone.
 
 Not signed off
 --------------

@@ -19,7 +19,7 @@ def digest(path, kind="md5"):
 
 
 def unsubstituted(line):
-    """A dollar or bracket outside braces, which Tcl would substitute when the file is read."""
+    """A dollar outside braces, which Tcl would substitute when the file is read."""
     depth = 0
     for char in line:
         if char == "{":

@@ -454,3 +454,5 @@ outputs that a partition drives (built in a build folder of its own while the
 top's whole run read run 34).
 Overflow and cell counts of runs 31 and 32 were not noted before the next run
 replaced their reports.
+The hand-off views of run 35, each loaded once by the open tools, are
+recorded in ``runs/handoff_views.rst``.
