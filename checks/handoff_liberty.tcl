@@ -1,38 +1,6 @@
 source [file join [file dirname [info script]] handoff_common.tcl]
 set corners {slow typical fast}
 
-# The abstract's signal pins and their directions, for comparison with each timing view.
-proc lef_pins {file} {
-  set pins {}
-  set in [open $file]
-  while {[gets $in line] >= 0} {
-    set words [regexp -inline -all {\S+} $line]
-    switch -- [lindex $words 0] {
-      PIN {
-        set pin [lindex $words 1]
-        set direction ""
-        set use SIGNAL
-      }
-      DIRECTION {
-        set direction [string tolower [lindex $words 1]]
-      }
-      USE {
-        set use [lindex $words 1]
-      }
-      END {
-        if {[info exists pin] && [lindex $words 1] eq $pin} {
-          if {$use ni {POWER GROUND}} {
-            dict set pins $pin $direction
-          }
-          unset pin
-        }
-      }
-    }
-  }
-  close $in
-  return $pins
-}
-
 # TIMING VIEWS
 define_corners {*}$corners
 foreach corner $corners {

@@ -3,6 +3,28 @@ set mode $::env(MODE)
 set sdc_file $level_dir/${level}_$mode.sdc
 set cells [load_netlist]
 
+# PORTS
+# The netlist's ports are read once a level, in its functional session, against the abstract.
+if {$mode eq "func"} {
+  set abstract [lef_pins $level_dir/$level.lef]
+  set ports {}
+  foreach port [get_ports *] {
+    dict set ports [get_name $port] [get_property $port direction]
+  }
+  set missing [lmap pin [dict keys $abstract] {expr {[dict exists $ports $pin] ? [continue] : $pin}}]
+  set extra [lmap pin [dict keys $ports] {expr {[dict exists $abstract $pin] ? [continue] : $pin}}]
+  if {[llength $missing]} {
+    fail "[llength $missing] pins of the abstract are not ports of the netlist, such as [lrange $missing 0 4]"
+  }
+  if {[llength $extra]} {
+    fail "[llength $extra] ports of the netlist are not in the abstract, such as [lrange $extra 0 4]"
+  }
+  set turned [llength [lmap pin [dict keys $ports] {expr {[dict exists $abstract $pin] && [dict get $abstract $pin] ne [dict get $ports $pin] ? $pin : [continue]}}]]
+  if {$turned} {
+    fail "$turned ports with another direction than in the abstract"
+  }
+}
+
 # CONSTRAINTS
 # An object that the SDC names and the netlist lacks is only a warning to the reader.
 set text [captured [list read_sdc $sdc_file]]
@@ -40,4 +62,4 @@ foreach line $lines {
   fail "check_setup: $line"
 }
 
-finish "$cells cells, mode $mode, clocks [join $clocks {, }]"
+finish "$cells cells, [llength [get_ports *]] ports, mode $mode, clocks [join $clocks {, }]"

@@ -53,7 +53,8 @@ $(addprefix handoff-,$(HANDOFF_LEVELS)): handoff-%:
 	  cp -p $$file $(HANDOFF_DIR)/memories/ || { echo "FAIL $* collect: missing $$file"; status=1; }; \
 	done; \
 	$(call handoff_session,$*,collect,$(HANDOFF_DIR),python3 flow/handoff_collect.py --level $* --build $(BUILD) \
-	  --stage $(FINAL_STAGE) --modes "$(call handoff_modes,$*)" --signoff $(SIGNOFF_DIR) --out $(HANDOFF_DIR)); \
+	  --stage $(FINAL_STAGE) --modes "$(call handoff_modes,$*)" --signoff $(SIGNOFF_DIR) --out $(HANDOFF_DIR) \
+	  $(if $(filter hanover_bin,$*),--partitions "$(PARTITIONS)")); \
 	$(call handoff_loads,$*,$(HANDOFF_DIR)); \
 	exit $$status
 
@@ -81,6 +82,7 @@ HANDOFF_CASE_DIR := $(BUILD)/handoff_case
 HANDOFF_CASES := 'hnb_split:constraints_port:mode-func:hnb_split_func.sdc:constraints:.Warning.*not.found' \
   'hnb_split:constraints_delay:mode-func:hnb_split_func.sdc:check_setup:.Warning:.There.is.1.output.port.missing.set_output_delay' \
   'hnb_split:constraints_include:collect:final_func.sdc:not.standalone' \
+  'hnb_split:netlist_port:mode-func:hnb_split.v:1.pins.of.the.abstract.are.not.ports.of.the.netlist' \
   'hnb_split:parasitics_net:parasitics:hnb_split.spef:parasitics:.Warning' \
   'hnb_split:parasitics_drop:parasitics:hnb_split.spef:1.drivers.of.loaded.nets.have.no.parasitics' \
   'hnb_split:layout_master:layout:hnb_split.def:hnb_split.def:.*unknown.library.cell' \

@@ -55,6 +55,7 @@ def main():
     parser.add_argument("--modes", required=True, help="modes, separated by spaces")
     parser.add_argument("--signoff", required=True, help="folder of the sign-off runs")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--partitions", default="", help="partitions whose hand-off the level reads")
     args = parser.parse_args()
 
     level = args.level
@@ -133,6 +134,21 @@ def main():
             same = " (one file, the same at every corner)" if len(set(sums.values())) == 1 and len(sums) > 1 else ""
             notes.append(f"sign-off parasitics {corners} taken from {run}{same}")
 
+    # PARTITION VIEWS
+    # The top's sessions read the partitions' abstracts, timing views and streams from the
+    # hand-off, so those copies must still be the build's files.
+    stale = []
+    for partition in args.partitions.split():
+        names = [f"{partition}.lef", "final.gds"] + [f"{partition}_{corner}.lib" for corner in CORNERS]
+        copies = [f"{partition}.lef", f"{partition}.gds"] + [f"{partition}_{corner}.lib" for corner in CORNERS]
+        for name, copy in zip(names, copies):
+            built = os.path.join(args.build, partition, name)
+            handed = os.path.join(args.out, partition, copy)
+            if not os.path.isfile(handed) or not os.path.isfile(built) \
+                    or os.path.getsize(handed) != os.path.getsize(built) \
+                    or int(os.path.getmtime(handed)) != int(os.path.getmtime(built)):
+                stale.append(f"{handed} is not a copy of {built}; collect {partition} first")
+
     with open(os.path.join(target, "views.tsv"), "w") as handle:
         handle.write("view\tfile\tbytes\tmd5\tsource\n")
         for row in rows:
@@ -146,9 +162,11 @@ def main():
         print(f"FAIL {level} collect: missing {path}")
     for problem in problems:
         print(f"FAIL {level} collect: not standalone: {problem}")
-    status = "FAIL" if missing or problems else "pass"
+    for problem in stale:
+        print(f"FAIL {level} collect: stale: {problem}")
+    status = "FAIL" if missing or problems or stale else "pass"
     print(f"loaded {level} collect: {status}; {len(rows) - len(missing)} files, {len(missing)} missing, "
-          f"{len(problems)} constraint lines reaching outside")
+          f"{len(problems)} constraint lines reaching outside, {len(stale)} stale partition views")
     return 1 if status == "FAIL" else 0
 
 

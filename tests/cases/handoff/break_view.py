@@ -57,6 +57,9 @@ def main():
     elif fault == "abstract_track":
         width = re.search(r"^  SIZE (\S+) BY", text, flags=re.MULTILINE).group(1)
         text = replace_first(text, r"^(  OBS\n(?:.*\n)*?    LAYER M6 ;\n)", rf"\g<1>      RECT 0.000 0.000 {width} 0.032 ;\n")
+    elif fault == "netlist_port":
+        name = re.search(r"^ *input (\w+);$", text, flags=re.MULTILINE).group(1)
+        text = re.sub(rf"(?<![\w.$\\]){name}(?![\w$\[])", f"{name}_cut", text)
     elif fault == "layout_master":
         text = replace_first(text, r"^(    - \S+ )fakeregfile_128x64 ", r"\1fakeregfile_cut ")
     elif fault == "liberty_pin":
