@@ -5,7 +5,7 @@ set longest_allowed 1600
 set cells [load_netlist]
 
 # CHAIN LIST
-# One line a chain: number, scan input, scan output, length, inversion, first and last flop.
+# Each line gives a chain's number, ports, length, inversion, and first and last flop.
 set chains {}
 set in [open $chain_file]
 while {[gets $in line] >= 0} {

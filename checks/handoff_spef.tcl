@@ -12,7 +12,7 @@ foreach line $unmatched {
 
 # ANNOTATION
 # A driver without parasitics passes only when nothing loads its net, which is how the router
-# leaves the spare outputs of adders and of the partitions: such a net has no wire to extract.
+# leaves the spare outputs of adders and of the partitions, whose nets have no wire to extract.
 set text [captured {report_parasitic_annotation -report_unannotated} 0]
 if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {

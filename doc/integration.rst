@@ -217,7 +217,10 @@ into ``build/handoff/<level>/``, one folder a level, with the memories'
 abstracts beside them in ``build/handoff/memories/``. The final stage is named
 by ``FINAL_STAGE`` (``10_final``). Every view is then read once in a fresh
 session of the open tools, as we expect an integrator's first step to be, and
-the target fails when any view does not load cleanly.
+the target fails when any view does not load cleanly. The top reads the
+partitions' views from the hand-off, so ``make handoff`` collects the
+partitions first, and the top's collection fails where their copies no longer
+match the build's files.
 
 .. list-table::
    :header-rows: 1
@@ -236,7 +239,7 @@ the target fails when any view does not load cleanly.
      - Tape-out. The top's stream holds both partitions and places the 70
        memories, whose cells are empty because the kit has no layout for them
    * - ``<level>.lef``
-     - Abstract: die, pins and obstructions
+     - Abstract with the die, pins and obstructions
      - The chip floorplan (top), or the top's floorplan (partitions). The slice
        leaves every third M6 track open for the top's buses
    * - ``<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
@@ -294,7 +297,9 @@ The sessions and what each must show to pass:
    * - Constraints, one session a mode
      - OpenSTA
      - The netlist links with no cell missing, the SDC reads without a warning,
-       the clocks are those of the level, and the setup check is empty
+       the clocks are those of the level, and the setup check is empty. The
+       functional session also matches the netlist's ports against the
+       abstract's signal pins
    * - Scan chains
      - OpenSTA
      - The list has the level's chains, with their ports and scan flops in the
@@ -352,8 +357,8 @@ same session gives +42.53 ps where the flow's SPEF gives +7.94 ps. We have not
 looked into that difference.
 
 ``make handoff-case`` puts one fault at a time into a copy of one view, in
-thirteen cases (all on the split but the slice's kept M6 tracks), and passes
-only when that view's load fails on the fault put in. It passed all thirteen
+fourteen cases (all on the split but the slice's kept M6 tracks), and passes
+only when that view's load fails on the fault put in. It passed all fourteen
 on the same layout.
 
 Some limits of the hand-off as it stands:

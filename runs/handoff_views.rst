@@ -4,12 +4,12 @@ Hand-off views of run 35
 We ran ``make handoff`` on a copy of the run 35 layout of every level, in a
 build folder of its own, with the top's electrical sign-off run on the same
 DEF copied under its ``signoff/`` folder. The sessions ran one at a time. The
-whole target took 17 minutes.
+whole target took 17 to 18 minutes a run.
 
 The first run
 -------------
 
-The first run passed 28 sessions and failed the three that read the top's
+The first run, at commit f02625c, passed 28 sessions and failed the three that read the top's
 sign-off parasitics. Each stopped on its annotation step before printing a
 result:
 
@@ -33,11 +33,14 @@ gate (``report_disabled_edges`` lists it as ``CLK GCLK constant SE=1``). With
 the constant on the scan flops' enables alone, none was left. The check keeps
 the first count as a note and judges the second.
 
-The second run
---------------
+The last run
+------------
 
-At commit 254d4b4 all 31 sessions passed, three of them the collection
-itself (``build/handoff/handoff.txt``):
+At commit 254d4b4 all 31 sessions passed. The netlist's ports were then matched
+against the abstract in each level's functional session, and the top's
+collection made to refuse partition views that are no longer copies of the
+build's. At commit c18b68f all 31 sessions passed again with the same figures,
+three of them the collection itself (``build/handoff/handoff.txt``):
 
 ::
 
@@ -45,6 +48,7 @@ itself (``build/handoff/handoff.txt``):
   note hanover_bin gds: hnb_split matches its own stream
   loaded hanover_bin gds: pass; 130022 placements of 205 masters, 70 memories, outline 469.908 x 335.610 um
   note hanover_bin mode-shift: 20584 endpoints unconstrained with scan_en held at 1 on the clock gates
+  loaded hanover_bin mode-func: pass; 44093 cells, 1265 ports, mode func, clocks core_clk 952 ps, lite_clk 1904 ps
   loaded hanover_bin parasitics: pass; 44093 cells, 0 unmatched, 128 unannotated drivers all on unloaded nets, func setup slack 7.94 ps
   loaded hanover_bin signoff-SS: pass; 44093 cells, 0 unmatched, 138 unannotated drivers all on unloaded nets, func setup slack 42.53 ps
   handoff: 31 sessions, 31 passed, 0 failed
@@ -54,7 +58,7 @@ itself (``build/handoff/handoff.txt``):
 
    * - Sessions
      - First run
-     - Second run
+     - Last run
    * - Collection, database, layout, GDS, Liberty
      - 15 of 15 passed
      - 15 of 15 passed
@@ -74,7 +78,7 @@ itself (``build/handoff/handoff.txt``):
      - 28 loaded, 0 failed
      - 31 sessions, 31 passed
 
-``make handoff-case`` then passed all thirteen of its faults on the same
+``make handoff-case`` then passed all fourteen of its faults on the same
 hand-off, each failing its load with the expected line, for example:
 
 ::

@@ -18,7 +18,7 @@ def main():
         sys.exit("usage: break_view.py FAULT SOURCE TARGET")
     fault, source, target = sys.argv[1:]
 
-    # Streams are binary: one is cut short, the other loses one memory placement.
+    # Streams are binary. One is cut short, and the other loses one memory placement.
     if fault == "gds_cut":
         size = os.path.getsize(source)
         with open(source, "rb") as handle, open(target, "wb") as out:
