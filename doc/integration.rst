@@ -353,8 +353,10 @@ levels, three of them the collection itself (``runs/handoff_views.rst``):
 The sign-off parasitics were present for the top only, from its electrical
 sign-off run on the same DEF. Its SS, TT and FF files are one file, byte for
 byte. They read with 138 unannotated drivers, all on unloaded nets, and the
-same session gives +42.53 ps where the flow's SPEF gives +7.94 ps. We have not
-looked into that difference.
+same session gives +42.53 ps where the flow's SPEF gives +7.94 ps. The sign-off
+SPEF holds 12% less capacitance over all its nets (159.9 pF against 181.8 pF,
+summed from the two files) and ten nets fewer. We have not traced the slack
+difference further than that.
 
 ``make handoff-case`` puts one fault at a time into a copy of one view, in
 fourteen cases (all on the split but the slice's kept M6 tracks), and passes

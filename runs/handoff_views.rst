@@ -95,7 +95,9 @@ What went unchecked
   parasitics were read. Those three files are the same file.
 - The functional setup slack that the parasitics sessions print is not judged.
   With the sign-off SPEF the top reads +42.53 ps against +7.94 ps with the
-  flow's, and we have not found why.
+  flow's. Summed over all nets, the sign-off SPEF holds 159.9 pF and 46,478
+  nets, the flow's 181.8 pF and 46,488 nets. We have not traced the slack
+  difference further.
 - The constraints were read against the slow libraries only.
 - The GDS check counts placements by master and compares each partition's
   cell with its own stream by outline and placements. It does not compare
