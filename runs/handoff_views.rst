@@ -105,6 +105,6 @@ What went unchecked
   for them.
 - The netlist is not compared with the DEF cell for cell. It is read against
   the Liberty views, the constraints, the chain list and the SPEF.
-- The run was on the b35 copy. The scripts take every path from the build
-  folder, but they have not yet run on the layout that the main build is
-  making with the new outline.
+- The runs were on a copy of the run 35 layout. The scripts take every path
+  from the build folder, but they have not yet run on the layout that the main
+  build is making with the new outline.
