@@ -226,42 +226,54 @@ match the build's files.
    :header-rows: 1
 
    * - File
+     - Copied from ``build/<level>/``
      - View
      - What it is for
    * - ``<level>.odb``
+     - ``10_final.odb``
      - The final routed database
      - Reopening the layout in the layout tool, which alone reads this format
    * - ``<level>.def``
+     - ``10_final.def``
      - The same layout as DEF
      - The routed layout for the open tools and for sign-off
    * - ``<level>.gds``
+     - ``final.gds``
      - GDS
      - Tape-out. The top's stream holds both partitions and places the 70
        memories, whose cells are empty because the kit has no layout for them
    * - ``<level>.lef``
+     - ``<level>.lef``
      - Abstract with the die, pins and obstructions
      - The chip floorplan (top), or the top's floorplan (partitions). The slice
        leaves every third M6 track open for the top's buses
    * - ``<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - The same names
      - Timing models at SS, TT and FF
      - Chip timing (top), or the top's timing (partitions)
    * - ``<level>.v``
+     - ``final.v``
      - The routed netlist, with scan and MBIST in place
      - Gate-level simulation, equivalence and flat timing
    * - ``<level>.spef``
+     - ``final.spef``
      - The flow's extracted parasitics
      - Timing at every corner, since the kit has one set of extraction rules
    * - ``<level>_signoff_SS.spef``, ``_TT``, ``_FF``
+     - ``build/signoff/<level>/parasitics/``
      - The sign-off run's parasitics
      - Present only where a sign-off run was made on this same DEF
    * - ``<level>_func.sdc``, ``_mbist.sdc`` (top), ``_shift.sdc``
+     - ``final_<mode>.sdc``
      - Constraints, one file a mode
      - Timing the netlist. Each file stands alone, with the port budgets
        resolved to reference pins and no file sourced
    * - ``<level>_scan_chains.txt``
+     - ``scan_chains_final.txt``
      - The chain list of the final layout
      - Test pattern generation and the chip's chain stitching
    * - ``views.tsv``
+     - Written by the collection
      - The list of files, with size, checksum and source
      - Checking that a delivery is complete and unchanged
 
