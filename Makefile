@@ -15,6 +15,7 @@ include tools/tools.mk
 -include model/protocol/protocol.mk
 -include flow/flow.mk
 -include checks/checks.mk
+-include flow/handoff.mk
 
 # SIGN-OFF
 # Every level to GDS, the whole sign-off runs and the project's own checks, ending in one line a

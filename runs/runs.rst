@@ -490,3 +490,6 @@ Run 36 lays every level out again in the outline that the routed area gives
 detailed routing, which found nothing to mend at any level
 (``runs/closure.rst``). The split's layout is the same as in run 33 to the
 last cell.
+
+The hand-off views of run 35, each loaded once by the open tools, are
+recorded in ``runs/handoff_views.rst``.
