@@ -264,7 +264,7 @@ delays.
 ``make handoff`` then copies the views of every level from its final layout
 into ``build/handoff/<level>/``, one folder a level, with the memories'
 abstracts beside them in ``build/handoff/memories/``. The final stage is named
-by ``FINAL_STAGE`` (``10_final``). Every view is then read once in a fresh
+by ``FINAL_STAGE`` (``11_final``). Every view is then read once in a fresh
 session of the open tools, as we expect an integrator's first step to be, and
 the target fails when any view does not load cleanly. The top reads the
 partitions' views from the hand-off, so ``make handoff`` collects the
@@ -279,11 +279,11 @@ match the build's files.
      - View
      - What it is for
    * - ``<level>.odb``
-     - ``10_final.odb``
+     - ``11_final.odb``
      - The final routed database
      - Reopening the layout in the layout tool, which alone reads this format
    * - ``<level>.def``
-     - ``10_final.def``
+     - ``11_final.def``
      - The same layout as DEF
      - The routed layout for the open tools and for sign-off
    * - ``<level>.gds``

@@ -4,7 +4,7 @@
 # prints its own pass line, so a crash, a missing file or a time-out fails the view. The top
 # reads the partitions' views from the hand-off, so the partitions are collected first.
 
-FINAL_STAGE ?= 10_final
+FINAL_STAGE ?= 11_final
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_LEVELS := hnb_split hnb_slice hanover_bin
 HANDOFF_TIMEOUT ?= 900
