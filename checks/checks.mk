@@ -234,3 +234,32 @@ check-ir-top-case:
 	fi; \
 	grep -q "^FAIL VDD u_split" $(BUILD)/check_ir_top_case.log || { echo "BROKEN: no verdict on u_split"; cat $(BUILD)/check_ir_top_case.log; exit 1; }; \
 	echo "failed as expected: the top IR check without the V7 vias over the split"; grep "^FAIL" $(BUILD)/check_ir_top_case.log
+
+# KEPT M6 TRACKS OVER THE SLICES
+# Every top M6 wire over a slice must lie on a track that the slice keeps for the top. The layout
+# files are read as they are and not rebuilt, so a missing one fails the check.
+m6_tracks_run = python3 checks/m6_tracks.py --def $(1) --slice-lef $(BUILD)/hnb_slice/hnb_slice.lef \
+  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --sizes flow/sizes.tcl
+
+.PHONY: check-m6-tracks check-m6-tracks-case
+check-m6-tracks:
+	@log=$(BUILD)/hanover_bin/check_m6_tracks.log; \
+	$(call m6_tracks_run,$(BUILD)/hanover_bin/final.def) > $$log 2>&1; status=$$?; cat $$log; \
+	grep -q '^checked hanover_bin m6_tracks: pass' $$log && [ $$status = 0 ] \
+	  || { echo "FAIL hanover_bin: the kept M6 track check did not pass"; exit 1; }
+
+# The check must fail on a copy of the top's DEF with one wire over the east slice moved one
+# track up, and on a copy without its NETS section.
+check-m6-tracks-case:
+	@status=0; moved=$(BUILD)/m6_tracks_moved.def; cut=$(BUILD)/m6_tracks_cut.def; log=$(BUILD)/check_m6_tracks_case.log; \
+	python3 tests/cases/m6_tracks/move_wire.py $(BUILD)/hanover_bin/final.def $$moved u_slice1 64 || exit 1; \
+	if $(call m6_tracks_run,$$moved) > $$log 2>&1; then echo "MISSED the moved wire over u_slice1"; status=1; \
+	elif ! grep -q '^FAIL u_slice1: net .* lies off the kept tracks' $$log; then \
+	  echo "BROKEN: no verdict on the moved wire over u_slice1"; tail -3 $$log; status=1; \
+	else echo "failed as expected: one wire moved off the kept tracks"; grep '^FAIL' $$log; fi; \
+	sed '/^NETS /,$$d' $(BUILD)/hanover_bin/final.def > $$cut; \
+	if $(call m6_tracks_run,$$cut) > $$log 2>&1; then echo "MISSED the DEF without nets"; status=1; \
+	elif ! grep -q '^checked hanover_bin m6_tracks: FAIL' $$log; then \
+	  echo "BROKEN: the check did not run to its end on the DEF without nets"; tail -3 $$log; status=1; \
+	else echo "failed as expected: the DEF without nets"; grep '^FAIL' $$log; fi; \
+	rm -f $$moved $$cut; exit $$status
