@@ -263,3 +263,28 @@ check-m6-tracks-case:
 	  echo "BROKEN: the check did not run to its end on the DEF without nets"; tail -3 $$log; status=1; \
 	else echo "failed as expected: the DEF without nets"; grep '^FAIL' $$log; fi; \
 	rm -f $$moved $$cut; exit $$status
+
+# TOP CELLS BY ORIGIN
+# The routed top's cells by the step that made them, from its DEF, its netlist and the synthesized
+# netlist. Hold pairs carry clock figures once the clock report has written its arrivals.
+top_cells_run = python3 checks/top_cells.py --def $(1) --netlist $(BUILD)/hanover_bin/final.v \
+  --synth $(BUILD)/hanover_bin/synth.v $(foreach vt,L R SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach level,hnb_split hnb_slice,--lef $(BUILD)/$(level)/$(level).lef) \
+  $(if $(wildcard $(BUILD)/flat/clock_ports/arrivals_fast.txt),--arrivals $(BUILD)/flat/clock_ports/arrivals_fast.txt --ports $(BUILD)/flat/clock_ports)
+
+.PHONY: top-cells top-cells-case
+top-cells:
+	@log=$(BUILD)/hanover_bin/top_cells.rpt; \
+	$(call top_cells_run,$(BUILD)/hanover_bin/final.def) > $$log 2>&1; status=$$?; cat $$log; \
+	grep -q '^checked hanover_bin top_cells: .* pass$$' $$log && [ $$status = 0 ] \
+	  || { echo "FAIL hanover_bin: the top cell breakdown did not run to its end"; exit 1; }
+
+# The breakdown must fail on a copy of the top's DEF with one hold buffer renamed.
+top-cells-case:
+	@renamed=$(BUILD)/top_cells_renamed.def; log=$(BUILD)/top_cells_case.log; \
+	python3 tests/cases/top_cells/rename_cell.py $(BUILD)/hanover_bin/final.def $$renamed || exit 1; \
+	if $(call top_cells_run,$$renamed) > $$log 2>&1; then echo "MISSED the renamed hold buffer"; rm -f $$renamed; exit 1; fi; \
+	rm -f $$renamed; \
+	grep -q '^FAIL: 1 cells match no origin, first stray' $$log \
+	  || { echo "BROKEN: no verdict on the renamed hold buffer"; tail -3 $$log; exit 1; }; \
+	echo "failed as expected: one hold buffer renamed"; grep '^FAIL' $$log
