@@ -224,6 +224,7 @@ def main():
 
         used = {}
         on_wires = 0
+        on_patches = 0
         off = []
         off_vias = []
         for net, layer, kind, shape in nets["NETS"]:
@@ -239,10 +240,14 @@ def main():
             x0, y0, x1, y1 = shape
             if x1 <= left or x0 >= right or y1 <= bottom or y0 >= top:
                 continue
-            centre = (y0 + y1) // 2
-            if centre in kept and y0 >= centre - half and y1 <= centre + half:
-                on_wires += 1
-                used[centre] = used.get(centre, 0) + 1
+            # A patch must lie within a kept track too, but only a wire makes the track used.
+            band = next((track for track in ((y0 + y1) // 2, y0 + half, y1 - half) if track in kept), None)
+            if band is not None and y0 >= band - half and y1 <= band + half:
+                if kind == "wire":
+                    on_wires += 1
+                    used[band] = used.get(band, 0) + 1
+                else:
+                    on_patches += 1
             else:
                 off.append((net, kind, shape))
 
@@ -265,7 +270,7 @@ def main():
         side = "east" if name in EAST else "west"
         print(f"figure {name} ({side}) at ({x / units:.3f}, {y / units:.3f}), {width_um:.3f} x {height_um:.3f} um: "
               f"kept tracks {len(kept)}, used {len(used)} ({share:.1f}%), top M6 wires on kept tracks {on_wires}, "
-              f"off kept tracks {len(off)}, M6 vias off kept tracks {len(off_vias)}")
+              f"patches on kept tracks {on_patches}, shapes off kept tracks {len(off)}, M6 vias off kept tracks {len(off_vias)}")
         print(f"figure {name} supply: {supply_wires} top M6 supply wires and {supply_vias} supply vias to M6 over the slice")
         if not kept:
             status = 1
