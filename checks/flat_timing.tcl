@@ -1,40 +1,10 @@
 # FLAT TIMING ACROSS THE LEVELS
 # Every level's routed netlist, the top linked over the partitions, each copy of a partition
 # annotated with its own SPEF. Partition timing views are not read.
-set platform $::env(PLATFORM_DIR)
-set build $::env(BUILD)
+source [file join [file dirname [info script]] flat_load.tcl]
 set report $::env(REPORT)
-set constraints constraints
-set macros {fakeregfile_128x64 fakeram7_256x32 fakeram7_64x256}
-set copies {u_split hnb_split u_slice0 hnb_slice u_slice1 hnb_slice u_slice2 hnb_slice u_slice3 hnb_slice}
 
-proc corner_files {corner} {
-  global platform macros
-  set tag [dict get {slow SS fast FF} $corner]
-  set files {}
-  foreach vt {L R SL} {
-    foreach group {INVBUF SIMPLE AO OA} {
-      lappend files [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_2*.lib.gz]] 0]
-    }
-    lappend files $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
-  }
-  foreach macro $macros {
-    lappend files $platform/lib/NLDM/$macro.lib
-  }
-  return $files
-}
-
-# LIBRARIES AND NETLISTS
-define_corners slow fast
-foreach corner {slow fast} {
-  foreach file [corner_files $corner] {
-    read_liberty -corner $corner $file
-  }
-}
-foreach level {hnb_split hnb_slice hanover_bin} {
-  read_verilog $build/$level/final.v
-}
-link_design hanover_bin
+read_flat_design {slow fast}
 
 # MODES
 set ::clock_tree_built 1
@@ -49,11 +19,7 @@ foreach mode {func mbist shift} {
 }
 set_mode func
 
-# PARASITICS
-read_spef $build/hanover_bin/final.spef
-dict for {instance level} $copies {
-  read_spef -path $instance $build/$level/final.spef
-}
+read_flat_parasitics
 
 # SLACK BY SCENE
 set out [open $report w]
