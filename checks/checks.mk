@@ -235,6 +235,49 @@ check-ir-top-case:
 	grep -q "^FAIL VDD u_split" $(BUILD)/check_ir_top_case.log || { echo "BROKEN: no verdict on u_split"; cat $(BUILD)/check_ir_top_case.log; exit 1; }; \
 	echo "failed as expected: the top IR check without the V7 vias over the split"; grep "^FAIL" $(BUILD)/check_ir_top_case.log
 
+# CLOCK REPORT
+# Insertion delay and skew of every clock at both corners: each level alone on its own SDC, then
+# all levels flat as flat timing loads them. Each level's session writes its port registers for
+# the flat one, so the levels run first. One session at a time, on two threads.
+CLOCK_DIR := $(BUILD)/flat
+CLOCK_SCOPES := hnb_split hnb_slice hanover_bin flat
+clock_run = SCOPE=$(1) CORNER=$(2) PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(BUILD) \
+  REPORT=$(CLOCK_DIR)/clock_$(1)_$(2).rpt PORT_DIR=$(BUILD)/flat/clock_ports \
+  timeout 3600 sta -no_splash -exit -threads 2 checks/clock_report.tcl > $(CLOCK_DIR)/clock_$(1)_$(2).log 2>&1
+
+.PHONY: clock-report
+clock-report: $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/final.v $(BUILD)/$(level)/final.spef)
+	@mkdir -p $(BUILD)/flat/clock_ports; rm -f $(CLOCK_DIR)/clock_*.rpt $(BUILD)/flat/clock_ports/*; status=0; \
+	for scope in $(CLOCK_SCOPES); do for corner in slow fast; do \
+	  $(call clock_run,$${scope},$${corner}) || { echo "FAIL clock report: the $$scope session at $$corner failed"; \
+	    tail -3 $(CLOCK_DIR)/clock_$${scope}_$$corner.log; status=1; }; \
+	  grep -q "^checked $$scope clock_report $$corner:" $(CLOCK_DIR)/clock_$${scope}_$$corner.rpt 2>/dev/null \
+	    || { echo "FAIL clock report: the $$scope session at $$corner did not run to its end"; status=1; }; \
+	done; done; \
+	cat $(foreach scope,$(CLOCK_SCOPES),$(foreach corner,slow fast,$(CLOCK_DIR)/clock_$(scope)_$(corner).rpt)) \
+	  > $(CLOCK_DIR)/clock_report.rpt 2>/dev/null; \
+	grep '^clock' $(CLOCK_DIR)/clock_report.rpt; \
+	for corner in slow fast; do \
+	  grep "^summary $$corner core_clk .* lite_clk " $(CLOCK_DIR)/clock_report.rpt \
+	    || { echo "FAIL clock report: no summary line at $$corner"; status=1; }; \
+	done; exit $$status
+
+# The flat session must fail, before it loads anything, when no level's port registers are listed.
+.PHONY: clock-report-case
+clock-report-case:
+	@mkdir -p $(BUILD)/clock_case; rm -f $(BUILD)/clock_case/*; \
+	if SCOPE=flat CORNER=fast PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(BUILD) REPORT=$(BUILD)/clock_case/clock.rpt \
+	    PORT_DIR=$(BUILD)/clock_case timeout 600 sta -no_splash -exit -threads 2 checks/clock_report.tcl \
+	    > $(BUILD)/clock_case/clock.log 2>&1; then \
+	  echo "MISSED the flat clock session without port register lists"; exit 1; \
+	fi; \
+	grep -q 'no port register list' $(BUILD)/clock_case/clock.log \
+	  || { echo "BROKEN: the flat clock session failed for another reason"; tail -3 $(BUILD)/clock_case/clock.log; exit 1; }; \
+	! grep -qs '^checked' $(BUILD)/clock_case/clock.rpt \
+	  || { echo "BROKEN: the failed session wrote its summary"; exit 1; }; \
+	echo "failed as expected: the flat clock session without port register lists"; \
+	grep 'no port register list' $(BUILD)/clock_case/clock.log
+
 # KEPT M6 TRACKS OVER THE SLICES
 # Every top M6 wire over a slice must lie on a track that the slice keeps for the top. The layout
 # files are read as they are and not rebuilt, so a missing one fails the check.
