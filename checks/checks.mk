@@ -315,10 +315,21 @@ top_cells_run = python3 checks/top_cells.py --def $(1) --netlist $(BUILD)/hanove
   $(foreach level,hnb_split hnb_slice,--lef $(BUILD)/$(level)/$(level).lef) \
   $(if $(wildcard $(BUILD)/flat/clock_ports/arrivals_fast.txt),--arrivals $(BUILD)/flat/clock_ports/arrivals_fast.txt --ports $(BUILD)/flat/clock_ports)
 
+# The hold slack through each hold buffer comes from the top timed alone in the functional mode,
+# as the router's repair saw it.
+hold_slack_run = CORNER=$(1) MODE=func PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(BUILD) OUT=$(BUILD)/hanover_bin/hold_slack_$(1).txt \
+  timeout 1800 sta -no_splash -exit -threads 2 checks/hold_slack.tcl > $(BUILD)/hanover_bin/hold_slack_$(1).log 2>&1
+
 .PHONY: top-cells top-cells-case
 top-cells:
-	@log=$(BUILD)/hanover_bin/top_cells.rpt; \
-	$(call top_cells_run,$(BUILD)/hanover_bin/final.def) > $$log 2>&1; status=$$?; cat $$log; \
+	@for corner in fast slow; do \
+	  $(call hold_slack_run,$${corner}) && grep -q "^checked hanover_bin hold_slack func $$corner:" $(BUILD)/hanover_bin/hold_slack_$$corner.log \
+	    || { echo "FAIL hanover_bin: the hold slack session at $$corner did not run to its end"; \
+	         tail -3 $(BUILD)/hanover_bin/hold_slack_$$corner.log; exit 1; }; \
+	done; \
+	log=$(BUILD)/hanover_bin/top_cells.rpt; \
+	$(call top_cells_run,$(BUILD)/hanover_bin/final.def) $(foreach corner,fast slow,--hold-slack $(corner)=$(BUILD)/hanover_bin/hold_slack_$(corner).txt) \
+	  > $$log 2>&1; status=$$?; cat $$log; \
 	grep -q '^checked hanover_bin top_cells: .* pass$$' $$log && [ $$status = 0 ] \
 	  || { echo "FAIL hanover_bin: the top cell breakdown did not run to its end"; exit 1; }
 

@@ -26,18 +26,7 @@ if {$scope eq "flat"} {
 if {$scope eq "flat"} {
   read_flat_design $corner
 } else {
-  define_corners $corner
-  set files [corner_files $corner]
-  if {$scope eq "hanover_bin"} {
-    foreach partition {hnb_split hnb_slice} {
-      lappend files $build/$partition/${partition}_$corner.lib
-    }
-  }
-  foreach file $files {
-    read_liberty -corner $corner $file
-  }
-  read_verilog $build/$scope/final.v
-  link_design $scope
+  read_level_design $scope $corner
 }
 
 set ::clock_tree_built 1

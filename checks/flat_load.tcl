@@ -46,3 +46,21 @@ proc read_flat_parasitics {} {
     read_spef -path $instance $build/$level/final.spef
   }
 }
+
+# ONE LEVEL ALONE
+# The top reads the partitions' timing views of the corner in place of their netlists.
+proc read_level_design {level corner} {
+  global build
+  define_corners $corner
+  set files [corner_files $corner]
+  if {$level eq "hanover_bin"} {
+    foreach partition {hnb_split hnb_slice} {
+      lappend files $build/$partition/${partition}_$corner.lib
+    }
+  }
+  foreach file $files {
+    read_liberty -corner $corner $file
+  }
+  read_verilog $build/$level/final.v
+  link_design $level
+}

@@ -160,6 +160,8 @@ def main():
     parser.add_argument("--pairs", type=int, default=20)
     parser.add_argument("--arrivals", help="register clock arrivals of the flat clock report, at one corner")
     parser.add_argument("--ports", help="folder of each level's port register list from the clock report")
+    parser.add_argument("--hold-slack", action="append", default=[], metavar="CORNER=FILE",
+                        help="hold slack through each hold buffer, as the top alone is timed at a corner")
     args = parser.parse_args()
 
     sizes, directions = read_lefs(args.lef)
@@ -401,11 +403,21 @@ def main():
     # A chain of hold buffers is followed back to its first cell that is not a buffer and then
     # through logic to its startpoints, and forward through buffers to its endpoints.
     arrival = read_arrivals(args.arrivals, args.ports) if args.arrivals else None
+    slacks = {}
+    for item in args.hold_slack:
+        corner, path = item.split("=", 1)
+        slacks[corner] = {}
+        for line in open(path):
+            words = line.split()
+            if len(words) != 2:
+                raise SystemExit(f"FAIL: line not understood in {path}: {line.strip()}")
+            slacks[corner][words[0]] = None if words[1] == "none" else float(words[1])
     if arrival is None:
         print("note hold buffers: no clock arrivals given, so the pairs carry no clock figures")
     holds = [name for name, kind in classes.items() if kind == "hold buffers"]
     pairs = collections.Counter()
     kinds = collections.Counter()
+    members = collections.defaultdict(list)
     skews = collections.defaultdict(list)
     for name in holds:
         net = input_net(name)
@@ -422,6 +434,7 @@ def main():
         end_kinds = sorted({item[0] for item in ends}) or ["none"]
         key = (" or ".join(start_kinds), " or ".join(end_kinds))
         kinds[key] += 1
+        members[key].append(name)
         start_groups = {item[1] for item in starts}
         end_groups = {item[1] for item in ends}
         if len(start_groups) == 1 and len(end_groups) == 1:
@@ -434,12 +447,28 @@ def main():
             capture = sum(arrival[item[2]] for item in ends) / len(ends)
             skews[key].append(capture - launch)
     print(f"figure hold buffers: {len(holds)} cells, area_um2 {sum(area(components[n]) for n in holds):.2f}")
+    for corner, table in slacks.items():
+        missing = [cell for cell in holds if cell not in table]
+        unknown = [cell for cell in holds if table.get(cell, 0) is None]
+        if missing:
+            status = 1
+            print(f"FAIL: {len(missing)} hold buffers have no slack at {corner}, first {missing[0]}")
+        values = sorted(table[cell] for cell in holds if table.get(cell) is not None)
+        if values:
+            print(f"figure hold slack at {corner}: median {values[len(values) // 2]:.1f} ps, min {values[0]:.1f}, "
+                  f"{sum(value < 25 for value in values)} cells under 25 ps, {sum(value > 100 for value in values)} over "
+                  f"100 ps, {len(unknown)} on no timed path")
     for key, count in kinds.most_common():
         line = f"hold {count:6d} cells from {key[0]} to {key[1]}"
         if skews.get(key):
             values = skews[key]
             line += (f", capture clock later than launch by {sum(values) / len(values):.1f} ps on average "
                      f"(min {min(values):.1f}, max {max(values):.1f}) over {len(values)} cells")
+        for corner, table in slacks.items():
+            values = sorted(table[cell] for cell in members[key] if table.get(cell) is not None)
+            if values:
+                line += (f"; hold slack at {corner} median {values[len(values) // 2]:.1f} ps, "
+                         f"{sum(value < 25 for value in values)} under 25 ps, {sum(value > 100 for value in values)} over 100 ps")
         print(line)
     for (start, end), count in pairs.most_common(args.pairs):
         print(f"hold pair {count:6d} cells from {start} to {end}")
