@@ -454,3 +454,7 @@ outputs that a partition drives (built in a build folder of its own while the
 top's whole run read run 34).
 Overflow and cell counts of runs 31 and 32 were not noted before the next run
 replaced their reports.
+
+The clock insertion delay and skew of every level, the top's use of the M6
+tracks kept over the slices and the top's cells by origin were measured on the
+layouts of run 35 (``runs/clocks_tracks_cells.rst``).
