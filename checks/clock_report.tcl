@@ -1,4 +1,4 @@
-# Clock insertion delay and skew of one level alone, or of all levels flat, at one corner.
+# SESSION
 source [file join [file dirname [info script]] flat_load.tcl]
 set scope $::env(SCOPE)
 set corner $::env(CORNER)
@@ -12,7 +12,7 @@ if {$scope ni [concat $levels flat]} {
 if {$corner ni {slow fast}} {
   error "unknown corner $corner"
 }
-# The flat session places each level's port registers from that level's own session.
+# Port register lists
 if {$scope eq "flat"} {
   foreach level $levels {
     if {![file exists $port_dir/$level.txt]} {
@@ -33,7 +33,7 @@ set ::clock_tree_built 1
 set level_sdc [expr {$scope eq "flat" ? "hanover_bin" : $scope}]
 read_sdc $constraints/${level_sdc}_func.sdc
 set_propagated_clock [all_clocks]
-# Insertion delay is a property of the tree, so the margins of the SDC's derates are taken off.
+# Derates are margins, not part of the tree, so they come off.
 unset_timing_derate
 
 if {$scope eq "flat"} {
@@ -50,7 +50,7 @@ proc is_register {cell} {
   return [expr {[get_property $cell ref_name] ni [concat $macros hnb_split hnb_slice]}]
 }
 
-# The partition copy that holds a pin in the flat design, or "top".
+# Partition copy of a pin
 proc owner {name} {
   if {[regexp {^(u_split|u_slice[0-3])/} $name -> copy]} {
     return $copy
@@ -58,8 +58,9 @@ proc owner {name} {
   return top
 }
 
-# Register clock pins of one clock, each as {name pin}. The macros' clock pins are taken from
-# their cells, because the timer lists one clock pin of a macro with two among the registers.
+# Clock pins by kind
+# The timer lists only one clock pin of a two-clock macro among the registers, so the macros'
+# clock pins come from their cells.
 proc clock_sinks {clock} {
   global macros
   set sinks {}
@@ -80,8 +81,7 @@ proc clock_sinks {clock} {
   return $sinks
 }
 
-# Flops that a data port reaches through logic, or that drive a data port. Clock and scan ports
-# are left out, since their paths are the tree and the shift path.
+# Port registers, clock and scan ports aside
 proc port_registers {} {
   set inputs {}
   foreach port [all_inputs -no_clocks] {
@@ -119,7 +119,7 @@ proc port_registers {} {
 set out [open $report w]
 set figures 0
 
-# Rising-edge arrival at each pin of a list of {name pin}, in ps. A pin the clock does not reach counts as unclocked.
+# One figure line
 proc figure {clock group pins} {
   global out scope corner figures
   if {![llength $pins]} {
@@ -147,7 +147,7 @@ proc figure {clock group pins} {
   return [list $low $mean $high]
 }
 
-# Each level's port registers are found in its own session and written for the flat one.
+# Port registers of this level
 if {$scope ne "flat"} {
   set ports [port_registers]
   if {![llength $ports]} {
@@ -158,7 +158,7 @@ if {$scope ne "flat"} {
   close $file
 }
 
-# The registers of one clock among a list of cell names, each as {name pin}.
+# Registers among named cells
 proc among {sinks cells prefix} {
   set by_cell {}
   foreach item $sinks {
@@ -193,7 +193,7 @@ foreach clock [lsort [lmap item [all_clocks] {get_full_name $item}]] {
     if {[dict exists $sinks macros]} {
       figure $clock macros [dict get $sinks macros]
     }
-    # The top sees each partition's clock pin through its timing view.
+    # Partition clock pins
     if {$scope eq "hanover_bin"} {
       foreach copy {u_split u_slice0 u_slice1 u_slice2 u_slice3} {
         set pin [get_pins -quiet $copy/$clock]
@@ -205,7 +205,7 @@ foreach clock [lsort [lmap item [all_clocks] {get_full_name $item}]] {
     continue
   }
 
-  # Flat: every register, by level and copy, then each level's port registers in place.
+  # Flat groups
   set groups {}
   foreach kind {registers macros} {
     if {[dict exists $sinks $kind]} {
@@ -215,7 +215,7 @@ foreach clock [lsort [lmap item [all_clocks] {get_full_name $item}]] {
     }
   }
   dict set summary $clock [figure $clock all_registers $registers]
-  # Each register's arrival goes to a list for the cell breakdown's hold pairs.
+  # Arrivals for the hold pairs
   set file [open $port_dir/arrivals_$corner.txt a]
   foreach item $registers {
     puts $file [format "%s %s %.1f" [file dirname [lindex $item 0]] $clock [get_property [lindex $item 1] arrival_max_rise]]

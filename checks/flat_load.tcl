@@ -1,4 +1,4 @@
-# Loading of the three levels' routed netlists and parasitics in one timing session.
+# SETTINGS
 set platform $::env(PLATFORM_DIR)
 set build $::env(BUILD)
 set constraints constraints
@@ -38,7 +38,6 @@ proc read_flat_design {corners} {
 }
 
 # PARASITICS
-# Each copy of a partition is annotated with its own level's SPEF.
 proc read_flat_parasitics {} {
   global build copies
   read_spef $build/hanover_bin/final.spef
@@ -48,7 +47,6 @@ proc read_flat_parasitics {} {
 }
 
 # ONE LEVEL ALONE
-# The top reads the partitions' timing views of the corner in place of their netlists.
 proc read_level_design {level corner} {
   global build
   define_corners $corner

@@ -1,4 +1,4 @@
-# Hold slack through each hold buffer of the routed top, timed alone on the partitions' views.
+# SESSION
 source [file join [file dirname [info script]] flat_load.tcl]
 set corner $::env(CORNER)
 set mode $::env(MODE)

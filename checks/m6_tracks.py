@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Use of the M6 tracks kept for the top over each slice, read from the routed top's DEF."""
 
 import argparse
 import re
@@ -40,8 +39,6 @@ def macro_size(path, macro):
 
 
 # DEF WIRING
-# Each statement of a net is split into wiring pieces: a layer name, then points, patches and
-# vias. Returns (layer, kind, box or point) with kind wire, patch or via.
 def wiring_shapes(words, special, half, unparsed):
     shapes = []
     i = 0
@@ -150,7 +147,6 @@ def read_def(path, half):
 
 
 def via_layers(name):
-    """The two metals of a via by its name, as the kit and the grid generator name them."""
     match = re.match(r"(?:VIA|via)(\d)_?(\d)", name)
     if not match:
         return None
@@ -173,7 +169,6 @@ def main():
     width_um, height_um = macro_size(args.slice_lef, "hnb_slice")
     half_um = layer_width(args.tech_lef, "M6") / 2
 
-    # The half width is taken in the DEF's units once they are known.
     units_probe = re.search(r"^UNITS DISTANCE MICRONS (\d+)", open(args.def_file).read(65536), re.M)
     if not units_probe:
         print("FAIL top: no UNITS line in the DEF")

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""The routed top's cells by origin, with the register pairs that its hold buffers serve."""
 
 import argparse
 import collections
@@ -34,7 +33,6 @@ def plain(name):
 
 
 def read_lefs(paths):
-    """Cell sizes (um) and pin directions from the kit's LEFs."""
     sizes = {}
     directions = collections.defaultdict(dict)
     for path in paths:
@@ -76,7 +74,6 @@ def read_def_components(path):
 
 
 # NETLIST
-# Instances of a flat structural netlist: name -> (master, {pin: [net bits]}), and its ports.
 INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+\s|\S+)\s*\((.*?)\);", re.S | re.M)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?:,|$)", re.S)
 PORT = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+?)\s*;", re.M)
@@ -120,7 +117,6 @@ def read_netlist(path, module):
 
 
 def bus_widths(directions, master):
-    """The width of each bus of a partition from its LEF pins, for the netlist's concatenations."""
     widths = {}
     for pin in directions[master]:
         match = re.match(r"(\w+)\[(\d+)\]$", pin)
@@ -130,8 +126,8 @@ def bus_widths(directions, master):
 
 
 def read_arrivals(path, ports):
-    """Clock arrival (ps) of each register, and of each partition copy as the mean over its port
-    registers, where the launch or capture register inside the copy is not traced."""
+    # A partition copy stands at the mean of its port registers, since the register inside it
+    # is not traced.
     arrival = {}
     for line in open(path):
         words = line.split()
@@ -181,8 +177,6 @@ def main():
         return 1
 
     # CLASSES
-    # Every placed cell gets one class: partitions and physical cells first, then the flow's and
-    # the router's insertions by name, then what synthesis made, by how it changed since.
     classes = {}
     for name, master in components.items():
         if master in ("hnb_split", "hnb_slice"):
@@ -291,7 +285,7 @@ def main():
         master, pins = instances[name]
         return next(nets[0] for pin, nets in pins.items() if directions[master].get(pin) == "INPUT")
 
-    # Clock of each top flop, from its clock pin back through the tree and the gates to a port.
+    # Clock of a top flop
     clock_of_net = {}
 
     def clock_root(net):
@@ -318,7 +312,7 @@ def main():
     def group(name):
         return re.sub(r"\[\d+\]", "[N]", re.sub(r"\$.*$", "", name))
 
-    # Each end of a hold path as (kind, group of names, cell).
+    # Ends of a hold path
     def start_class(kind, name, pin):
         if kind == "port":
             return f"input port {'scan_in' if name.startswith('scan_') else 'data'}", group(name), None
@@ -335,7 +329,7 @@ def main():
         clock = clock_root(instances[name][1]["CLK"][0])
         return f"top flop {pin} ({clock})", group(name), name
 
-    # Back from a net through any logic to the registers, ports and partition pins that start it.
+    # Startpoints through logic
     def startpoints(net, limit=4000):
         found = set()
         queue = [net]
@@ -357,7 +351,7 @@ def main():
                     queue.extend(nets)
         return found
 
-    # Forward from a net through buffers to the pins that it ends at.
+    # Endpoints through buffers
     def endpoints(net):
         found = set()
         queue = [net]
@@ -378,8 +372,6 @@ def main():
         return found
 
     # FEEDTHROUGHS
-    # Buffers on a path of buffers alone from a top input or a partition output to a top output or
-    # a partition input.
     feedthrough = set()
     for net, (kind, name, pin) in drivers.items():
         if not (kind == "port" or (kind == "cell" and master_of(name) in ("hnb_split", "hnb_slice"))):
@@ -400,8 +392,6 @@ def main():
           + ", ".join(f"{kind} {count}" for kind, count in by_class.most_common()))
 
     # HOLD BUFFERS BY PAIR
-    # A chain of hold buffers is followed back to its first cell that is not a buffer and then
-    # through logic to its startpoints, and forward through buffers to its endpoints.
     arrival = read_arrivals(args.arrivals, args.ports) if args.arrivals else None
     slacks = {}
     for item in args.hold_slack:
@@ -441,7 +431,7 @@ def main():
             pairs[(next(iter(start_groups)), next(iter(end_groups)))] += 1
         else:
             pairs[(f"{len(start_groups)} groups of startpoints", f"{len(end_groups)} of endpoints")] += 1
-        # The clock figure of a cell is the mean capture arrival less the mean launch arrival.
+        # Clock figure
         if arrival is not None and starts and ends and all(item[2] in arrival for item in starts | ends):
             launch = sum(arrival[item[2]] for item in starts) / len(starts)
             capture = sum(arrival[item[2]] for item in ends) / len(ends)

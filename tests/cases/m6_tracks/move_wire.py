@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Writes a copy of the routed top's DEF with one M6 wire over a slice moved up by one track,
-onto a track that the slice keeps for itself, for the kept-track check to fail on."""
 
 import re
 import sys

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Writes a copy of the routed top's DEF with one hold buffer renamed to a name that no step of
-the flow gives, for the cell breakdown to fail on."""
 
 import re
 import sys
