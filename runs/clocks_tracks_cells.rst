@@ -293,14 +293,14 @@ The largest register pairs are the flush beat register into the flush queue
 (1,807 cells), the slices' ``flush_data`` into the beat registers (651 to
 1,071 a slice) and the queue entries into each other (1,005).
 
-The flat clocks do not explain these buffers. The beat registers capture only
-15 ps later than the slices launch, and in the routed top's own timing the
+The routed design's clocks do not call for most of these buffers. The beat
+registers capture only 15 ps later than the slices launch, and in the routed top's own timing the
 median cell between them has 140 ps of hold slack at the fast corner and
 311 ps at the slow one. Over all 8,509 cells the median is 75.1 ps at the fast
 corner, and only 329 cells lie on a path with less than 25 ps. The router's
 logs of run 35 count 2,220 hold buffers inserted at the clock tree stage, 6,256
 at global route, after a setup repair that resized 5,913 cells, and 32 after
-detailed routing. We have not traced why the global route stage saw hold
+detailed routing, 8,508 in all against the 8,509 in the routed netlist. We have not traced why the global route stage saw hold
 violations of up to 106 ps that the routed design no longer has, and we have
 not tried removing any of these buffers.
 
