@@ -242,12 +242,12 @@ check-ir-top-case:
 CLOCK_DIR := $(BUILD)/flat
 CLOCK_SCOPES := hnb_split hnb_slice hanover_bin flat
 clock_run = SCOPE=$(1) CORNER=$(2) PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(BUILD) \
-  REPORT=$(CLOCK_DIR)/clock_$(1)_$(2).rpt PORT_DIR=$(BUILD)/flat/clock_ports \
+  REPORT=$(CLOCK_DIR)/clock_$(1)_$(2).rpt PORT_DIR=$(CLOCK_DIR)/clock_ports \
   timeout 3600 sta -no_splash -exit -threads 2 checks/clock_report.tcl > $(CLOCK_DIR)/clock_$(1)_$(2).log 2>&1
 
 .PHONY: clock-report
 clock-report: $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/final.v $(BUILD)/$(level)/final.spef)
-	@mkdir -p $(BUILD)/flat/clock_ports; rm -f $(CLOCK_DIR)/clock_*.rpt $(BUILD)/flat/clock_ports/*; status=0; \
+	@mkdir -p $(CLOCK_DIR)/clock_ports; rm -f $(CLOCK_DIR)/clock_*.rpt $(CLOCK_DIR)/clock_ports/*; status=0; \
 	for scope in $(CLOCK_SCOPES); do for corner in slow fast; do \
 	  $(call clock_run,$${scope},$${corner}) || { echo "FAIL clock report: the $$scope session at $$corner failed"; \
 	    tail -3 $(CLOCK_DIR)/clock_$${scope}_$$corner.log; status=1; }; \
@@ -313,7 +313,7 @@ check-m6-tracks-case:
 top_cells_run = python3 checks/top_cells.py --def $(1) --netlist $(BUILD)/hanover_bin/final.v \
   --synth $(BUILD)/hanover_bin/synth.v $(foreach vt,L R SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach level,hnb_split hnb_slice,--lef $(BUILD)/$(level)/$(level).lef) \
-  $(if $(wildcard $(BUILD)/flat/clock_ports/arrivals_fast.txt),--arrivals $(BUILD)/flat/clock_ports/arrivals_fast.txt --ports $(BUILD)/flat/clock_ports)
+  $(if $(wildcard $(CLOCK_DIR)/clock_ports/arrivals_fast.txt),--arrivals $(CLOCK_DIR)/clock_ports/arrivals_fast.txt --ports $(CLOCK_DIR)/clock_ports)
 
 # The hold slack through each hold buffer comes from the top timed alone in the functional mode,
 # as the router's repair saw it.
