@@ -312,7 +312,7 @@ What was run, and what was not
   ``make top-cells`` 3.5 minutes. Each case target saw its check fail on its bad
   input. The clock report's case only covers a flat session without the
   levels' port register lists.
-- Flat timing on the new shared loading, run by hand in the router on two
+- Flat timing on the common loading script, run by hand in the router on two
   threads instead of ``make flat-timing``'s eight, gave its 12 scene lines, with
   setup +0.0085 ns and hold +0.0019 ns on run 35.
 - The clock figures are late arrivals without derates. Setup and hold use the
