@@ -308,7 +308,8 @@ What was run, and what was not
 ------------------------------
 
 - ``make clock-report`` took 35 minutes on two threads, 12 and 11 minutes of
-  it in the two flat sessions. ``make check-m6-tracks`` took 14 seconds and
+  it in the two flat sessions. A second run on the final scripts took 37
+  minutes, ended with exit 0 and gave the same figures. ``make check-m6-tracks`` took 14 seconds and
   ``make top-cells`` 3.5 minutes. Each case target saw its check fail on its bad
   input. The clock report's case only covers a flat session without the
   levels' port register lists.
