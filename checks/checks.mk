@@ -382,3 +382,111 @@ worst-paths:
 	  grep -q "^checked $$level worst paths" $(BUILD)/$$level/logs/worst_paths.log || { echo "FAIL $$level: no worst paths"; status=1; }; \
 	  cat $(BUILD)/$$level/worst_paths.rpt; \
 	done; exit $$status
+
+# CLOCK REPORT
+# Insertion delay and skew of every clock at both corners: each level alone on its own SDC, then
+# all levels flat as flat timing loads them. Each level's session writes its port registers for
+# the flat one, so the levels run first. One session at a time, on two threads.
+CLOCK_DIR := $(BUILD)/flat
+CLOCK_SCOPES := hnb_split hnb_slice hanover_bin flat
+clock_run = SCOPE=$(1) CORNER=$(2) PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(BUILD) \
+  REPORT=$(CLOCK_DIR)/clock_$(1)_$(2).rpt PORT_DIR=$(CLOCK_DIR)/clock_ports \
+  timeout 3600 sta -no_splash -exit -threads 2 checks/clock_report.tcl > $(CLOCK_DIR)/clock_$(1)_$(2).log 2>&1
+
+.PHONY: clock-report
+clock-report: $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/final.v $(BUILD)/$(level)/final.spef)
+	@mkdir -p $(CLOCK_DIR)/clock_ports; rm -f $(CLOCK_DIR)/clock_*.rpt $(CLOCK_DIR)/clock_ports/*; status=0; \
+	for scope in $(CLOCK_SCOPES); do for corner in slow fast; do \
+	  $(call clock_run,$${scope},$${corner}) || { echo "FAIL clock report: the $$scope session at $$corner failed"; \
+	    tail -3 $(CLOCK_DIR)/clock_$${scope}_$$corner.log; status=1; }; \
+	  grep -q "^checked $$scope clock_report $$corner:" $(CLOCK_DIR)/clock_$${scope}_$$corner.rpt 2>/dev/null \
+	    || { echo "FAIL clock report: the $$scope session at $$corner did not run to its end"; status=1; }; \
+	done; done; \
+	cat $(foreach scope,$(CLOCK_SCOPES),$(foreach corner,slow fast,$(CLOCK_DIR)/clock_$(scope)_$(corner).rpt)) \
+	  > $(CLOCK_DIR)/clock_report.rpt 2>/dev/null; \
+	grep '^clock' $(CLOCK_DIR)/clock_report.rpt; \
+	for corner in slow fast; do \
+	  grep "^summary $$corner core_clk .* lite_clk " $(CLOCK_DIR)/clock_report.rpt \
+	    || { echo "FAIL clock report: no summary line at $$corner"; status=1; }; \
+	done; exit $$status
+
+# The flat session must fail, before it loads anything, when no level's port registers are listed.
+.PHONY: clock-report-case
+clock-report-case:
+	@mkdir -p $(BUILD)/clock_case; rm -f $(BUILD)/clock_case/*; \
+	if SCOPE=flat CORNER=fast PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(BUILD) REPORT=$(BUILD)/clock_case/clock.rpt \
+	    PORT_DIR=$(BUILD)/clock_case timeout 600 sta -no_splash -exit -threads 2 checks/clock_report.tcl \
+	    > $(BUILD)/clock_case/clock.log 2>&1; then \
+	  echo "MISSED the flat clock session without port register lists"; exit 1; \
+	fi; \
+	grep -q 'no port register list' $(BUILD)/clock_case/clock.log \
+	  || { echo "BROKEN: the flat clock session failed for another reason"; tail -3 $(BUILD)/clock_case/clock.log; exit 1; }; \
+	! grep -qs '^checked' $(BUILD)/clock_case/clock.rpt \
+	  || { echo "BROKEN: the failed session wrote its summary"; exit 1; }; \
+	echo "failed as expected: the flat clock session without port register lists"; \
+	grep 'no port register list' $(BUILD)/clock_case/clock.log
+
+# KEPT M6 TRACKS OVER THE SLICES
+# Every top M6 wire over a slice must lie on a track that the slice keeps for the top. The layout
+# files are read as they are and not rebuilt, so a missing one fails the check.
+m6_tracks_run = python3 checks/m6_tracks.py --def $(1) --slice-lef $(BUILD)/hnb_slice/hnb_slice.lef \
+  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --sizes flow/sizes.tcl
+
+.PHONY: check-m6-tracks check-m6-tracks-case
+check-m6-tracks:
+	@log=$(BUILD)/hanover_bin/check_m6_tracks.log; \
+	$(call m6_tracks_run,$(BUILD)/hanover_bin/final.def) > $$log 2>&1; status=$$?; cat $$log; \
+	grep -q '^checked hanover_bin m6_tracks: pass' $$log && [ $$status = 0 ] \
+	  || { echo "FAIL hanover_bin: the kept M6 track check did not pass"; exit 1; }
+
+# The check must fail on a copy of the top's DEF with one wire over the east slice moved one
+# track up, and on a copy without its NETS section.
+check-m6-tracks-case:
+	@status=0; moved=$(BUILD)/m6_tracks_moved.def; cut=$(BUILD)/m6_tracks_cut.def; log=$(BUILD)/check_m6_tracks_case.log; \
+	python3 tests/cases/m6_tracks/move_wire.py $(BUILD)/hanover_bin/final.def $$moved u_slice1 64 || exit 1; \
+	if $(call m6_tracks_run,$$moved) > $$log 2>&1; then echo "MISSED the moved wire over u_slice1"; status=1; \
+	elif ! grep -q '^FAIL u_slice1: net .* lies off the kept tracks' $$log; then \
+	  echo "BROKEN: no verdict on the moved wire over u_slice1"; tail -3 $$log; status=1; \
+	else echo "failed as expected: one wire moved off the kept tracks"; grep '^FAIL' $$log; fi; \
+	sed '/^NETS /,$$d' $(BUILD)/hanover_bin/final.def > $$cut; \
+	if $(call m6_tracks_run,$$cut) > $$log 2>&1; then echo "MISSED the DEF without nets"; status=1; \
+	elif ! grep -q '^checked hanover_bin m6_tracks: FAIL' $$log; then \
+	  echo "BROKEN: the check did not run to its end on the DEF without nets"; tail -3 $$log; status=1; \
+	else echo "failed as expected: the DEF without nets"; grep '^FAIL' $$log; fi; \
+	rm -f $$moved $$cut; exit $$status
+
+# TOP CELLS BY ORIGIN
+# The routed top's cells by the step that made them, from its DEF, its netlist and the synthesized
+# netlist. Hold pairs carry clock figures once the clock report has written its arrivals.
+top_cells_run = python3 checks/top_cells.py --def $(1) --netlist $(BUILD)/hanover_bin/final.v \
+  --synth $(BUILD)/hanover_bin/synth.v $(foreach vt,L R SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach level,hnb_split hnb_slice,--lef $(BUILD)/$(level)/$(level).lef) \
+  $(if $(wildcard $(CLOCK_DIR)/clock_ports/arrivals_fast.txt),--arrivals $(CLOCK_DIR)/clock_ports/arrivals_fast.txt --ports $(CLOCK_DIR)/clock_ports)
+
+# The hold slack through each hold buffer comes from the top timed alone in the functional mode,
+# as the router's repair saw it.
+hold_slack_run = CORNER=$(1) MODE=func PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(BUILD) OUT=$(BUILD)/hanover_bin/hold_slack_$(1).txt \
+  timeout 1800 sta -no_splash -exit -threads 2 checks/hold_slack.tcl > $(BUILD)/hanover_bin/hold_slack_$(1).log 2>&1
+
+.PHONY: top-cells top-cells-case
+top-cells:
+	@for corner in fast slow; do \
+	  $(call hold_slack_run,$${corner}) && grep -q "^checked hanover_bin hold_slack func $$corner:" $(BUILD)/hanover_bin/hold_slack_$$corner.log \
+	    || { echo "FAIL hanover_bin: the hold slack session at $$corner did not run to its end"; \
+	         tail -3 $(BUILD)/hanover_bin/hold_slack_$$corner.log; exit 1; }; \
+	done; \
+	log=$(BUILD)/hanover_bin/top_cells.rpt; \
+	$(call top_cells_run,$(BUILD)/hanover_bin/final.def) $(foreach corner,fast slow,--hold-slack $(corner)=$(BUILD)/hanover_bin/hold_slack_$(corner).txt) \
+	  > $$log 2>&1; status=$$?; cat $$log; \
+	grep -q '^checked hanover_bin top_cells: .* pass$$' $$log && [ $$status = 0 ] \
+	  || { echo "FAIL hanover_bin: the top cell breakdown did not run to its end"; exit 1; }
+
+# The breakdown must fail on a copy of the top's DEF with one hold buffer renamed.
+top-cells-case:
+	@renamed=$(BUILD)/top_cells_renamed.def; log=$(BUILD)/top_cells_case.log; \
+	python3 tests/cases/top_cells/rename_cell.py $(BUILD)/hanover_bin/final.def $$renamed || exit 1; \
+	if $(call top_cells_run,$$renamed) > $$log 2>&1; then echo "MISSED the renamed hold buffer"; rm -f $$renamed; exit 1; fi; \
+	rm -f $$renamed; \
+	grep -q '^FAIL: 1 cells match no origin, first stray' $$log \
+	  || { echo "BROKEN: no verdict on the renamed hold buffer"; tail -3 $$log; exit 1; }; \
+	echo "failed as expected: one hold buffer renamed"; grep '^FAIL' $$log

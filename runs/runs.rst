@@ -493,3 +493,7 @@ last cell.
 
 The hand-off views of run 35, each loaded once by the open tools, are
 recorded in ``runs/handoff_views.rst``.
+
+The clock insertion delay and skew of every level, the top's use of the M6
+tracks kept over the slices and the top's cells by origin were measured on the
+layouts of run 35 (``runs/clocks_tracks_cells.rst``).
