@@ -24,28 +24,41 @@ Levels
    * - Level
      - Module
      - Instances
-     - Cells (estimate)
+     - Cells (first estimate)
+     - Cells synthesized
+     - Cells routed (run 36)
      - Macros
    * - Top
      - ``hanover_bin``
      - 1
      - 20,000
+     - 20,860
+     - 44,960
      - none of its own
    * - Split partition
      - ``hnb_split``
      - ``u_split``
      - 40,000
+     - 62,897
+     - 79,223
      - 3 ``fakeram7_64x256``, 3 ``fakeregfile_128x64``
    * - Bin slice
      - ``hnb_slice``
      - ``u_slice0`` to ``u_slice3``
      - 60,000 each
+     - 51,549 each
+     - 63,940 each
      - 8 ``fakeregfile_128x64``, 8 ``fakeram7_256x32``
 
-That makes 300,000 cells and 70 macros. The slice's sizing parameter is
-``LANES`` (default 8, accepted 4 or 8). At 4 lanes each lane owns 512 tiles
-and needs two tail macros, so the macro count and the BIST numbering change
-with it. We keep 8 unless the first synthesis counts far from 300,000 cells.
+The first estimate made 300,000 cells and 70 macros. The slice's sizing
+parameter is ``LANES`` (default 8, accepted 4 or 8). At 4 lanes each lane owns
+512 tiles and needs two tail macros, so the macro count and the BIST numbering
+change with it. We kept 8. Synthesis gives 289,953 cells over the six
+instances and routing 379,943, since scan, the clock trees, hold and slew
+repair and the port buffers add 31% (runs table, run 36). The split's loop
+came out 57% over its estimate and the slice 14% under. At the top, hold
+buffers (8,443) and slew and load repair buffers (8,789) make up more than
+the synthesized logic (``make top-cells``, run 36).
 
 Data flow
 ---------
