@@ -136,3 +136,170 @@ The first version read the timer's view after extraction alone, and counted 346
 hold misses where the final report had none. The router then says that the
 timer sees no wires until the SPEF is written and read back, so the stage
 now does that.
+
+The make signoff run
+--------------------
+
+``make signoff`` ran from a fresh clone of commit 42736d4, started at 06:51
+UTC. Its build folder was a copy of the main checkout's, in which run 36 had
+just been built from the same commit, so every stage's checksum matched and no
+layout stage ran again: synthesis (68 s, the same netlists), the partitions'
+views and GDS (56 s) and the top's (115 s). The whole runs of both partitions
+then ran side by side on three cores each, and the top's after them on six.
+Memory stayed under 31 GB with both partition runs and the helpers' short
+runs together.
+
+MAKESIGNOFF
+
+The top's cells
+---------------
+
+``make top-cells`` on run 36 gives the routed top's 44,960 cells (6,967 um2
+without taps and fill) by the step that made them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Origin
+     - Cells
+     - Area (um2)
+   * - Synthesis, unchanged, swapped in threshold or resized
+     - 9,611
+     - 921.0
+   * - Scan flops (every flop, pipeline registers among them)
+     - 11,169
+     - 4,071.1
+   * - Clock tree and balance buffers
+     - 956
+     - 199.9
+   * - Port buffers
+     - 782
+     - 57.0
+   * - Hold buffers
+     - 8,443
+     - 589.9
+   * - Setup repair buffers and remapped gates
+     - 5,159
+     - 422.4
+   * - Slew, load and wire length repair buffers
+     - 8,830
+     - 705.2
+   * - Ties
+     - 10
+     - 0.4
+
+The broadcast and flush pipeline holds 9,108 of the scan flops (T1 192, T2
+768, flush beat registers 1,160, flush queues 6,988), and 985 cells are
+feedthrough buffers. Synthesis made 20,860 cells, so repair and the tree add
+more than the top's own logic.
+
+The hold buffers were put in before routing (about a quarter at the clock tree
+stage and the rest at global route, on run 35's logs) and are not explained by
+clock arrival. The 2,925 between the slices' output pins and the top's
+registers see the capture clock only 9.5 ps later than launch on average, yet
+the routed top gives them a median hold slack of 120 ps at the fast corner,
+and 3,999 of all 8,443 have over 100 ps. So most are padding that the routed
+design no longer needs. Removing them by ECO and proving that hold still
+holds at both corners, flat as well, is open: it changes the top's layout, and
+no whole run of a new top fitted in this session after the one on run 36.
+
+Clocks
+------
+
+``make clock-report`` on run 36 (28 minutes on two threads). The figures are
+late rising-edge arrivals without derates, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Slow mean
+     - Slow skew
+     - Fast mean
+     - Fast skew
+   * - All ``core_clk`` registers, flat (93,661)
+     - 540.2
+     - 88.1
+     - 338.9
+     - 52.5
+   * - Top's ``core_clk`` registers (11,081)
+     - 566.0
+     - 80.6
+     - 348.3
+     - 51.3
+   * - Split's registers, flat
+     - 533.5
+     - 29.3
+     -
+     -
+   * - Slices' registers, flat (four copies)
+     - 530.3 to 547.2
+     - 39.8
+     -
+     -
+   * - SRAM clock pins, flat (105)
+     - 537.7
+     - 35.8
+     -
+     -
+   * - ``lite_clk`` registers (88)
+     - 614.4
+     - 5.2
+     - 358.3
+     - 5.9
+   * - Top's port registers (333)
+     - 571.2
+     - 58.0
+     - 354.6
+     - 40.2
+   * - Split's port registers, alone (899)
+     - 292.0
+     - 9.8
+     - 173.2
+     - 14.4
+   * - Slice's port registers, alone (613)
+     - 310.7
+     - 19.9
+     - 193.1
+     - 13.7
+
+The plan put the top's registers about 580 ps behind the clock port at the
+slow corner, to meet the partitions' trees. They sit at 566 ps, 19 to 36 ps
+after the slices' registers and 33 ps after the split's. The partitions'
+clock pins are reached at 227 to 268 ps, and each partition's own tree adds
+about 300 ps.
+
+Kept M6 tracks
+--------------
+
+``make check-m6-tracks`` on run 36 counts the top's wires on the M6 tracks
+that each slice keeps (every third track, 810 a slice):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - Kept tracks used
+     - Top M6 wires on them
+     - Off the kept tracks
+   * - ``u_slice0`` (west)
+     - 459 (56.7%)
+     - 1,487
+     - 0
+   * - ``u_slice1`` (east)
+     - 728 (89.9%)
+     - 4,329
+     - 0
+   * - ``u_slice2`` (west)
+     - 418 (51.6%)
+     - 1,296
+     - 0
+   * - ``u_slice3`` (east)
+     - 755 (93.2%)
+     - 4,065
+     - 0
+
+The plan expected about 620 of 765 tracks over the east slices, counted on the
+first 146.88 um slice. The routed top uses more of the 810 that the 155.52 um
+slice keeps, routes with no router violation, and leaves 82 and 55 tracks
+spare. Review R15 is closed on these figures.
