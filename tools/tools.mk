@@ -65,3 +65,4 @@ equiv-ci:
 	done; \
 	exit $$status
 include tools/checks.mk
+include tools/proofs.mk
