@@ -9,7 +9,8 @@ nldm=$(realpath "$ASAP7_PLATFORM/lib/NLDM")
 
 # CASE
 # unit.json names the unit's top, the design files, the file that the mutant replaces, the
-# unit's own files, its clocks, its reset and the inputs that it holds.
+# unit's own files, the macros kept as boxes, its clocks, its reset and the inputs that it holds.
+# A macro that is not kept has a model among the unit's files.
 eval "$(python3 - "$case_dir/unit.json" <<'EOF'
 import json, shlex, sys
 unit = json.load(open(sys.argv[1]))
@@ -19,7 +20,7 @@ print("sources=(%s)" % " ".join(shlex.quote(f) for f in unit["sources"]))
 print("original=%s" % shlex.quote(unit["mutant"]["replaces"]))
 print("mutated=%s" % shlex.quote(unit["mutant"]["file"]))
 print("unit_files=(%s)" % " ".join(shlex.quote(f) for f in unit["unit"]))
-print("boxes=(%s)" % " ".join(shlex.quote(b) for b in unit.get("boxes", [])))
+print("macros=(%s)" % " ".join(shlex.quote(m) for m in unit.get("macros", [])))
 print("clocks=(%s)" % " ".join(shlex.quote(c) for c in unit.get("clocks", [])))
 print("reset_port=%s" % shlex.quote(reset.get("port", "")))
 print("reset_level=%d" % (0 if reset.get("active", "low") == "low" else 1))
@@ -56,23 +57,21 @@ libs=()
 for vt in LVT RVT SLVT; do
   libs+=($(ls "$nldm"/asap7sc7p5t_*_${vt}_SS_nldm_*.lib* | sort))
 done
-libs+=("$nldm/fakeram7_64x256.lib" "$nldm/fakeram7_256x32.lib" "$nldm/fakeregfile_128x64.lib")
+for macro in "${macros[@]}"; do
+  libs+=("$nldm/$macro.lib")
+done
 lib_args=()
 for lib in "${libs[@]}"; do
   lib_args+=(--lib "$lib")
-done
-box_args=()
-for box in "${boxes[@]}"; do
-  box_args+=(--blackbox "$box")
 done
 
 # REFERENCES
 # The original unit is the golden of the claim, and the mutated unit that of the synthesis check.
 start=$SECONDS
-"${SYNTH:-gatesyn}" ref --top "$top" "${lib_args[@]}" "${box_args[@]}" --findings "$work/in/golden.findings" \
+"${SYNTH:-gatesyn}" ref --top "$top" "${lib_args[@]}" --findings "$work/in/golden.findings" \
   -o "$work/in/golden.v" "${golden_files[@]}" > "$work/golden.log" 2>&1 \
   || { tail -5 "$work/golden.log"; echo "proof $name: the original unit was not read"; exit 4; }
-"${SYNTH:-gatesyn}" ref --top "$top" "${lib_args[@]}" "${box_args[@]}" --findings "$work/in/mutant.findings" \
+"${SYNTH:-gatesyn}" ref --top "$top" "${lib_args[@]}" --findings "$work/in/mutant.findings" \
   -o "$work/in/mutant.v" "${mutant_files[@]}" > "$work/mutant.log" 2>&1 \
   || { tail -5 "$work/mutant.log"; echo "proof $name: the mutated unit was not read"; exit 4; }
 

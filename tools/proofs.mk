@@ -1,6 +1,6 @@
 # MUTANT PROOFS
 # Each survivor's case folder holds its mutated copy and the unit that the proof runs on.
-PROOF_CASES ?= pool_group6
+PROOF_CASES ?= pool_group6 dbuf_xmax16
 PROOF_BAD_CASE ?= pool_group1
 PROOF_DIR := $(BUILD)/proofs
 
