@@ -77,8 +77,8 @@ start=$SECONDS
 
 # CANDIDATE
 # The mutated unit is synthesized, and its netlist is proved against both references.
-"${SYNTH:-gatesyn}" --top "$top" "${lib_args[@]}" --same-polarity --threads "${PROOF_THREADS:-2}" \
-  --stages "$work/in/stages" -o "$work/in/netlist.v" "${mutant_files[@]}" > "$work/synth.log" 2>&1 \
+"${SYNTH:-gatesyn}" "$root/tools/proof_synth.tcl" "$top" "$work/in" "${macros[*]}" "${PROOF_THREADS:-2}" \
+  "${mutant_files[@]}" > "$work/synth.log" 2>&1 \
   || { tail -5 "$work/synth.log"; echo "proof $name: the mutated unit was not synthesized"; exit 4; }
 grep -E 'FLOW-040' "$work/synth.log" | sed "s/^/proof $name: /" || true
 
