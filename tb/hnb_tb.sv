@@ -721,6 +721,65 @@ module hnb_tb;
     window_open = 1'b1;
   endtask
 
+  // PROOF ASSUMPTIONS
+  // The proofs of the surviving mutants take these facts of the surrounding logic as given, so every run checks
+  // them inside the design on every cycle.
+  always @(posedge sample_clk) begin
+    if (core_checks_on(core_edge) && dut.u_split.rst_n) begin
+      if (dut.u_split.u_dbuf0.wen && !dut.u_split.u_dbuf0.bist_en) begin
+        if ($signed(dut.u_split.u_dbuf0.wdata[35:18]) < -18'sd32767 ||
+            $signed(dut.u_split.u_dbuf0.wdata[35:18]) > 18'sd32769)
+          fail($sformatf("a descriptor with the largest x %0d, outside [-32767, 32769], enters the buffer",
+                         $signed(dut.u_split.u_dbuf0.wdata[35:18])));
+      end
+      if (dut.u_split.u_commit.pool_free_q[47:0] == '0)
+        fail("pending-half pool entries 0 to 47 are all taken");
+    end
+  end
+
+`define HNB_LANE_FACTS(SLICE) \
+  for (genvar l = 0; l < 8; l++) begin : g_facts_lane``SLICE \
+    int          low_cycles = 0; \
+    logic [255:0] table_words = '0; \
+    always @(posedge sample_clk) begin \
+      if (!dut.u_slice``SLICE.g_lane[l].u_lane.rst_n) begin \
+        low_cycles++; \
+      end else begin \
+        if (core_checks_on(core_edge) && low_cycles > 0 && low_cycles < 16) \
+          fail($sformatf("slice %0d lane %0d: its reset held low for %0d cycles, under 16", SLICE, l, low_cycles)); \
+        low_cycles = 0; \
+      end \
+      if (core_checks_on(core_edge) && dut.u_slice``SLICE.g_lane[l].u_lane.rst_n) begin \
+        if (dut.u_slice``SLICE.g_lane[l].u_lane.frame_start && \
+            dut.u_slice``SLICE.g_lane[l].u_lane.state != 3'd0 && dut.u_slice``SLICE.g_lane[l].u_lane.state != 3'd7) \
+          fail($sformatf("slice %0d lane %0d: a frame start in state %0d", SLICE, l, \
+                         dut.u_slice``SLICE.g_lane[l].u_lane.state)); \
+        if (dut.u_slice``SLICE.g_lane[l].u_lane.evict && !dut.u_slice``SLICE.g_lane[l].u_lane.v_closed && \
+            dut.u_slice``SLICE.g_lane[l].u_lane.v_install != 3'd0 && \
+            dut.u_slice``SLICE.g_lane[l].u_lane.v_count <= {1'b0, dut.u_slice``SLICE.g_lane[l].u_lane.v_install}) \
+          fail($sformatf("slice %0d lane %0d: an open victim with count %0d at or below its install position %0d", \
+                         SLICE, l, dut.u_slice``SLICE.g_lane[l].u_lane.v_count, \
+                         dut.u_slice``SLICE.g_lane[l].u_lane.v_install)); \
+        if (dut.u_slice``SLICE.g_lane[l].u_lane.tail_ce[0]) begin \
+          if (dut.u_slice``SLICE.g_lane[l].u_lane.tail_we[0]) \
+            table_words[dut.u_slice``SLICE.g_lane[l].u_lane.tail_addr] = 1'b0; \
+          if (dut.u_slice``SLICE.g_lane[l].u_lane.tcmd_valid && dut.u_slice``SLICE.g_lane[l].u_lane.tcmd_table) \
+            table_words[dut.u_slice``SLICE.g_lane[l].u_lane.tail_addr] = 1'b1; \
+          else if (!dut.u_slice``SLICE.g_lane[l].u_lane.tail_we[0] && \
+                   table_words[dut.u_slice``SLICE.g_lane[l].u_lane.tail_addr]) \
+            fail($sformatf("slice %0d lane %0d: tail word %0d read before a write since the table step read it", \
+                           SLICE, l, dut.u_slice``SLICE.g_lane[l].u_lane.tail_addr)); \
+        end \
+      end \
+    end \
+  end
+
+  `HNB_LANE_FACTS(0)
+  `HNB_LANE_FACTS(1)
+  `HNB_LANE_FACTS(2)
+  `HNB_LANE_FACTS(3)
+`undef HNB_LANE_FACTS
+
   task automatic close_window();
     window_open = 1'b0;
     $display("window stalls: %0d cycles, %0d without a write beat (%0d with none offered), split output idle in %0d",
