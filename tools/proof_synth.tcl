@@ -17,6 +17,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# MEMORIES
+# A unit may model a macro as an array, which becomes registers.
+set_memory_limit 65536
+
 # SYNTHESIS
 read_rtl -top $top {*}$sources
 set_thread_count $threads
