@@ -234,3 +234,36 @@ check-ir-top-case:
 	fi; \
 	grep -q "^FAIL VDD u_split" $(BUILD)/check_ir_top_case.log || { echo "BROKEN: no verdict on u_split"; cat $(BUILD)/check_ir_top_case.log; exit 1; }; \
 	echo "failed as expected: the top IR check without the V7 vias over the split"; grep "^FAIL" $(BUILD)/check_ir_top_case.log
+
+# LANE SURVIVOR MITERS
+# The lane survivors that the equivalence check left undecided, each on a miter of lane 6 and its mutated
+# copy, proved by the open model checker. The bad case changes an output and has to end with a difference.
+MITER_CASES ?= victim_install clear_slot15
+MITER_BAD_CASE ?= lane_append
+MITER_BUDGET ?= 900
+MITER_DIR := $(BUILD)/miter
+
+.PHONY: prove-lane-survivors prove-lane-survivors-case
+
+prove-lane-survivors:
+	@mkdir -p $(MITER_DIR); [ -n "$(strip $(MITER_CASES))" ] || { echo "prove-lane-survivors: no cases are listed"; exit 1; }; failed=0; \
+	for name in $(MITER_CASES); do \
+	  checks/mutant_miter.sh tests/cases/mutants/$$name $(MITER_DIR)/$$name $(MITER_BUDGET) > $(MITER_DIR)/$$name.log 2>&1; \
+	  status=$$?; \
+	  grep '^miter ' $(MITER_DIR)/$$name.log || tail -5 $(MITER_DIR)/$$name.log; \
+	  [ $$status -eq 0 ] || { echo "prove-lane-survivors: $$name ends with exit $$status"; failed=$$((failed + 1)); }; \
+	done; \
+	echo "prove-lane-survivors: $$failed of $(words $(MITER_CASES)) miters failed"; \
+	[ $$failed -eq 0 ]
+
+prove-lane-survivors-case:
+	@mkdir -p $(MITER_DIR); \
+	checks/mutant_miter.sh tests/cases/mutants/$(MITER_BAD_CASE) $(MITER_DIR)/$(MITER_BAD_CASE) $(MITER_BUDGET) \
+	  > $(MITER_DIR)/$(MITER_BAD_CASE).log 2>&1; \
+	status=$$?; \
+	grep '^miter ' $(MITER_DIR)/$(MITER_BAD_CASE).log || tail -5 $(MITER_DIR)/$(MITER_BAD_CASE).log; \
+	if [ $$status -eq 1 ]; then \
+	  echo "prove-lane-survivors-case: $(MITER_BAD_CASE) is told apart from the original, as it must be"; \
+	else \
+	  echo "prove-lane-survivors-case: $(MITER_BAD_CASE) ends with exit $$status, not a difference"; exit 1; \
+	fi
