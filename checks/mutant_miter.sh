@@ -54,8 +54,17 @@ if grep -q 'Property proved' "$work/pdr.log"; then
   status=0
   verdict="proved"
 elif grep -q 'was asserted in frame' "$work/pdr.log"; then
-  status=1
-  verdict=$(grep -o 'Output 0 of miter .* was asserted in frame [0-9]*' "$work/pdr.log")
+  # The map names the output that failed: the claim, or a lemma, which leaves the claim open.
+  output=$(grep -o 'Output [0-9]* of miter' "$work/pdr.log" | head -n 1 | awk '{print $2}')
+  frame=$(grep -o 'asserted in frame [0-9]*' "$work/pdr.log" | head -n 1 | awk '{print $4}')
+  signal=$(awk -v n="$output" '$1 == "output" && $2 == n {print $4}' "$work/miter.map")
+  if [ "$signal" = bad ]; then
+    status=1
+    verdict="the copy differs, frame $frame"
+  else
+    status=2
+    verdict="a lemma fails ($signal), frame $frame"
+  fi
 else
   status=2
   verdict="undecided within $budget s"
