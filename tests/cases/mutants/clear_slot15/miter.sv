@@ -24,6 +24,7 @@ module lane_miter
   input  logic [31:0]             tail_rd,
   input  logic [63:0]             cache_rd,
   output logic                    bad,
+  output logic                    lemma_bad,
   // The proof's own step makes this input a net, driven from the registers' next values.
   input  logic                    next_differs
 );
@@ -50,6 +51,22 @@ module lane_miter
 
   assign rst_n = rst_in && start_count == 5'd16 && (low_count == 5'd0 || low_count == 5'd16);
   assign frame_start_lane = frame_start && (!rst_n || u_gold.state == 3'd0 || u_gold.state == 3'd7);
+
+  // LEMMAS
+  // Facts of the original lane that the model checker proves along with the claim, so that fewer states stay
+  // open: a reset edge clears the eviction, nothing is in flight once the run is over, no slot fills from the
+  // table step until the next start, and slot 15 of the copy parts from the original only for one reset cycle.
+  logic after_run;
+  logic quiet;
+  logic lemma_broken;
+
+  assign after_run = u_gold.state inside {3'd0, 3'd4, 3'd5, 3'd6, 3'd7};
+  assign quiet = u_gold.state inside {3'd0, 3'd6, 3'd7};
+  assign lemma_broken =
+    (low_count != 5'd0 && u_gold.evict_q) ||
+    (after_run && (u_gold.l_valid || u_gold.a_valid || u_gold.miss_wait || u_gold.fetch_valid)) ||
+    (quiet && u_gold.fill_slots != '0) ||
+    (u_mut.tag_state[15] != u_gold.tag_state[15] && !(low_count == 5'd1 && u_gold.tag_state[15] == 2'd0));
 
   // COPIES
   `include "lane_copies.svh"

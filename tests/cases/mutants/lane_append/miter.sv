@@ -24,6 +24,7 @@ module lane_miter
   input  logic [31:0]             tail_rd,
   input  logic [63:0]             cache_rd,
   output logic                    bad,
+  output logic                    lemma_bad,
   // The proof's own step makes this input a net, driven from the registers' next values.
   input  logic                    next_differs
 );
@@ -42,6 +43,10 @@ module lane_miter
 
   assign rst_n = rst_in && start_count == 5'd16;
   assign frame_start_lane = frame_start;
+
+  logic lemma_broken;
+
+  assign lemma_broken = 1'b0;
 
   // COPIES
   `include "lane_copies.svh"

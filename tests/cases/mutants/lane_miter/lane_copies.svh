@@ -37,8 +37,10 @@
   hnb_lane #(.LANES(8), .LANE(MITER_LANE)) u_gold (`LANE_PORTS(gold));
   hnb_lane_mutant #(.LANES(8), .LANE(MITER_LANE)) u_mut (`LANE_PORTS(mut));
 
-  // Outputs and macro pins are compared once the first reset is over, next values on every cycle.
+  // Outputs and macro pins are compared once the first reset is over, next values on every cycle. A lemma that
+  // fails shows apart from the claim.
   assign bad = (start_count == 5'd16 && `LANE_SEEN(gold) != `LANE_SEEN(mut)) || next_differs;
+  assign lemma_bad = lemma_broken;
 
 `undef LANE_OUTPUTS
 `undef LANE_PORTS

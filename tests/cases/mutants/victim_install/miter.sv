@@ -24,6 +24,7 @@ module lane_miter
   input  logic [31:0]             tail_rd,
   input  logic [63:0]             cache_rd,
   output logic                    bad,
+  output logic                    lemma_bad,
   // The proof's own step makes this input a net, driven from the registers' next values.
   input  logic                    next_differs
 );
@@ -42,6 +43,26 @@ module lane_miter
 
   assign rst_n = rst_in && start_count == 5'd16;
   assign frame_start_lane = frame_start;
+
+  // LEMMAS
+  // Facts of the original lane that the model checker proves along with the claim, so that fewer states stay
+  // open: slot 10 never counts below its install position, an open slot 10 that has had no append since its
+  // install is the append stage's match, a miss in flight has no match, the match is one-hot, and the append
+  // stage's copy of the matched slot's count is current.
+  logic [15:0] match;
+  logic        fill10;
+  logic        lemma_broken;
+
+  assign match = u_gold.a_match;
+  assign fill10 = u_gold.tag_state[10] == 2'd1;
+  assign lemma_broken =
+    (fill10 && !u_gold.tag_closed[10] && u_gold.tag_count[10] < {1'b0, u_gold.tag_install[10]}) ||
+    (fill10 && !u_gold.tag_closed[10] && u_gold.tag_count[10] == {1'b0, u_gold.tag_install[10]} &&
+     u_gold.tag_install[10] != 3'd0 && !(u_gold.a_valid && match[10])) ||
+    (u_gold.miss_wait && !(u_gold.a_valid && match == '0)) ||
+    (u_gold.a_valid && (match & (match - 16'd1)) != '0) ||
+    (u_gold.a_valid && match != '0 && (u_gold.a_count != u_gold.tag_count[u_gold.a_slot] ||
+                                       u_gold.a_closed != u_gold.tag_closed[u_gold.a_slot]));
 
   // COPIES
   `include "lane_copies.svh"
