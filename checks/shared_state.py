@@ -2,7 +2,8 @@
 """Gives the mutated copy of a flat two-copy miter the original's registers, and flags a next state that differs.
 
 Registers named after the output file keep their own state in the mutated copy: they may part from the original,
-and only what they drive is compared.
+and only what they drive is compared. They are named by the net that they drive, as in the flat file, where
+element k of an array declared [N] lies in the bits of element N - 1 - k counted from 0.
 """
 import re
 import sys
