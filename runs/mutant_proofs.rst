@@ -1,0 +1,299 @@
+Proofs of the surviving mutants
+===============================
+
+Five mutants survived the sign-off command's mutant checks with an argument
+that they change no output under the inputs that the design allows (split 2
+and 3, slice 24, 28 and 100; see the record of the slice mutant survivors).
+We wrote each one as a mutated copy of its module and tried to prove it equal
+to the original, on the smallest unit whose inputs the argument constrains,
+with exactly the constraints that the argument uses. Split 2 and 3 are
+proved by the equivalence check, and slice 100 by the open model checker on a
+miter after the equivalence check ended undecided. Slice 24 and 28 stay
+unproved: no tool gave an answer.
+
+Method
+------
+
+Every case lives in ``tests/cases/mutants/<name>/`` with the mutated copy,
+the unit that encloses it and ``unit.json``, which names the design files, the
+file that the copy replaces, the macros kept as boxes, the clock, the reset
+and the inputs held constant. ``make prove-survivors`` runs each case through
+``tools/mutant_proofs.sh``, and the lane miters below:
+
+- The unit is read twice, once with the original module and once with the
+  mutated copy, and the mutated unit is synthesized with registers kept as
+  written.
+- The equivalence check first proves the netlist equal to the mutated
+  source, then the same netlist equal to the original unit. Only exit 0 of
+  both counts.
+
+A constraint is written into the unit, never into the tool's job. The unit
+maps every input that breaks the constraint to one that keeps it and passes
+every other input unchanged, so the proof covers exactly the inputs that the
+argument allows. Where the argument rests on a fact of the logic around the
+unit, the testbench checks that fact on every cycle of every run (the proof
+assumptions in ``tb/hnb_tb.sv``, built with the probes).
+
+In small trials of our own, outside the repository, the equivalence check
+proved a design equal to a copy that held a different bit in one register
+while that register fed the output directly, and ended undecided once a
+second register stood between them. It needs registers that it can pair, so
+it ends undecided wherever the mutant would part from the original in a state
+that no run reaches. That is the case for all three lane survivors. For 28
+and 100 we built a second proof with open tools (``make
+prove-lane-survivors``, ``checks/mutant_miter.sh``):
+
+- A miter holds lane 6 and its mutated copy. Both read the macros' words from
+  the miter's inputs, and the miter compares their outputs and macro pins.
+- Registers behind a clock gate become registers with the gate's enable.
+- The copy's registers are replaced by the original's, and any next state of
+  the copy that differs from the original's is flagged. A register that the
+  case names keeps its own state in the copy.
+- A miter may add lemmas, facts of the original lane that the model checker
+  proves along with the claim, on an output of their own. A failing lemma
+  counts as no answer.
+
+The model checker (property directed reachability) then has to show that no
+reachable state raises the flag. The bad case ``lane_append`` holds lane 6's
+append status low and has to end with a difference, which ``make
+prove-survivors-case`` requires together with ``pool_group1``.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Case
+     - Unit and constraints
+     - Result
+   * - split 2
+     - ``dbuf_xmax16``
+     - descriptor buffer word 0 and the slice input; largest x in [-32767, 32769], BIST off
+     - proved, 22 s (28 s with the synthesis check)
+   * - split 3
+     - ``pool_group6``
+     - pool pick; entries 0 to 47 not all taken
+     - proved, 3 s (8 s in all)
+   * - slice 24
+     - ``table_write``
+     - lane 1 with a model of its tail macro; BIST off
+     - undecided (exit 2) after 560 s
+   * - slice 28
+     - ``victim_install``
+     - lane 6; none
+     - undecided (exit 2) after 660 s; miter undecided after 1,800 s
+   * - slice 100
+     - ``clear_slot15``
+     - lane 6; resets of 16 cycles or more, frame starts only while idle or done
+     - undecided (exit 2) after 483 s; miter proved, 25 s
+   * - none
+     - ``pool_group1``
+     - pool pick, bit 1 of group 1 inverted; as split 3
+     - told apart (exit 1), 4 s
+   * - none
+     - ``lane_append``
+     - lane 6 miter, append status held low
+     - told apart, a difference at frame 276, 20 s
+
+All times are from our build folder on this machine, with one or two threads
+for the equivalence check and one for the model checker, while a layout run
+and sign-off runs shared the cores. The status lines of each case, as the
+scripts print them, are kept with the tools (``tools/proof_lines.txt``). The
+figures come from these runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figures
+     - Command
+     - Commit
+   * - split 2 and 3
+     - ``make prove-survivors PROOF_CASES="pool_group6 dbuf_xmax16" PROOF_THREADS=1``
+     - 8610693
+   * - ``pool_group1``
+     - ``make prove-survivors-case PROOF_THREADS=1``
+     - c52d00c
+   * - ``lane_append``
+     - ``make prove-lane-survivors-case MITER_BUDGET=300``
+     - ed4211d
+   * - slice 24 and 100, equivalence check
+     - ``tools/mutant_proofs.sh`` on each case, ``PROOF_THREADS=1 PROOF_WALL_S=600``
+     - ed6157b
+   * - slice 28, equivalence check
+     - ``make prove-survivors PROOF_CASES=victim_install``
+     - 0da1829
+   * - slice 28, miter
+     - ``make prove-lane-survivors MITER_CASES=victim_install MITER_BUDGET=1800``
+     - ed4211d
+   * - slice 100, miter
+     - ``make prove-lane-survivors MITER_CASES=clear_slot15 MITER_BUDGET=1800``
+     - 8610693
+
+The earlier attempts named below ran on scratch copies or on earlier states of
+the same files, outside these commits.
+
+Split 2
+-------
+
+The mutant holds bit 34 of the write data of ``u_dbuf0`` at 0 outside BIST.
+That bit is bit 16 of the largest x. A 16.4 input lies in [-32768,
+32767.9375], so the largest x of a bound lies in [-32767, 32769]. A positive
+one has bit 16 clear, and a negative one stays negative with the bit cleared.
+The slice input tests ``xmax < 0``, takes ``xmax[11:5]`` unless x is above
+4095, and uses x nowhere else.
+
+The unit is ``hnb_sram_rf`` feeding word 0 of ``hnb_slice_input``, with bits
+191:64 free. It takes the argument's range on the written largest x and holds
+``bist_en`` at 0. The word passes the split's output register and three
+registers of the top and the slice that copy it unchanged, which we read in
+the RTL and left out, so the slice input may take a word at any cycle.
+
+The macro needed a model of its own. Kept as a box, its write pin differs and
+the check fails at once (exit 1, ``u_dbuf0.u_mem.wdata_in[34]``). A model
+that stores the word makes the two designs hold registers that differ in bit
+34, which the check cannot pair: with the read register loaded on a read it
+ended undecided after 785 s, and loaded on every cycle after 274 s. The model
+that proves returns the word on its write port at once, so the slice may see
+any word that a functional write can leave. This leaves BIST out of the proof.
+BIST writes are not mutated, and a BIST run writes every address before it
+reads one, which the mbist run checks at every macro, so a BIST read compares
+words that are equal in both designs.
+
+With the range constraint taken out of a scratch copy of the unit the claim
+ends not equal in 4 s, so the constraint is needed and the check can fail.
+
+Split 3
+-------
+
+In the mutated netlist the pick's multiplexer selects on the inverted group
+number, so the inverted bit is bit 1 of the first free entry of group 6
+(entries 48 to 55). Group 6 is picked only when entries 0 to 47 are all taken.
+The pool holds at most five halves for each of the eight slots, 40 in all, so
+that never happens. The unit is ``hnb_split_pick`` with N = 64 and at least
+one free entry below 48. The claim proves in 2 s, and without the constraint
+it ends not equal. The bad case ``pool_group1`` inverts the same bit of group
+1 under the same constraint and ends not equal, which ``make
+prove-survivors-case`` requires.
+
+Slice 24
+--------
+
+The mutant makes every tail command of lane 1 a write, so the table reads of
+the table step write the initialisation word at the address they read. The
+macro returns the old word on a write, so the table that leaves is the same,
+and the next frame's initialisation writes all 256 words before any read.
+
+The unit is lane 1 with a behavioural model of its tail macro (the cache macro
+a box) and BIST off. The mutated design then holds other words in its model
+until the next initialisation, so no pairing of registers can hold and the
+check ends undecided (exit 2 after 560 s). We did not build a miter: with two
+256-word models the model checker would have to learn one relation for each
+word. The testbench checks the argument's fact instead: in every lane, a tail
+word that the table step read is written before any other read of it.
+
+Slice 28
+--------
+
+The mutant reads bit 0 of slot 10's install position as 0 when lane 6 evicts
+it. It changes the eviction only when slot 10 is open and its count equals an
+odd install position (or one below it). A slot is in the append stage's match,
+and so excluded from eviction, from its install until its first append, and
+the count only grows after that. A slot that a block move took has install
+position 0, where the bit makes no difference.
+
+The unit is lane 6 with no constraint. The equivalence check ended undecided
+after 660 s and named ``u_lane.v_install[0]`` as the place that differs. We
+then ran the model checker on three miters. With both copies keeping their own
+registers it reached frame 281 in 600 s, when we stopped it. With the copy
+running from the original's registers it was undecided at frame 7 after 800 s.
+With five facts of the lane added as lemmas, which the model checker proves
+along on an output of their own (the argument's two facts for slot 10, a miss
+in flight has no match, the match is one-hot, and the append stage's count
+copy is current), it was undecided at frame 12 after 300 s, and induction
+over three frames did not close. The committed miter is the last one. The
+testbench checks the argument's fact: no open victim has a count at or below
+a nonzero install position.
+
+Slice 100
+---------
+
+In the mutated netlist the eviction write of slot 15 in lane 6 is enabled by
+a clear too, after the clear's own write, so slot 15 takes FULL when a clear
+meets an eviction whose victim is not empty. A frame start clears the lane only
+while it is idle or done, where no slot is filling. A reset clears the
+eviction register at its first edge, so the slot takes FREE at the second, and
+the reset lasts 16 cycles or more (implementation plan, Resets).
+
+The units encode both constraints: a reset that the input ends early is held
+on until it is 16 cycles long, and a frame start is dropped unless the lane is
+idle (before its first start since the reset) or done. The equivalence check
+ended undecided after 483 s.
+
+On the miter the copy keeps slot 15's state as its own, so that it may part
+from the original for the one reset cycle that the argument allows, and four
+lemmas go with the claim: a reset edge clears the eviction, nothing is in
+flight once the run is over, no slot is filling from the table step until the
+next start, and slot 15 of the copy parts from the original only in the first
+cycle of a reset, and then holds FREE in the original. The model checker
+proved the claim and the lemmas in 25 s.
+
+Three earlier runs of this miter did not decide it, because the copy kept the
+state of bits 31:30 of the flat ``tag_state`` array. Those hold slot 0, not
+slot 15: the array's element k lies in the bits of element 15 - k. Without
+lemmas the model checker was undecided after 800 s, and with them undecided
+at frame 7 after 1,200 s (a scratch copy) and then, on commit ed4211d, it
+flagged slot 15's own step at the first reset edge, a difference at frame 280
+after 1,235 s. That step is the one that the argument allows, and the miter
+compared it only because it named the wrong bits. It also shows that the
+miter reaches the mutated logic. The testbench checks both constraints in
+every lane: no lane reset shorter than 16 cycles, and no frame start outside
+the idle and done states.
+
+Testbench checks of the assumptions
+-----------------------------------
+
+All twelve runs pass with the checks of the proof assumptions built in
+(``make bench``, 60 s in all on our build folder). To see each check fail we
+built a scratch copy of the bench with every bound made one that the design
+breaks (largest x above 100, entry 0 of the pool taken, any reset shorter
+than 10,000 cycles, a start outside the idle state, an open victim at or below
+any install position, and a tail word read after a write instead of after the
+table step), and with no cap on the failures printed. The deep run
+(``+test=deep`` on that build) then failed in all six checks, with these
+counts of failure lines: 6,493 tail
+reads, 2,950 descriptors, 2,126 pool states, 672 victims, 64 frame starts and
+32 lane resets. The checks are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fact
+     - Used by
+   * - every functional write to ``u_dbuf0`` has the largest x in [-32767, 32769]
+     - split 2
+   * - entries 0 to 47 of the pending-half pool are never all taken
+     - split 3
+   * - a tail word that the table step read is written before another read
+     - slice 24
+   * - no open victim has a count at or below a nonzero install position
+     - slice 28
+   * - every lane reset lasts at least 16 cycles, and frames start only while idle or done
+     - slice 100
+
+Not checked
+-----------
+
+- Slice 24 and 28 have no proof. Their equivalence checks ended undecided
+  (exit 2), and so did each miter of survivor 28 that we ran; an undecided
+  result is no proof. The make target ``prove-survivors`` fails for this
+  reason. Slice 24 has no miter.
+- The proof of split 2 covers functional words only. That a BIST read sees
+  only BIST words rests on the mbist run's check of the March order, and that
+  the registers between the buffer and the slice input copy the word rests on
+  our reading of the RTL.
+- The miters start both copies and all registers at zero and hold the reset
+  for 16 cycles. They cover one power-up state, not every one.
+- No mutant run of the sign-off command was made with these cases, so the
+  mutant counts are those of the earlier records.
