@@ -237,7 +237,9 @@ lemmas go with the claim: a reset edge clears the eviction, nothing is in
 flight once the run is over, no slot is filling from the table step until the
 next start, and slot 15 of the copy parts from the original only in the first
 cycle of a reset, and then holds FREE in the original. The model checker
-proved the claim and the lemmas in 25 s.
+proved the claim and the lemmas in 25 s. A scratch copy of the miter without
+the frame-start constraint and without the lemmas ends with a difference at
+frame 281 after 464 s, so that constraint is needed and the miter can fail.
 
 Three earlier runs of this miter did not decide it, because the copy kept the
 state of bits 31:30 of the flat ``tag_state`` array. Those hold slot 0, not
