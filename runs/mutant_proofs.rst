@@ -134,6 +134,17 @@ figures come from these runs:
 The earlier attempts named below ran on scratch copies or on earlier states of
 the same files, outside these commits.
 
+The whole target, ``make prove-survivors PROOF_THREADS=1 PROOF_WALL_S=600
+MITER_BUDGET=600`` on commit e9ffe00, took 21 minutes and failed as it must
+while two survivors are unproved. The miter of slice 100 proved in 25 s, split
+3 in 2 s and split 2 in 35 s, and the miter of slice 28 (600 s) and the check
+of slice 24 (532 s) ended undecided:
+
+::
+
+  prove-lane-survivors: 1 of 2 miters failed
+  prove-survivors: 2 of 3 proofs and the lane miters failed
+
 Split 2
 -------
 
@@ -212,7 +223,10 @@ With five facts of the lane added as lemmas, which the model checker proves
 along on an output of their own (the argument's two facts for slot 10, a miss
 in flight has no match, the match is one-hot, and the append stage's count
 copy is current), it was undecided at frame 12 after 300 s, and induction
-over three frames did not close. The committed miter is the last one. The
+over three frames did not close. This miter is the committed one, and with
+1,800 s it stopped at frame 19, undecided. A scratch copy with three more
+lemmas (the match is a filling slot holding the append stage's tile, and no
+two filling slots hold one tile) was undecided at frame 29 after 1,500 s. The
 testbench checks the argument's fact: no open victim has a count at or below
 a nonzero install position.
 
