@@ -311,5 +311,15 @@ Not checked
   our reading of the RTL.
 - The miters start both copies and all registers at zero and hold the reset
   for 16 cycles. They cover one power-up state, not every one.
+- The miters take the kit's clock gate as an enable of the registers behind
+  it, with its test enable held low. That reading of the gate is not proved
+  here, and a gate whose test enable is not tied low stops the run.
+- The miter of slice 100 drops frame starts by the original lane's own state,
+  which the lane's assertion and the bench check hold, and its lemmas are
+  proved with the claim, not taken as given.
+- The bench checks of the assumptions are built only with the probes, so the
+  sign-off command's bench does not run them. The pool check is exercised
+  only by runs that split (deep and random among them); the workload and
+  twoframe runs leave the pool empty.
 - No mutant run of the sign-off command was made with these cases, so the
   mutant counts are those of the earlier records.
