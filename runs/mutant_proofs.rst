@@ -319,7 +319,7 @@ Not checked
   proved with the claim, not taken as given.
 - The bench checks of the assumptions are built only with the probes, so the
   sign-off command's bench does not run them. The pool check is exercised
-  only by runs that split (deep and random among them); the workload and
-  twoframe runs leave the pool empty.
+  by the deep run, where it fired in the scratch copy; in the workload and
+  twoframe runs it never fired there, so those runs leave entry 0 free.
 - No mutant run of the sign-off command was made with these cases, so the
   mutant counts are those of the earlier records.
