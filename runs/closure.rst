@@ -303,3 +303,40 @@ The plan expected about 620 of 765 tracks over the east slices, counted on the
 first 146.88 um slice. The routed top uses more of the 810 that the 155.52 um
 slice keeps, routes with no router violation, and leaves 82 and 55 tracks
 spare. Review R15 is closed on these figures.
+
+Mutant survivors
+----------------
+
+The whole runs on run 36 pass both mutant bars at both partitions: the slice
+catches 28 of 30 in the full draw and 19 of 20 in the control draw, the split
+28 of 30 and 17 of 20. The survivors that the earlier argument covered were
+proved or tried (``runs/mutant_proofs.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Unit and constraint
+     - Result
+   * - split 2
+     - descriptor buffer into the slice input, largest x in [-32767, 32769]
+     - proved by the equivalence check (22 s)
+   * - split 3
+     - pool pick, entries 0 to 47 not all taken
+     - proved by the equivalence check (2 to 3 s)
+   * - slice 24
+     - lane 1 with a model of its tail macro, BIST off
+     - undecided (equivalence check, 532 to 560 s)
+   * - slice 28
+     - lane 6, no constraint
+     - undecided (equivalence check 660 s, miter up to 1,800 s)
+   * - slice 100
+     - lane 6, resets of 16 cycles or more, frame starts only when idle or done
+     - proved on the miter by the model checker (25 s)
+
+Each constraint is checked on every cycle of every bench run by the proof
+assumptions in the testbench, and each proof fails with its constraint taken
+off. ``make prove-survivors`` fails while 24 and 28 stay undecided, and
+``make prove-survivors-case`` passes, since both of its output-changing
+mutants are told apart. Slice survivors 24 and 28 stay open, with no proof and
+no test that catches them.
