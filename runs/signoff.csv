@@ -19,24 +19,26 @@ hanover_bin,setup_slack_ns,0.021948
 hanover_bin,synth_cells,20860
 hanover_bin,timed_endpoints,73978
 hanover_bin,wire_length_um,851480
-hnb_slice,bench_appends_per_kcycle,3971
-hnb_slice,bench_cycles,5989
+hnb_slice,bench_appends_per_kcycle,3999
+hnb_slice,bench_cycles,5951
 hnb_slice,bench_descriptors_per_kcycle,1001
+hnb_slice,bench_lowlocal_appends_per_kcycle,1219
 hnb_slice,bench_mbist_cycles,2580
-hnb_slice,bench_mixed_descriptors_per_kcycle,676
+hnb_slice,bench_mixed_descriptors_per_kcycle,677
 hnb_slice,bench_splits_per_kcycle,961
-hnb_slice,cell_area_um2,11085.8
-hnb_slice,core_area_um2,26253.6
-hnb_slice,die_area_um2,26605.1
+hnb_slice,bench_two_slice_appends_per_kcycle,3922
+hnb_slice,cell_area_um2,11158.3
+hnb_slice,core_area_um2,26787.3
+hnb_slice,die_area_um2,27142.6
 hnb_slice,excepted_endpoints,0
 hnb_slice,exceptions,2
-hnb_slice,hold_slack_ns,0.000127
+hnb_slice,hold_slack_ns,0.000845
 hnb_slice,period_ns,0.952
-hnb_slice,power_mw,113.394
-hnb_slice,setup_slack_ns,0.05816
-hnb_slice,synth_cells,51686
+hnb_slice,power_mw,114.157
+hnb_slice,setup_slack_ns,0.02117
+hnb_slice,synth_cells,51549
 hnb_slice,timed_endpoints,110778
-hnb_slice,wire_length_um,653456
+hnb_slice,wire_length_um,650855
 hnb_split,bench_appends_per_kcycle,3999
 hnb_split,bench_cycles,5951
 hnb_split,bench_descriptors_per_kcycle,1001
