@@ -149,7 +149,102 @@ then ran side by side on three cores each, and the top's after them on six.
 Memory stayed under 31 GB with both partition runs and the helpers' short
 runs together.
 
-MAKESIGNOFF
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - Synthesis, flow of the partitions and of the top
+     - 68 s, 56 s, 115 s
+     - pass (stages unchanged, GDS and views written again)
+   * - ``hnb_split`` whole run, ``--record``
+     - 3 h 7 min
+     - SIGNOFF PASS, 28 checks passed
+   * - ``hnb_slice`` whole run, ``--record``
+     - 2 h 12 min
+     - SIGNOFF PASS, 28 checks passed
+   * - ``hanover_bin`` whole run, ``--record``
+     - TOPTIME
+     - TOPVERDICT
+
+The partitions' runs, on six cores together, took longer than the split's run
+of run 33 alone (1 h 40 min). The split spent about 2 h of its run in its
+single-threaded timing audits of the functional, BIST and shift modes, one
+after the other (07:58 to 10:00).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off command)
+     - Split
+     - Slice
+   * - Setup slack (ns)
+     - +0.019
+     - +0.021
+   * - Hold slack (ns)
+     - +0.006
+     - +0.001
+   * - IR drop, VDD and VSS (limit 1%)
+     - 0.77%, 0.79%
+     - 0.87%, 0.84%
+   * - Power at the workload (mW, macros as estimated)
+     - 63.7
+     - 114.2
+   * - Mutants, full and control draw
+     - 28 of 30, 17 of 20
+     - 28 of 30, 19 of 20
+
+The excerpts are in ``runs/signoff/hnb_split.txt`` and
+``runs/signoff/hnb_slice.txt`` and the figures in ``runs/signoff.csv``.
+
+TOPSECTION
+
+The project's own checks ran on the same layout in the main checkout while the
+whole runs went on, every one passing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Time
+     - Result
+   * - ``make check-scan-shift``
+     - 37 s
+     - all 64 chains shift
+   * - ``make check-reset-x``
+     - 14 s
+     - no control output unknown after reset, at every level
+   * - ``make check-chip-mbist``
+     - 169 s
+     - 70 macros pass in 2,577 cycles, each injected fault on its own bits
+   * - ``make check-chain-table``, ``make check-macro-table``
+     - 23 s
+     - both committed pages match the layout
+   * - ``make check-flow``
+     - 5 min 21 s
+     - floorplan, placement, scan, routing, SLVT, broadcast and gating targets
+   * - ``make check-m6-tracks``
+     - 21 s
+     - no top M6 wire off a kept track
+   * - ``make clock-report``
+     - 28 min
+     - figures below
+   * - ``make top-cells``
+     - 3 min
+     - figures below
+   * - ``make flat-timing``
+     - 3 min 37 s
+     - runs to its end; one port path 1.6 ps short (below)
+
+Flat timing met hold in all 12 scenes (+0.0042 ns) and setup everywhere but
+one end: ``scan_out[62]`` in the functional and BIST modes at the slow corner,
+-0.0016 ns, from a flop of ``u_slice3`` through the slice's output buffer and
+five buffers of the top. The top alone gives the same path +0.0194 ns. The
+arrival is the same in both (1,080.7 ps). The difference is the port's budget,
+which counts from the mean clock arrival at the port registers: 498.9 ps in
+the top alone and 477.7 ps flat, where the slices' registers join the mean. The port meets its budget as the sign-off command defines it, and
+the miss stands in the pending list as the project's own row.
 
 The top's cells
 ---------------
