@@ -165,8 +165,8 @@ runs together.
      - 2 h 12 min
      - SIGNOFF PASS, 28 checks passed
    * - ``hanover_bin`` whole run, ``--record``
-     - TOPTIME
-     - TOPVERDICT
+     - 2 h 12 min
+     - SIGNOFF OPEN, 28 checks passed, ir open under its ``tool:`` row
 
 The partitions' runs, on six cores together, took longer than the split's run
 of run 33 alone (1 h 40 min). The split spent about 2 h of its run in its
@@ -198,7 +198,37 @@ after the other (07:58 to 10:00).
 The excerpts are in ``runs/signoff/hnb_split.txt`` and
 ``runs/signoff/hnb_slice.txt`` and the figures in ``runs/signoff.csv``.
 
-TOPSECTION
+The top's run then passed 28 checks, timing, LVS, DRC on the merged GDS,
+levels (both partitions' runs PASS on the same GDS and RTL) and the outline
+goals among them, with setup +0.011 ns and hold +0.006 ns and 528.7 mW in all.
+Its mutant check caught enough of the top's draw. Only ir stayed open, under
+the pending row that blames the command: with the partitions' power now
+counted, it sets each partition's whole power on one node, and read 17.6% on
+VDD and 14.8% on VSS at ``u_slice1`` against 2%. ``make check-ir-top`` on the
+same layout and power spreads each partition's power over its V6 vias and
+reads 0.86% on VDD and 0.86% on VSS, at the slices' pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top IR drop (limit 2%)
+     - VDD
+     - VSS
+   * - Sign-off command, partition power on one node each
+     - 17.6%
+     - 14.8%
+   * - ``make check-ir-top``, power over each partition's V6 vias
+     - 0.86%
+     - 0.86%
+   * - Each partition alone (limit 1%), split and slice
+     - 0.77%, 0.87%
+     - 0.79%, 0.84%
+
+The own-check phase of ``make signoff`` passed scan shift, the reset check,
+flat timing, ``check-ir-top``, the layout targets, the chip's BIST run and the
+tables. Its clock report step failed at once, because that target landed
+after commit 42736d4; it ran in the main checkout instead (below). The run's
+summary is in ``runs/signoff/make_signoff.txt`` and took 5 h 32 min.
 
 The project's own checks ran on the same layout in the main checkout while the
 whole runs went on, every one passing:
