@@ -17,3 +17,4 @@ Hanover-BIN is the tessellation tile binner of the GPU, built in ASAP7 at
   the register map of the 70 macros.
 - `Scan chains <scan_chains.html>`_: the 64 chains with their ports, clocks and
   lengths, and the shift protocol (generated).
+- `Release 1.0 <release.html>`_: the verdicts it rests on and its open items.

@@ -9,8 +9,8 @@ its east edge, and is programmed over an AXI4-Lite slave on the same edge.
 Ports, registers and behaviour are specified in the Hanover-BIN interface
 description. These notes cover what the chip must provide around the block.
 
-Every level is routed to GDS and the RTL is frozen. No level is signed off yet;
-the last section says what is open.
+Every level is routed to GDS. Both partitions are signed off, and the top is
+open on one item of the sign-off command's IR check, as the last section says.
 
 Clocks
 ------
@@ -207,8 +207,8 @@ sites as ideal sources.
 - The 70 macros are taken at 154 mW in all (1.8 mW for each single-port and
   2.6 mW for each two-port macro, estimates).
 - With the workload run's activity at the typical corner, the sign-off runs
-  give the split 63.7 mW (run 33), each slice 113.4 mW (run 29) and the top's
-  own cells 8.3 mW (run 34), about 526 mW in all. These are estimates, since
+  on run 36 give the split 63.7 mW, each slice 114.2 mW and the block 528.7 mW
+  in all. These are estimates, since
   the macros' share rests on the figures above.
 
 MBIST
@@ -442,29 +442,24 @@ Some limits of the hand-off as it stands:
   same DEF checksum as the collected DEF. The partitions had no such run on
   run 35, so their folders hold the flow's SPEF alone.
 
-Not signed off
+Sign-off state
 --------------
 
-Nothing is signed off yet. The pending list in ``signoff/pending`` gives every
-known miss with its figure, and the run records in ``runs/`` give the state of
-the whole sign-off runs (``runs/closing_runs.rst`` for the latest).
+Release 1.0 rests on the ``make signoff`` run on run 36 (``runs/closure.rst``).
 
-- Every level routes clean and meets setup and hold in every mode at both
-  corners (split and slice run 33, top run 34), and so does flat timing across
-  the levels (setup +0.0016 ns, hold +0.0059 ns).
-- The split's whole sign-off run passed 26 checks, LVS, DRC, IR drop, timing,
-  slew and the netlist simulations among them, and failed only its mutant
-  check, which its function checks pass since the testbench's edges case. The slice's whole run (run 29) passed LVS, DRC, IR drop and timing;
-  its slew and port buffer misses are fixed in the flow since. The top's whole
-  run on run 34 passed timing, LVS and DRC; two ports without a buffer are fixed in
-  the flow since (run 35).
-- The sign-off command's IR check sets each partition's power on one node in
-  its middle. Our own check, with that power spread over each partition's
-  supply vias, reads 0.90% at the top against its 2% share.
-- The testbench passes all twelve runs on the RTL, and MBIST passes on all 70
-  macros in the netlist simulation of every level, with injected faults
-  reported on the right macros.
-- The scan shift simulation and the four-state reset check pass on the routed
-  netlists of every level.
-- Sizes in these notes are plan figures unless a run is named. The design
-  review table gives the state of every finding.
+- The split and the slice say SIGNOFF PASS: timing in every mode at both
+  corners, slew, LVS, DRC, IR drop (0.77% and 0.87% at most against 1%),
+  equivalence, the testbench, coverage and mutants among 28 checks each.
+- The top passed 28 checks, timing, LVS, DRC on the merged GDS and levels
+  among them, and says SIGNOFF OPEN. Its IR check sets each partition's power
+  on one node and reads 17.6%. Our own check, with that power spread over
+  each partition's supply vias, reads 0.86% on both rails against the top's 2%.
+- Flat timing across the levels meets hold in every scene and setup at every
+  end but ``scan_out[62]`` in the functional and BIST modes, 1.6 ps short
+  because flat timing counts that port's budget from a clock arrival 21 ps
+  earlier than the block's own port registers.
+- MBIST passes on all 70 macros in the four-state simulation of the assembled
+  chip's routed netlists, and injected faults are reported on their own bits.
+- The SRAM macros have typical views and empty layouts only, so every macro
+  timing and power figure is an estimate, and the GDS is not complete for
+  tape-out.
