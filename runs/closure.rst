@@ -201,7 +201,8 @@ The excerpts are in ``runs/signoff/hnb_split.txt`` and
 The top's run then passed 28 checks, timing, LVS, DRC on the merged GDS,
 levels (both partitions' runs PASS on the same GDS and RTL) and the outline
 goals among them, with setup +0.011 ns and hold +0.006 ns and 528.7 mW in all.
-Its mutant check caught enough of the top's draw. Only ir stayed open, under
+Its mutant check caught 26 of 30 in the full draw and 17 of 20 in the
+control draw. Only ir stayed open, under
 the pending row that blames the command: with the partitions' power now
 counted, it sets each partition's whole power on one node, and read 17.6% on
 VDD and 14.8% on VSS at ``u_slice1`` against 2%. ``make check-ir-top`` on the
