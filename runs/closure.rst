@@ -466,3 +466,10 @@ off. ``make prove-survivors`` fails while 24 and 28 stay undecided, and
 ``make prove-survivors-case`` passes, since both of its output-changing
 mutants are told apart. Slice survivors 24 and 28 stay open, with no proof and
 no test that catches them.
+
+Hand-off views
+--------------
+
+``make handoff`` on run 36, with the whole runs' sign-off SPEFs of the top,
+loaded 37 views in fresh sessions of the open tools, 37 passed, in about
+21 minutes (``runs/handoff_views.rst`` for the method).
