@@ -76,7 +76,8 @@ handoff:
 # Each case breaks one view of a level in a copy of its hand-off folder, the other views linked
 # to the good ones, and passes only when that view's load fails on the fault that was put in.
 # The collect case breaks a constraint file in a copy of the build folder. The cases read the
-# hand-off that `make handoff` wrote. Each case is level:fault:view:file:expected failure, with
+# hand-off that `make handoff` wrote. Links are absolute, since a relative build folder would
+# leave them pointing nowhere from inside the case folder. Each case is level:fault:view:file:expected failure, with
 # dots for spaces.
 HANDOFF_CASE_DIR := $(BUILD)/handoff_case
 HANDOFF_CASES := 'hnb_split:constraints_port:mode-func:hnb_split_func.sdc:constraints:.Warning.*not.found' \
@@ -99,16 +100,16 @@ handoff-case:
 	  level=$${spec%%:*}; rest=$${spec#*:}; fault=$${rest%%:*}; rest=$${rest#*:}; view=$${rest%%:*}; rest=$${rest#*:}; \
 	  file=$${rest%%:*}; expected=$${rest#*:}; \
 	  dir=$(HANDOFF_CASE_DIR)/$$fault; rm -rf $$dir; mkdir -p $$dir/$$level $$dir/logs; \
-	  ln -s $(HANDOFF_DIR)/memories $$dir/memories; \
+	  ln -s $(abspath $(HANDOFF_DIR))/memories $$dir/memories; \
 	  if [ $$view = collect ]; then \
-	    mkdir -p $$dir/build/$$level; ln -s $(BUILD)/$$level/* $$dir/build/$$level/; rm $$dir/build/$$level/$$file; \
+	    mkdir -p $$dir/build/$$level; ln -s $(abspath $(BUILD))/$$level/* $$dir/build/$$level/; rm $$dir/build/$$level/$$file; \
 	    source=$(BUILD)/$$level/$$file; target=$$dir/build/$$level/$$file; \
 	  else \
-	    ln -s $(HANDOFF_DIR)/$$level/* $$dir/$$level/; rm $$dir/$$level/$$file; \
+	    ln -s $(abspath $(HANDOFF_DIR))/$$level/* $$dir/$$level/; rm $$dir/$$level/$$file; \
 	    source=$(HANDOFF_DIR)/$$level/$$file; target=$$dir/$$level/$$file; \
 	  fi; \
 	  if [ $$fault = database_other ]; then \
-	    ln -s $(HANDOFF_DIR)/hnb_slice/hnb_slice.odb $$target; \
+	    ln -s $(abspath $(HANDOFF_DIR))/hnb_slice/hnb_slice.odb $$target; \
 	  elif ! python3 tests/cases/handoff/break_view.py $$fault $$source $$target; then \
 	    echo "BROKEN $$fault: the faulty view was not written"; status=1; continue; \
 	  fi; \
