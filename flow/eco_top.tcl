@@ -169,6 +169,7 @@ if {[info exists ::env(ECO_DRY_RUN)]} {
 # Only the nets of the removed buffers are routed again; every other cell and wire stays.
 set old_masters [masters]
 set rerouted 0
+set removed 0
 if {[llength $spare]} {
   set block [ord::get_db_block]
   set net_names {}
@@ -191,8 +192,17 @@ if {[llength $spare]} {
     }
   }
   remove_buffers {*}$spare
-  if {[llength [$block getInsts]] != $count - [llength $spare]} {
-    error "removing [llength $spare] hold buffers took [expr {$count - [llength [$block getInsts]]}] cells"
+  # The resizer keeps a buffer that it takes for a port's feedthrough (RSZ-0097), so the kept
+  # ones are listed, and no other cell may go.
+  set kept {}
+  foreach inst $spare {
+    if {[$block findInst $inst] ne "NULL"} {
+      lappend kept $inst
+    }
+  }
+  set removed [expr {[llength $spare] - [llength $kept]}]
+  if {[llength [$block getInsts]] != $count - $removed} {
+    error "removing $removed hold buffers took [expr {$count - [llength [$block getInsts]]}] cells"
   }
   foreach name [dict keys $net_names] {
     set net [$block findNet $name]
@@ -204,13 +214,16 @@ if {[llength $spare]} {
       }
     }
   }
+  set out [open $report a]
+  puts $out [format "%-7s %-12s %d buffers kept by the resizer: %s" padding kept [llength $kept] $kept]
+  close $out
   global_route -end_incremental
   detailed_route -output_drc $results/10_eco_drc.rpt -verbose 1
   extract $results/10_eco_padding.spef
 }
 set padded [eco_misses]
 set out [open $report a]
-puts $out [format "%-7s %-12s removed %d nets %d" padding changes [llength $spare] $rerouted]
+puts $out [format "%-7s %-12s removed %d nets %d" padding changes $removed $rerouted]
 write_misses $out padding $padded
 close $out
 
