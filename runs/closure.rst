@@ -329,6 +329,66 @@ design no longer needs. Removing them by ECO and proving that hold still
 holds at both corners, flat as well, is open: it changes the top's layout, and
 no whole run of a new top fitted in this session after the one on run 36.
 
+The cause is the clock estimate before routing. At global route the top's
+tree is priced about 130 ps slower to its registers than the extracted tree
+gives (on a flush beat register of slice port 2, capture at 488 ps before
+routing against 355 ps after, at the fast corner), while a slice's launch
+comes from its timing view and moves far less (422.9 ps against 373.7 ps). The
+clock tree and global route stages therefore pad the slice-to-top paths for a
+hold margin that the routed top does not need. In shift mode only 140 hold
+buffers lie on any path.
+
+``make eco-top-trial`` (``flow/eco_top.tcl``) takes a copy of the routed top
+and, on extracted wires, walks each chain of single-fanout hold buffers from
+its head. A buffer goes when the delay of all buffers taken from its chain so
+far stays at least 20 ps below the hold slack through the chain's tail, in
+every scene. Chains that share a net with another hold buffer stay. The nets
+of the removed buffers are routed again (incremental global route, detailed
+route), the top is extracted, and the routed repair mends what misses remain.
+On run 36's routed top, rebuilt at commit d39e607:
+
+::
+
+  padding chains       8443 buffers in 3945 chains, 68 chains shared, 6357 buffers to remove
+  padding kept         1 buffers kept by the resizer: hold13740
+  padding setup_wns_ns 0.003305786
+  padding hold_wns_ns  -0.032176757
+  padding hold_ends    24
+  eco     changes      added 75 resized 27 removed 6356
+  after   setup_wns_ns 0.0032131340000000003
+  after   hold_wns_ns  0.005106567
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 36
+     - ECO trial on run 36
+   * - Top cells (without taps, fill and the partitions)
+     - 44,960
+     - 38,679
+   * - ``HB`` cells (hold buffers and buffers sized to the hold cell)
+     - 10,307
+     - 4,009
+   * - Setup slack, slow corner, every mode
+     - +0.0021 ns
+     - +0.0032 ns
+   * - Hold slack, fast corner, every mode
+     - +0.0052 ns
+     - +0.0051 ns
+   * - Router violations
+     - 0
+     - 0
+
+The 20 ps kept per scene was not enough for 24 ends once the driver took the
+wire that a removed buffer had driven (worst -32 ps), and the repair added 75
+buffers for them. The trial took under two minutes on eight threads. It is not in
+the release flow: the release runs compare the top with the recorded run 36,
+and flat timing, the top's whole run and the hand-off views have not been run
+on the trial's layout. Adopting it means switching the top's ECO stage to this
+script, then a whole run of the top with ``--record`` and the project's own
+checks.
+
 Clocks
 ------
 
