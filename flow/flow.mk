@@ -176,4 +176,15 @@ ECO_TRIAL := $(BUILD)/hanover_bin_eco
 eco-top-trial: $(BUILD)/hanover_bin/9_route.odb
 	@mkdir -p $(ECO_TRIAL)/logs
 	cp $< $(ECO_TRIAL)/9_route.odb
+	cp $(BUILD)/hanover_bin/scan_chains_cts.txt $(ECO_TRIAL)/
 	$(call flow_env,hanover_bin) RESULTS=$(ECO_TRIAL) $(PNR) -exit -no_splash -log $(ECO_TRIAL)/logs/10_eco.log flow/eco_top.tcl
+	$(call flow_env,hanover_bin) RESULTS=$(ECO_TRIAL) $(PNR) -exit -no_splash -log $(ECO_TRIAL)/logs/11_final.log flow/final.tcl
+	@mkdir -p $(ECO_TRIAL)/levels
+	ln -sfn $(abspath $(BUILD)/hnb_split) $(ECO_TRIAL)/levels/hnb_split
+	ln -sfn $(abspath $(BUILD)/hnb_slice) $(ECO_TRIAL)/levels/hnb_slice
+	ln -sfn $(abspath $(ECO_TRIAL)) $(ECO_TRIAL)/levels/hanover_bin
+	PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(ECO_TRIAL)/levels REPORT=$(ECO_TRIAL)/flat_timing.rpt \
+	  timeout 1800 $(PNR) -exit -no_splash -threads 8 -log $(ECO_TRIAL)/logs/flat_timing.log checks/flat_timing.tcl
+	@grep -c '^scene .* wns_ns' $(ECO_TRIAL)/flat_timing.rpt | grep -qx 12 \
+	  || { echo "flat timing: twelve scene lines expected"; exit 1; }
+	@grep '^scene' $(ECO_TRIAL)/flat_timing.rpt

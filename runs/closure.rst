@@ -379,13 +379,22 @@ On run 36's routed top, rebuilt at commit d39e607:
    * - Router violations
      - 0
      - 0
+   * - Flat timing, hold at the fast corner, every mode
+     - +0.0042 ns
+     - +0.0042 ns
+   * - Flat timing, setup at the slow corner
+     - -0.0016 ns at ``scan_out[62]``
+     - -0.0019 ns at ``scan_out[62]``
 
 The 20 ps kept per scene was not enough for 24 ends once the driver took the
 wire that a removed buffer had driven (worst -32 ps), and the repair added 75
-buffers for them. The trial took under two minutes on eight threads. It is not in
-the release flow: the release runs compare the top with the recorded run 36,
-and flat timing, the top's whole run and the hand-off views have not been run
-on the trial's layout. Adopting it means switching the top's ECO stage to this
+buffers for them. The ECO took under two minutes on eight threads. The trial
+then runs the final stage and flat timing across the levels on its layout
+(twelve scenes). Hold holds flat with the padding gone, and the one flat
+setup miss is the known port path of the pending list, 0.3 ps worse. The
+trial is not in the release flow: the release runs compare the top with the
+recorded run 36, and the top's whole run, the GDS and the hand-off views have
+not been made on the trial's layout. Adopting it means switching the top's ECO stage to this
 script, then a whole run of the top with ``--record`` and the project's own
 checks.
 
