@@ -39,8 +39,10 @@ Open items
   (the project's own row).
 - Slice mutant survivors 24 and 28, with no proof and no test that catches
   them (both mutant bars pass, 28 of 30).
-- About 4,000 of the top's 8,443 hold buffers have over 100 ps of hold slack
-  at the fast corner in the routed top and are not removed.
+- The top's hold buffers that the routed top no longer needs are still in.
+  An ECO trial on the routed top takes out 6,356 of the 8,443 (44,960 to
+  38,679 cells, setup +0.0032 ns, hold +0.0051 ns, flat hold +0.0042 ns), but
+  no whole run has been made on that layout.
 - The bench takes 78 to 81 s, over the command's 40 s guideline (a note only).
 
 What is handed off
