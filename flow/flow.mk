@@ -34,7 +34,8 @@ inputs_6_place = flow/place.tcl flow/report.tcl $(BUILD)/$(1)/5_stitch.odb
 inputs_7_cts = flow/cts.tcl flow/scan_reorder.tcl flow/modes.tcl flow/report.tcl $(foreach mode,func mbist shift,$(wildcard constraints/$(1)_$(mode).sdc)) $(BUILD)/$(1)/6_place.odb
 inputs_8_grt = flow/global_route.tcl flow/modes.tcl flow/report.tcl $(BUILD)/$(1)/7_cts.odb
 inputs_9_route = flow/route.tcl tools/routed_repair.tcl flow/modes.tcl flow/report.tcl $(BUILD)/$(1)/8_grt.odb
-inputs_10_eco = flow/eco.tcl flow/modes.tcl flow/report.tcl $(BUILD)/$(1)/9_route.odb
+inputs_10_eco = $(if $(filter hanover_bin,$(1)),flow/eco_top.tcl flow/eco_common.tcl tools/routed_repair.tcl,flow/eco.tcl) \
+  flow/modes.tcl flow/report.tcl $(BUILD)/$(1)/9_route.odb
 inputs_11_final = flow/final.tcl flow/scan_reorder.tcl flow/modes.tcl $(BUILD)/$(1)/10_eco.odb
 inputs_abstract = flow/abstract.tcl $(BUILD)/$(1)/2_pdn.odb
 inputs_timing_model = flow/timing_model.tcl $(BUILD)/$(1)/11_final.odb
@@ -48,6 +49,8 @@ script_7_cts := flow/cts.tcl
 script_8_grt := flow/global_route.tcl
 script_9_route := flow/route.tcl
 script_10_eco := flow/eco.tcl
+# The top's ECO also takes out the hold padding that its pre-route clock estimate leaves.
+script_10_eco_hanover_bin := flow/eco_top.tcl
 script_11_final := flow/final.tcl
 
 .PHONY: flow flow-partitions FORCE
@@ -62,7 +65,7 @@ $(BUILD)/$(1)/$(2).sum: FORCE $(MACRO_LEFS) $(filter %.odb %.lef %.lib,$(call in
 	@rm -f $$@.new
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sum
-	$(call pnr_run,$(1),$(2)) $(script_$(2))
+	$(call pnr_run,$(1),$(2)) $(or $(script_$(2)_$(1)),$(script_$(2)))
 
 .PHONY: flow-$(1)-$(word 2,$(subst _, ,$(2)))
 flow-$(1)-$(word 2,$(subst _, ,$(2))): $(BUILD)/$(1)/$(2).odb
@@ -168,23 +171,3 @@ endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call final_rules,$(level))))
 
-# TOP HOLD ECO TRIAL
-# The top's hold-buffer ECO runs on a copy of the routed top in its own folder, so that the
-# released top stays as its sign-off runs recorded it until a whole run records the change.
-ECO_TRIAL := $(BUILD)/hanover_bin_eco
-.PHONY: eco-top-trial
-eco-top-trial: $(BUILD)/hanover_bin/9_route.odb
-	@mkdir -p $(ECO_TRIAL)/logs
-	cp $< $(ECO_TRIAL)/9_route.odb
-	cp $(BUILD)/hanover_bin/scan_chains_cts.txt $(ECO_TRIAL)/
-	$(call flow_env,hanover_bin) RESULTS=$(ECO_TRIAL) $(PNR) -exit -no_splash -log $(ECO_TRIAL)/logs/10_eco.log flow/eco_top.tcl
-	$(call flow_env,hanover_bin) RESULTS=$(ECO_TRIAL) $(PNR) -exit -no_splash -log $(ECO_TRIAL)/logs/11_final.log flow/final.tcl
-	@mkdir -p $(ECO_TRIAL)/levels
-	ln -sfn $(abspath $(BUILD)/hnb_split) $(ECO_TRIAL)/levels/hnb_split
-	ln -sfn $(abspath $(BUILD)/hnb_slice) $(ECO_TRIAL)/levels/hnb_slice
-	ln -sfn $(abspath $(ECO_TRIAL)) $(ECO_TRIAL)/levels/hanover_bin
-	PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(ECO_TRIAL)/levels REPORT=$(ECO_TRIAL)/flat_timing.rpt \
-	  timeout 1800 $(PNR) -exit -no_splash -threads 8 -log $(ECO_TRIAL)/logs/flat_timing.log checks/flat_timing.tcl
-	@grep -c '^scene .* wns_ns' $(ECO_TRIAL)/flat_timing.rpt | grep -qx 12 \
-	  || { echo "flat timing: twelve scene lines expected"; exit 1; }
-	@grep '^scene' $(ECO_TRIAL)/flat_timing.rpt
