@@ -441,6 +441,16 @@ netlist, and runs 7 on use the outlines of the floorplan sizes record.
      - 7,268
      - 44,960
      - closure
+   * - 37
+     - ``hanover_bin``
+     - GDS
+     - +0.003
+     - 0
+     - +0.005
+     - 2 edges
+     - 6,819
+     - 38,679
+     - hold padding out
 
 Runs 16 to 18 are the CI steps run by hand in a fresh clone of commit
 2ec3234 (the lane fix and the split's output bypass in), with every step
@@ -490,6 +500,14 @@ Run 36 lays every level out again in the outline that the routed area gives
 detailed routing, which found nothing to mend at any level
 (``runs/closure.rst``). The split's layout is the same as in run 33 to the
 last cell.
+
+Run 36 was built again on a new machine (the partitions at commit 0fc4886,
+the top at d39e607, both with run 36's stages), with the same
+slack, area and cell figures at every level (top 44,960 cells, setup
++0.0021 ns, hold +0.0052 ns), and both partitions' release runs ran on it. Run 37 is the
+top only: its ECO stage takes out the hold buffers that the routed top no
+longer needs (``runs/closure.rst``, The top's cells). The partitions are run
+36's.
 
 The hand-off views of run 35, each loaded once by the open tools, are
 recorded in ``runs/handoff_views.rst``.
