@@ -325,9 +325,7 @@ clock arrival. The 2,925 between the slices' output pins and the top's
 registers see the capture clock only 9.5 ps later than launch on average, yet
 the routed top gives them a median hold slack of 120 ps at the fast corner,
 and 3,999 of all 8,443 have over 100 ps. So most are padding that the routed
-design no longer needs. Removing them by ECO and proving that hold still
-holds at both corners, flat as well, is open: it changes the top's layout, and
-no whole run of a new top fitted in this session after the one on run 36.
+design no longer needs. Run 37 takes them out by ECO.
 
 The cause is the clock estimate before routing. At global route the top's
 tree is priced about 130 ps slower to its registers than the extracted tree
@@ -338,14 +336,16 @@ clock tree and global route stages therefore pad the slice-to-top paths for a
 hold margin that the routed top does not need. In shift mode only 140 hold
 buffers lie on any path.
 
-``make eco-top-trial`` (``flow/eco_top.tcl``) takes a copy of the routed top
-and, on extracted wires, walks each chain of single-fanout hold buffers from
+From run 37 on, the top's ECO stage (``flow/eco_top.tcl``) walks, on
+extracted wires, each chain of single-fanout hold buffers from
 its head. A buffer goes when the delay of all buffers taken from its chain so
 far stays at least 20 ps below the hold slack through the chain's tail, in
 every scene. Chains that share a net with another hold buffer stay. The nets
 of the removed buffers are routed again (incremental global route, detailed
 route), the top is extracted, and the routed repair mends what misses remain.
-On run 36's routed top, rebuilt at commit d39e607:
+We tried it first on a copy of run 36's routed top, rebuilt at commit d39e607,
+and then put it into the flow at commit 9cfb45b (run 37), which gave the same
+report:
 
 ::
 
@@ -363,7 +363,7 @@ On run 36's routed top, rebuilt at commit d39e607:
 
    * - Figure
      - Run 36
-     - ECO trial on run 36
+     - Run 37
    * - Top cells (without taps, fill and the partitions)
      - 44,960
      - 38,679
@@ -388,15 +388,18 @@ On run 36's routed top, rebuilt at commit d39e607:
 
 The 20 ps kept per scene was not enough for 24 ends once the driver took the
 wire that a removed buffer had driven (worst -32 ps), and the repair added 75
-buffers for them. The ECO took under two minutes on eight threads. The trial
-then runs the final stage and flat timing across the levels on its layout
-(twelve scenes). Hold holds flat with the padding gone, and the one flat
-setup miss is the known port path of the pending list, 0.3 ps worse. The
-trial is not in the release flow: the release runs compare the top with the
-recorded run 36, and the top's whole run, the GDS and the hand-off views have
-not been made on the trial's layout. Adopting it means switching the top's ECO stage to this
-script, then a whole run of the top with ``--record`` and the project's own
-checks.
+buffers for them. The ECO takes under two minutes on eight threads. Hold
+holds flat with the padding gone, and the one flat setup miss is the known
+port path of the pending list, 0.3 ps worse.
+
+``make top-cells`` on run 37 counts 2,099 hold buffers (136.7 um2) against
+8,443 (589.9 um2), and 38,679 cells in 6,518 um2 against 6,967. At the fast
+corner their median hold slack is 30.1 ps, none has over 100 ps and 505 have
+under 25 ps. The other classes moved by less than 100 cells each. On run 37
+``make check-flow``, ``make flat-timing`` (twelve scenes),
+``make check-scan-shift``, ``make check-reset-x``, ``make check-chip-mbist``,
+the chain and macro table checks, ``make top-cells`` and
+``make check-m6-tracks`` all passed.
 
 Clocks
 ------
