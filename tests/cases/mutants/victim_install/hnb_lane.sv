@@ -1,4 +1,4 @@
-// Bin lane whose eviction reads bit 0 of slot 10's install position as 0 in lane 6.
+// Bin lane whose eviction reads bit 0 of slot 5's install position as 0 in lane 6.
 module hnb_lane
   import hnb_pkg::*;
   import hnb_slice_pkg::*;
@@ -618,7 +618,7 @@ module hnb_lane
         v_addr = v_addr | tag_addr[k];
         v_count = v_count | tag_count[k];
         // MUTANT
-        v_install = v_install | ((LANE == 6 && k == 10) ? {tag_install[k][2:1], 1'b0} : tag_install[k]);
+        v_install = v_install | ((LANE == 6 && k == 5) ? {tag_install[k][2:1], 1'b0} : tag_install[k]);
         v_closed = v_closed | tag_closed[k];
       end
     end

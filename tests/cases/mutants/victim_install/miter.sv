@@ -46,19 +46,19 @@ module lane_miter
 
   // LEMMAS
   // Facts of the original lane that the model checker proves along with the claim, so that fewer states stay
-  // open: slot 10 never counts below its install position, an open slot 10 that has had no append since its
+  // open: slot 5 never counts below its install position, an open slot 5 that has had no append since its
   // install is the append stage's match, a miss in flight has no match, the match is one-hot, and the append
   // stage's copy of the matched slot's count is current.
   logic [15:0] match;
-  logic        fill10;
+  logic        fill5;
   logic        lemma_broken;
 
   assign match = u_gold.a_match;
-  assign fill10 = u_gold.tag_state[10] == 2'd1;
+  assign fill5 = u_gold.tag_state[5] == 2'd1;
   assign lemma_broken =
-    (fill10 && !u_gold.tag_closed[10] && u_gold.tag_count[10] < {1'b0, u_gold.tag_install[10]}) ||
-    (fill10 && !u_gold.tag_closed[10] && u_gold.tag_count[10] == {1'b0, u_gold.tag_install[10]} &&
-     u_gold.tag_install[10] != 3'd0 && !(u_gold.a_valid && match[10])) ||
+    (fill5 && !u_gold.tag_closed[5] && u_gold.tag_count[5] < {1'b0, u_gold.tag_install[5]}) ||
+    (fill5 && !u_gold.tag_closed[5] && u_gold.tag_count[5] == {1'b0, u_gold.tag_install[5]} &&
+     u_gold.tag_install[5] != 3'd0 && !(u_gold.a_valid && match[5])) ||
     (u_gold.miss_wait && !(u_gold.a_valid && match == '0)) ||
     (u_gold.a_valid && (match & (match - 16'd1)) != '0) ||
     (u_gold.a_valid && match != '0 && (u_gold.a_count != u_gold.tag_count[u_gold.a_slot] ||
