@@ -230,6 +230,12 @@ two filling slots hold one tile) was undecided at frame 29 after 1,500 s. The
 testbench checks the argument's fact: no open victim has a count at or below
 a nonzero install position.
 
+All these runs took the mutated bit as slot 10's. The sign-off run's netlist
+puts it in slot 5 (see the third pass in the record of the slice mutant
+survivors). The case and its miter now name slot 5. The miter with slot 5
+ran once, for 120 s, and was undecided. None of the longer runs above was
+repeated with it.
+
 Slice 100
 ---------
 

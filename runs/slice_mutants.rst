@@ -388,3 +388,234 @@ Not checked
 - Top survivors 10, 12, 21, 23 and 24 have no test.
 - The scratch copy kept the RTL's assertions. Every failure quoted above is
   a BENCH FAIL of the list, count or register checks, not an assertion.
+
+Survivors 24 and 28, third pass
+===============================
+
+The slice's mutant check on commit 0fc4886 (``signoff run
+signoff/hnb_slice.toml --only mutants -j 3``) caught 28 of 30 in the whole
+draw and 19 of 20 in the control draw, with one more proved equivalent, in
+498 s. Survivors 24 and 28 are the two that the whole draw leaves. We read
+both again against the RTL and the macro model, looking for a sequence that
+the interface description allows and that changes an output. We found none,
+so no test was added and both stay survivors.
+
+Survivor 24
+-----------
+
+The mutant inverts the state test of lane 1's tail commands only where it
+selects ``tcmd_next_write``, so every tail command of the lane becomes a
+write. Address, select and data are unchanged, and each read of the table
+step writes, at the address that it reads, the initialisation word for
+``init_count`` 0. Both the testbench's macro model and the kit's model load
+``rd_out`` with the stored word before the write, so the table that leaves
+the lane is the same. We went through these cases:
+
+- A word read twice in a frame. The table step reads each of the 256 words
+  once, one block of 16 at a time. Misses and fetches read only in the run
+  state, which comes before the table step.
+- Data used after the overwrite. Every user of the tail data (the install
+  after a miss, the early install after a fetch, the block buffer after a
+  table read and the BIST compare) takes it only in the cycle after its own
+  access.
+- A second frame. The initialisation writes all 256 words before the lane
+  leaves it, and its last write still holds the port in the first cycle of
+  the run state.
+- A core reset in the table step. The lane goes idle and leaves idle only
+  through a frame start, which begins the initialisation.
+- BIST. March C- writes every address before it reads one, and a core reset
+  must come between a BIST run and functional use (interface description,
+  Modes).
+
+The argument rests on the macro returning the old word on a write. A macro
+that returned the new word would show the mutant in the first tail table.
+
+Survivor 28
+-----------
+
+The mutated bit is bit 0 of slot 5's install position. The first record and
+the ``victim_install`` proof case took it as slot 10. In the sign-off run's
+netlist (``mutants/rtl.json``) pin B of the mutated OR in lane 6 is
+``g_tag[5].install_q``, because element k of an array declared [16] lies in
+the bits of element 15 - k, and bit 30 of the flat ``tag_install`` therefore
+belongs to element 5.
+
+The argument does not depend on the slot. The install position enters only
+``v_empty``. For an odd install position p the mutant takes an open victim
+as empty when its count is p - 1 instead of p. The count starts at p and
+only grows, and the slot stays the append stage's match from its install
+until its first append or drop. A match is never a victim, so an open victim
+has a count above p and both readings agree.
+
+What we tried
+-------------
+
+We wrote both mutants into a scratch copy of the RTL under the build folder,
+behind plus-arguments, with mutant 28's slot as the argument's value. The
+scratch copy of the testbench, built with the probes, folds every output of
+the block into a 64-bit hash at every sampling edge and counts how often
+each mutant acts. It also has two sequences of its own:
+
+- ``tablereset`` starts the twoframe case, resets the core when lane 1 of
+  slice 0 is in block 8 of its table step, and then runs both frames of the
+  twoframe case.
+- ``bistafter`` runs the deep case, runs BIST with no reset in between,
+  resets the core and runs the deep case again.
+
+Every run passed with each of four settings (no mutant, 24, 28 at slot 5
+and 28 at slot 10), and each run gave the same hash under all four. The
+counts show that both mutants act:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles
+     - Lane 1 table reads written by 24
+     - Slot 5 evictions, open with odd install position
+     - Of these, count at or below install position
+   * - workload
+     - 5,951
+     - 256
+     - 3, 0
+     - 0
+   * - small
+     - 4,885
+     - 512
+     - 1, 0
+     - 0
+   * - deep
+     - 10,373
+     - 768
+     - 4, 0
+     - 0
+   * - random
+     - 19,950
+     - 1,536
+     - 4, 0
+     - 0
+   * - reinstall
+     - 14,393
+     - 768
+     - 14, 3
+     - 0
+   * - pressure
+     - 5,575
+     - 256
+     - 2, 0
+     - 0
+   * - lowlocal
+     - 6,443
+     - 512
+     - 7, 4
+     - 0
+   * - twoframe
+     - 14,925
+     - 1,536
+     - 4, 0
+     - 0
+   * - exhaust
+     - 9,906
+     - 1,024
+     - 4, 0
+     - 0
+   * - resets
+     - 7,617
+     - 256
+     - 1, 0
+     - 0
+   * - mbist
+     - 5,519
+     - 0
+     - 0, 0
+     - 0
+   * - mbist_fault
+     - 8,052
+     - 0
+     - 0, 0
+     - 0
+   * - tablereset
+     - 9,755
+     - 901
+     - 4, 0
+     - 0
+   * - bistafter
+     - 8,957
+     - 512
+     - 0, 0
+     - 0
+
+The mutated bit of survivor 28 was set at seven evictions of slot 5 (in the
+lowlocal and reinstall runs), each with a count above the install position,
+so ``v_install`` differed and ``v_empty`` did not. To see that the hash
+comparison can fail, the scratch copy also inverts the whole state test
+(address, select and data too) behind a further plus-argument. The pressure
+run then gave another hash and failed:
+
+::
+
+  BENCH FAIL: AXI write to 00000000 is outside the list, tail and pool regions (core edge 633)
+
+We also tried once more to prove survivor 28, in a different way from the
+earlier miters. A wrapper around the original lane 6 (no mutated copy)
+states that the mutated ``v_empty`` equals the original at every eviction,
+together with facts of the lane that should make the claim inductive: an
+open filling slot counts from its install position up to 7, an untouched one
+with a nonzero position is the append stage's match, the append stage's copy
+of tile, count and closed bit is current, no two filling slots hold one
+tile, a missing entry's tile is in no filling slot, the one-hot registers
+are one-hot, and the read-out's slots are in the READ state. The induction
+found the two read-out facts missing within seconds. With them it was
+undecided after 25 minutes (three steps) and 15 minutes (two steps), and
+property directed reachability on the conjunction was undecided after 10
+minutes. Each of the two tile facts alone gives a counterexample to
+induction at once, and the two together keep the solver busy beyond 150 s,
+so the step stays open where the uniqueness of tiles meets the append
+stage's copy. The wrapper is not kept in the repository, and survivor 28
+has no proof.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - slice, whole draw
+     - 28 of 30 (24 and 28 survive)
+     - 28 of 30 (24 and 28 survive)
+   * - slice, control draw
+     - 19 of 20, one more proved equivalent (100 survives)
+     - 19 of 20, one more proved equivalent (100 survives)
+   * - mutant check
+     - 498 s
+     - 512 s
+   * - bench check, twelve runs
+     - not run
+     - 135 s, 5,951 cycles in the workload run
+   * - coverage check
+     - not run
+     - 146 s, lines 629 of 629, branches 321 of 321
+
+Both columns come from commit 0fc4886, before with ``--only mutants -j 3``
+and after with ``--only bench,coverage,mutants -j 3``, each with ``--out`` of
+its own in our build folder while other jobs loaded the machine. This pass
+adds no test, so the bench check's time does not grow. We did not look
+into the 14 s between the two mutant checks.
+
+Not checked
+-----------
+
+- No test or proof for survivors 24 and 28.
+- The ``victim_install`` case and the results recorded for it in the record
+  of the survivor proofs concern slot 10. The case now names slot 5 (commit
+  a7c5c94). Its miter was read and run only for 120 s (``make
+  prove-lane-survivors MITER_CASES=victim_install MITER_BUDGET=120``), which
+  ended undecided (exit 2), and its equivalence check was not run again.
+- Scan shift with ``scan_en`` high. The RTL has no chains, so a run with the
+  clock gates held open tells nothing about the netlist.
+- Survivor 24 was read only with macro models that return the old word on a
+  write.
+- Power-up states other than those that the bench's random start gives.
