@@ -467,6 +467,10 @@ after the slices' registers and 33 ps after the split's. The partitions'
 clock pins are reached at 227 to 268 ps, and each partition's own tree adds
 about 300 ps.
 
+The same report on run 37 passed and gives the same figures within 0.1 ps
+(top's registers 565.9 ps mean and 80.7 ps skew at the slow corner, flat
+540.2 and 88.1 ps): the hold ECO touches no clock net.
+
 Kept M6 tracks
 --------------
 
