@@ -93,6 +93,19 @@ proc hold_chains {} {
   return $chains
 }
 
+# Chains on paths between core_clk and lite_clk keep their buffers. The extraction of the sign-off
+# run prices lite_clk's balance chain and the core_clk tree apart from ours, and on run 37 it read
+# 18 ps less hold slack than the flow on the register write data from u_lite to u_regs (-5.7 ps
+# against +12.6 ps at the fast corner) once that padding was gone.
+proc crosses_clocks {pin} {
+  foreach {from to} {core_clk lite_clk lite_clk core_clk} {
+    if {[llength [find_timing_paths -through $pin -path_delay min -from [get_clocks $from] -to [get_clocks $to]]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # The buffers of one chain that every scene can spare, from its head on.
 proc spare_buffers {chain keep} {
   set tail [single_pin [get_cells [lindex $chain end]] output]
@@ -145,6 +158,7 @@ proc spare_buffers {chain keep} {
 set chains [hold_chains]
 set spare {}
 set shared_chains 0
+set crossing_chains 0
 set chain_buffers 0
 foreach entry $chains {
   lassign $entry chain shared
@@ -153,11 +167,15 @@ foreach entry $chains {
     incr shared_chains
     continue
   }
+  if {[crosses_clocks [single_pin [get_cells [lindex $chain end]] output]]} {
+    incr crossing_chains
+    continue
+  }
   lappend spare {*}[spare_buffers $chain $hold_keep]
 }
 set out [open $report a]
-puts $out [format "%-7s %-12s %d buffers in %d chains, %d chains shared, %d buffers to remove" \
-  padding chains $chain_buffers [llength $chains] $shared_chains [llength $spare]]
+puts $out [format "%-7s %-12s %d buffers in %d chains, %d chains shared, %d between clocks, %d buffers to remove" \
+  padding chains $chain_buffers [llength $chains] $shared_chains $crossing_chains [llength $spare]]
 close $out
 # ECO_DRY_RUN stops here, to judge the selection on a routed top without changing it.
 if {[info exists ::env(ECO_DRY_RUN)]} {
