@@ -115,8 +115,8 @@ table.
      - Not shown to fail. The buses need about 620 of 765 tracks.
      - minor
      - None yet, because no failure was shown.
-     - ``make check-m6-tracks`` on the routed top of run 36: the east slices use 728 and 755 of their 810 kept tracks (89.9% and 93.2%), the west slices 459 and 418, and no top M6 wire or via lies off a kept track. On run 37, after the hold ECO routed 3,056 nets again, 728 and 761 (89.9% and 94.0%), west 464 and 419, none off a kept track. The top routed with no router violation in both.
-     - closed: run 37, 82 and 49 kept tracks spare over the east slices
+     - ``make check-m6-tracks`` on the routed top of run 36: the east slices use 728 and 755 of their 810 kept tracks (89.9% and 93.2%), the west slices 459 and 418, and no top M6 wire or via lies off a kept track. On run 38, after the hold ECO routed 2,996 nets again, 728 and 761 (89.9% and 94.0%), west 465 and 419, none off a kept track. The top routed with no router violation in both.
+     - closed: run 38, 82 and 49 kept tracks spare over the east slices
    * - R16. Block addresses left over at frame end are granted again.
      - Addresses waiting in a slice's grant queue or held as a lane's spares at frame end are granted again after the pool restarts, so two tiles share a block.
      - serious

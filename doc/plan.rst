@@ -26,14 +26,14 @@ Levels
      - Instances
      - Cells (first estimate)
      - Cells synthesized
-     - Cells routed (runs 36, 37)
+     - Cells routed (runs 36, 38)
      - Macros
    * - Top
      - ``hanover_bin``
      - 1
      - 20,000
      - 20,860
-     - 38,679
+     - 38,828
      - none of its own
    * - Split partition
      - ``hnb_split``
@@ -54,13 +54,13 @@ The first estimate made 300,000 cells and 70 macros. The slice's sizing
 parameter is ``LANES`` (default 8, accepted 4 or 8). At 4 lanes each lane owns
 512 tiles and needs two tail macros, so the macro count and the BIST numbering
 change with it. We kept 8. Synthesis gives 289,953 cells over the six
-instances and routing 373,662, since scan, the clock trees, hold and slew
-repair and the port buffers add 29% (runs table, runs 36 and 37). The split's
+instances and routing 373,811, since scan, the clock trees, hold and slew
+repair and the port buffers add 29% (runs table, runs 36 and 38). The split's
 loop came out 57% over its estimate and the slice 14% under. At the top, slew
-and load repair buffers (8,893) and setup repair (5,159) still make up more
+and load repair buffers (8,830) and setup repair (5,159) still make up more
 than half of the synthesized logic, and the hold buffers fell from 8,443 to
-2,099 once the ECO stage took out the padding that the clock estimate before
-routing had left (``make top-cells``, runs 36 and 37).
+2,311 once the ECO stage took out the padding that the clock estimate before
+routing had left (``make top-cells``, runs 36 and 38).
 
 Data flow
 ---------

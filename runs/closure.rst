@@ -364,38 +364,71 @@ report:
    * - Figure
      - Run 36
      - Run 37
+     - Run 38
    * - Top cells (without taps, fill and the partitions)
      - 44,960
      - 38,679
-   * - ``HB`` cells (hold buffers and buffers sized to the hold cell)
-     - 10,307
-     - 4,009
+     - 38,828
+   * - Hold buffers (``make top-cells``)
+     - 8,443
+     - 2,099
+     - 2,311
    * - Setup slack, slow corner, every mode
      - +0.0021 ns
+     - +0.0032 ns
      - +0.0032 ns
    * - Hold slack, fast corner, every mode
      - +0.0052 ns
      - +0.0051 ns
+     - +0.0042 ns
+   * - Sign-off hold slack at FF
+     - +0.0060 ns
+     - -0.0057 ns
+     - +0.0010 ns
    * - Router violations
+     - 0
      - 0
      - 0
    * - Flat timing, hold at the fast corner, every mode
      - +0.0042 ns
      - +0.0042 ns
+     - +0.0041 ns
    * - Flat timing, setup at the slow corner
      - -0.0016 ns at ``scan_out[62]``
      - -0.0019 ns at ``scan_out[62]``
+     - -0.0016 ns at ``scan_out[62]``
 
 The 20 ps kept per scene was not enough for 24 ends once the driver took the
 wire that a removed buffer had driven (worst -32 ps), and the repair added 75
 buffers for them. The ECO takes under two minutes on eight threads. Hold
 holds flat with the padding gone, and the one flat setup miss is the known
-port path of the pending list, 0.3 ps worse.
+port path of the pending list.
 
-``make top-cells`` on run 37 counts 2,099 hold buffers (136.7 um2) against
-8,443 (589.9 um2), and 38,679 cells in 6,518 um2 against 6,967. At the fast
-corner their median hold slack is 30.1 ps, none has over 100 ps and 505 have
-under 25 ps. The other classes moved by less than 100 cells each. On run 37
+Run 37's whole run then failed on hold at the fast corner, on 8 paths of the
+register write data from ``u_lite`` (``lite_clk``) to ``u_regs``
+(``core_clk``), whose hold buffers the ECO had taken out:
+
+::
+
+  FAIL  slack        51 of 54 items passed, 247 s
+          fail hold/func/FF: -0.005747 ns (at least 0), u_lite.u_wdata.q[22]$_DFF_P_/QN to u_regs.wdata_q[22]$_DFF_P_/D; 8 of 24226 endpoints miss, by 0.02914 ns in all
+
+The flow times the same path at +12.6 ps. Its extraction loads the last of
+the 16 ``lite_clk`` balance buffers with 23.8 fF against 17.2 fF in the
+sign-off run's, so the flow puts the launch 10.9 ps later (333.6 against
+322.7 ps) and the capture 6.6 ps earlier (345.6 against 352.2 ps). We did not
+find the cause of the difference in this session. Run 38 keeps every chain
+with a hold path between ``core_clk`` and ``lite_clk`` (68 chains), takes out
+6,132 buffers, needs no repair, and the sign-off slack check
+(``--only slack``) then gives hold +0.0010 ns and setup +0.0103 ns. Its worst
+hold path, +1.0 ps, runs inside ``core_clk`` in ``u_regs``. The figures
+below for run 37 stand as measured; run 38 is the top of the release.
+
+``make top-cells`` on run 38 counts 2,311 hold buffers (154.7 um2) against
+8,443 (589.9 um2), and 38,828 cells in 6,532 um2 against 6,967. At the fast
+corner their median hold slack is 31.0 ps, 490 have under 25 ps, and the 229
+with over 100 ps are those of the chains between the two clocks. The other
+classes moved by less than 100 cells each. On run 37 and again on run 38
 ``make check-flow``, ``make flat-timing`` (twelve scenes),
 ``make check-scan-shift``, ``make check-reset-x``, ``make check-chip-mbist``,
 the chain and macro table checks, ``make top-cells`` and

@@ -451,6 +451,16 @@ netlist, and runs 7 on use the outlines of the floorplan sizes record.
      - 6,819
      - 38,679
      - hold padding out
+   * - 38
+     - ``hanover_bin``
+     - GDS
+     - +0.003
+     - 0
+     - +0.004
+     - 2 edges
+     - 6,833
+     - 38,828
+     - padding out, crossings kept
 
 Runs 16 to 18 are the CI steps run by hand in a fresh clone of commit
 2ec3234 (the lane fix and the split's output bypass in), with every step
@@ -506,8 +516,10 @@ the top at d39e607, both with run 36's stages), with the same
 slack, area and cell figures at every level (top 44,960 cells, setup
 +0.0021 ns, hold +0.0052 ns), and both partitions' release runs ran on it. Run 37 is the
 top only: its ECO stage takes out the hold buffers that the routed top no
-longer needs (``runs/closure.rst``, The top's cells). The partitions are run
-36's.
+longer needs (``runs/closure.rst``, The top's cells). Its whole run failed on
+hold at the fast corner (-5.7 ps on 8 paths from ``lite_clk`` to ``core_clk``),
+so run 38 keeps the hold buffers of the paths between the two clocks. The
+partitions of runs 37 and 38 are run 36's.
 
 The hand-off views of run 35, each loaded once by the open tools, are
 recorded in ``runs/handoff_views.rst``.
