@@ -432,7 +432,8 @@ classes moved by less than 100 cells each. On run 37 and again on run 38
 ``make check-flow``, ``make flat-timing`` (twelve scenes),
 ``make check-scan-shift``, ``make check-reset-x``, ``make check-chip-mbist``,
 the chain and macro table checks, ``make top-cells`` and
-``make check-m6-tracks`` all passed.
+``make check-m6-tracks`` all passed, and on run 38 also ``make equiv-ci``,
+``make handoff`` (34 views loaded, 34 passed) and ``make clock-report``.
 
 Clocks
 ------
@@ -500,9 +501,9 @@ after the slices' registers and 33 ps after the split's. The partitions'
 clock pins are reached at 227 to 268 ps, and each partition's own tree adds
 about 300 ps.
 
-The same report on run 37 passed and gives the same figures within 0.1 ps
-(top's registers 565.9 ps mean and 80.7 ps skew at the slow corner, flat
-540.2 and 88.1 ps): the hold ECO touches no clock net.
+The same report on runs 37 and 38 passed and gives the same figures within
+0.1 ps (run 38: top's registers 565.9 ps mean and 80.7 ps skew at the slow
+corner, flat 540.2 and 88.2 ps): the hold ECO touches no clock net.
 
 Kept M6 tracks
 --------------
