@@ -7,19 +7,19 @@ hanover_bin,bench_mbist_cycles,2580
 hanover_bin,bench_mixed_descriptors_per_kcycle,677
 hanover_bin,bench_splits_per_kcycle,961
 hanover_bin,bench_two_slice_appends_per_kcycle,3922
-hanover_bin,cell_area_um2,6518.24
+hanover_bin,cell_area_um2,6531.8
 hanover_bin,core_area_um2,160434
 hanover_bin,die_area_um2,161313
 hanover_bin,die_aspect,1.40942
 hanover_bin,excepted_endpoints,0
 hanover_bin,exceptions,6
-hanover_bin,hold_slack_ns,-0.005747
+hanover_bin,hold_slack_ns,0.001002
 hanover_bin,period_ns,0.952
 hanover_bin,power_mw,528.641
-hanover_bin,setup_slack_ns,0.010323
+hanover_bin,setup_slack_ns,0.01025
 hanover_bin,synth_cells,20860
 hanover_bin,timed_endpoints,73978
-hanover_bin,wire_length_um,881231
+hanover_bin,wire_length_um,881953
 hnb_slice,bench_appends_per_kcycle,3999
 hnb_slice,bench_cycles,5951
 hnb_slice,bench_descriptors_per_kcycle,1001
