@@ -207,8 +207,8 @@ sites as ideal sources.
 - The 70 macros are taken at 154 mW in all (1.8 mW for each single-port and
   2.6 mW for each two-port macro, estimates).
 - With the workload run's activity at the typical corner, the sign-off runs
-  on run 36 give the split 63.7 mW, each slice 114.2 mW and the block 528.7 mW
-  in all. These are estimates, since
+  give the split 63.7 mW, each slice 114.2 mW (run 36) and the block 528.6 mW
+  in all (run 38). These are estimates, since
   the macros' share rests on the figures above.
 
 MBIST
@@ -445,17 +445,21 @@ Some limits of the hand-off as it stands:
 Sign-off state
 --------------
 
-Release 1.0 rests on the ``make signoff`` run on run 36 (``runs/closure.rst``).
+Release 1.0 rests on the ``make signoff`` run on run 36 for the partitions and
+on the top's whole run on run 38 (``runs/closure.rst``, ``doc/release.rst``).
 
 - The split and the slice say SIGNOFF PASS: timing in every mode at both
   corners, slew, LVS, DRC, IR drop (0.77% and 0.87% at most against 1%),
-  equivalence, the testbench, coverage and mutants among 28 checks each.
+  equivalence, the testbench, coverage and mutants among 28 checks each. Their
+  release runs say SIGNOFF PASS as well.
 - The top passed 28 checks, timing, LVS, DRC on the merged GDS and levels
   among them, and says SIGNOFF OPEN. Its IR check sets each partition's power
   on one node and reads 17.6%. Our own check, with that power spread over
   each partition's supply vias, reads 0.86% on both rails against the top's 2%.
-- Flat timing across the levels meets hold in every scene and setup at every
-  end but ``scan_out[62]`` in the functional and BIST modes, 1.6 ps short
+  Its hold slack at the fast corner is +1.0 ps by the sign-off run.
+- Flat timing across the levels (run 38) meets hold in every scene and setup
+  at every end but ``scan_out[62]`` in the functional and BIST modes, 1.6 ps
+  short
   because flat timing counts that port's budget from a clock arrival 21 ps
   earlier than the block's own port registers.
 - MBIST passes on all 70 macros in the four-state simulation of the assembled

@@ -575,7 +575,10 @@ assumptions in the testbench, and each proof fails with its constraint taken
 off. ``make prove-survivors`` fails while 24 and 28 stay undecided, and
 ``make prove-survivors-case`` passes, since both of its output-changing
 mutants are told apart. Slice survivors 24 and 28 stay open, with no proof and
-no test that catches them.
+no test that catches them. A later search on a scratch copy of the RTL, with
+an output hash over every cycle of the twelve runs and two added sequences,
+found no sequence that shows either one, and found that survivor 28 sits in
+slot 5, not slot 10 (``runs/slice_mutants.rst``).
 
 Hand-off views
 --------------
