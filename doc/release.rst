@@ -1,9 +1,12 @@
 Hanover-BIN release 1.0
 =======================
 
-Release 1.0 is the block as laid out in run 36, from the RTL frozen at runs 28
-to 30 and the flow of commit 42736d4. It rests on the ``make signoff`` run of
-2026-12-23, made from a fresh clone of that commit (``runs/closure.rst``).
+Release 1.0 is the block with the partitions as laid out in run 36 and the top
+as laid out in run 38, from the RTL frozen at runs 28 to 30. Run 38 is run
+36's top with the hold buffers taken out that its routed layout does not need
+(flow of commit 2f0b929). The partitions rest on the ``make signoff`` run of
+run 36, made from a fresh clone of commit 42736d4, and the top on its whole
+run on run 38 (``runs/closure.rst``).
 
 Verdicts
 --------
@@ -12,24 +15,30 @@ Verdicts
    :header-rows: 1
 
    * - Level
-     - Verdict
-     - Time
+     - Whole run (``--record``)
+     - Release run (``--release``)
    * - ``hnb_split``
-     - SIGNOFF PASS, 28 checks passed
-     - 3 h 7 min
+     - SIGNOFF PASS, 28 checks passed (run 36, 3 h 7 min)
+     - SIGNOFF PASS, 29 checks passed (run 36, 51 min on five cores)
    * - ``hnb_slice``
-     - SIGNOFF PASS, 28 checks passed
-     - 2 h 12 min
+     - SIGNOFF PASS, 28 checks passed (run 36, 2 h 12 min)
+     - SIGNOFF PASS, 29 checks passed (run 36, 34 min on five cores)
    * - ``hanover_bin``
-     - SIGNOFF OPEN, 28 checks passed, ir open
-     - 2 h 12 min
+     - SIGNOFF OPEN, 28 checks passed, ir open (run 38, 59 min on ten cores)
+     - SIGNOFF FAIL, 29 checks passed, ir failed (run 38, 63 min on ten cores)
 
-The top is not signed off. Its IR check sets each partition's power on one
+The release runs of the partitions ran side by side on run 36 rebuilt from
+the committed flow on a new machine, and compared every figure with the
+record (record check, 22 of 22). The top's release run ran on run 38 after its
+whole run, with both partitions' release runs in place for the levels check.
+
+The top's release run fails on ir alone: the release bars let no item stay
+open, and ir is the one open item of the top's whole run. Its record check
+matched all 23 figures of that run. The top is not signed off. Its IR check sets each partition's power on one
 node in the partition's middle and reads 17.6% on VDD and 14.8% on VSS
-against 2%. ``make check-ir-top`` reads 0.86% on both rails with that power
-spread over each partition's supply vias, and stands in. The release runs
-(``signoff run signoff/LEVEL.toml --release``) were not made: each is a whole
-run of two to three hours, and none fitted after the ``make signoff`` run.
+against 2%, on run 36 and on run 38 alike. ``make check-ir-top`` reads 0.86%
+on both rails on run 38 with that power spread over each partition's supply
+vias, and stands in.
 
 Open items
 ----------
@@ -38,12 +47,14 @@ Open items
 - Flat timing, ``scan_out[62]`` 1.6 ps short in the functional and BIST modes
   (the project's own row).
 - Slice mutant survivors 24 and 28, with no proof and no test that catches
-  them (both mutant bars pass, 28 of 30).
-- The top's hold buffers that the routed top no longer needs are still in.
-  An ECO trial on the routed top takes out 6,356 of the 8,443 (44,960 to
-  38,679 cells, setup +0.0032 ns, hold +0.0051 ns, flat hold +0.0042 ns), but
-  no whole run has been made on that layout.
-- The bench takes 78 to 81 s, over the command's 40 s guideline (a note only).
+  them (both mutant bars pass, 28 of 30). A further search for a sequence that
+  shows either one found none (``runs/slice_mutants.rst``).
+- The top's sign-off hold slack is +1.0 ps at the fast corner on run 38. The
+  flow's own extraction prices some clock nets apart from the sign-off run's
+  (18 ps on the paths from ``lite_clk`` to ``core_clk``), and the cause of
+  that difference is not found.
+- The bench took 41 s in the slice's release run and 46 s in the top's whole
+  run, over the command's 40 s guideline (a note only).
 
 What is handed off
 ------------------
@@ -52,5 +63,6 @@ What is handed off
 Liberty views at the slow, typical and fast corners, netlist, SPEF, one SDC a
 mode and the scan chain list under ``build/handoff/``, and loads every view
 once in a fresh session of the open tools (integration notes, section
-Hand-off views). The test team's procedures and tables are in the test
-procedures and the generated scan chain table.
+Hand-off views). On run 38 it loaded 34 views and all 34 passed. The test
+team's procedures and tables are in the test procedures and the generated scan
+chain table.
