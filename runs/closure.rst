@@ -146,7 +146,7 @@ just been built from the same commit, so every stage's checksum matched and no
 layout stage ran again: synthesis (68 s, the same netlists), the partitions'
 views and GDS (56 s) and the top's (115 s). The whole runs of both partitions
 then ran side by side on three cores each, and the top's after them on six.
-Memory stayed under 31 GB with both partition runs and the helpers' short
+Memory stayed under 31 GB with both partition runs and other short
 runs together.
 
 .. list-table::
