@@ -235,7 +235,7 @@ check-chip-mbist: $(NETSIM_CELLS)/cells.f
 
 # FLAT TIMING
 # Both levels' routed netlists and parasitics in one session, every mode at the slow and fast
-# corners. It fails only when it cannot run; the figures go to the run record.
+# corners. It fails when it cannot run and when any scene has negative slack.
 .PHONY: flat-timing
 flat-timing: $(foreach level,hnb_split hnb_slice hanover_bin,$(BUILD)/$(level)/final.v $(BUILD)/$(level)/final.spef)
 	@mkdir -p $(BUILD)/flat
@@ -244,6 +244,9 @@ flat-timing: $(foreach level,hnb_split hnb_slice hanover_bin,$(BUILD)/$(level)/f
 	@grep -c '^scene .* wns_ns' $(BUILD)/flat/flat_timing.rpt | grep -qx 12 \
 	  || { echo "flat timing: twelve scene lines expected"; exit 1; }
 	@grep '^scene' $(BUILD)/flat/flat_timing.rpt
+	@awk '$$1 == "scene" && $$4 == "wns_ns" && $$5 + 0 < 0 {n++} \
+	  END {if (n) {print "flat timing: " n " of 12 scenes have negative slack"; exit 1}}' \
+	  $(BUILD)/flat/flat_timing.rpt
 
 # TOP IR DROP WITH SPREAD PARTITION POWER
 # The sign-off run draws each partition's power at one node in its middle. This check spreads
