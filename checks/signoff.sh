@@ -5,8 +5,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 BUILD=${BUILD:-build}
-PARTITION_JOBS=${PARTITION_JOBS:-3}
-TOP_JOBS=${TOP_JOBS:-6}
+PARTITION_JOBS=${PARTITION_JOBS:-5}
+TOP_JOBS=${TOP_JOBS:-8}
 LOG_DIR=$BUILD/signoff_all
 mkdir -p "$LOG_DIR"
 : > "$LOG_DIR/summary.txt"
