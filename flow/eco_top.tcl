@@ -245,6 +245,74 @@ puts $out [format "%-7s %-12s removed %d nets %d" padding changes $removed $rero
 write_misses $out padding $padded
 close $out
 
+# PORT MARGIN
+# Flat timing counts an output's budget from the mean clock arrival over every level's registers,
+# and the partitions' registers pull that mean earlier than the top's own, which the top's budgets
+# count from (run 36 at the slow corner: 477.7 ps flat against 498.9 ps at the top). An output path
+# that meets its budget at the top by less than the difference misses it flat, as scan_out[62] did
+# by 1.6 ps on runs 36 and 38. The output paths that keep less than port_margin of setup slack in
+# some scene are repaired to that margin, with every other cell and net dont_touch so that the
+# repair changes those paths alone.
+set port_margin 25
+proc short_output_paths {margin} {
+  set cells {}
+  set nets {}
+  set ends {}
+  foreach scene [sta::scenes] {
+    foreach path [find_timing_paths -scenes [$scene name] -path_delay max -to [all_outputs] \
+      -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+      dict set ends [get_full_name [get_property $path endpoint]] 1
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} {
+          continue
+        }
+        set cell [get_cells -of_objects $pin]
+        if {![[[[ord::get_db_block] findInst [get_full_name $cell]] getMaster] isCore]} {
+          continue
+        }
+        dict set cells [get_full_name $cell] 1
+        if {[get_property $pin direction] eq "output"} {
+          dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+        }
+      }
+    }
+  }
+  return [list [dict keys $ends] [dict keys $cells] [dict keys $nets]]
+}
+
+lassign [short_output_paths $port_margin] short_ends path_cells path_nets
+set out [open $report a]
+puts $out [format "%-7s %-12s %d outputs under %d ps in some scene, %d cells and %d nets on their paths: %s" \
+  port short [llength $short_ends] $port_margin [llength $path_cells] [llength $path_nets] $short_ends]
+close $out
+set port_changed 0
+if {[llength $short_ends]} {
+  set port_before [masters]
+  remove_fillers
+  set_dont_touch [get_cells *]
+  set_dont_touch [get_nets *]
+  unset_dont_touch [get_cells $path_cells]
+  unset_dont_touch [get_nets $path_nets]
+  source $flow_dir/../tools/port_margin_repair.tcl
+  unset_dont_touch [get_cells *]
+  unset_dont_touch [get_nets *]
+  set out [open $report a]
+  write_changes $out $port_before port
+  close $out
+  set port_changed 1
+  extract $results/10_eco_port.spef
+  lassign [short_output_paths $port_margin] short_ends
+  set out [open $report a]
+  puts $out [format "%-7s %-12s %d outputs under %d ps in some scene after the repair: %s" \
+    port after [llength $short_ends] $port_margin $short_ends]
+  close $out
+  set padded [eco_misses]
+  set out [open $report a]
+  write_misses $out port $padded
+  close $out
+}
+
 # REPAIR ON EXTRACTED WIRES
 # Whatever misses remain, from the removal or from before, are repaired as the route stage
 # repairs, on extracted wires, with routing and extraction in each round.
@@ -253,7 +321,7 @@ if {[miss_count $padded] > 0} {
 }
 
 # FILL AND CHECKS
-if {[llength $spare] || [miss_count $padded] > 0} {
+if {[llength $spare] || $port_changed || [miss_count $padded] > 0} {
   filler_placement $fill_cells
   check_placement -verbose
   detailed_route -check_only -output_drc $results/10_eco_drc.rpt
@@ -262,7 +330,7 @@ if {[llength $spare] || [miss_count $padded] > 0} {
 # AFTER
 set out [open $report a]
 write_changes $out $old_masters eco
-if {[llength $spare] || [miss_count $padded] > 0} {
+if {[llength $spare] || $port_changed || [miss_count $padded] > 0} {
   extract $results/10_eco.spef
 }
 write_misses $out after [eco_misses]
