@@ -106,6 +106,15 @@ check-cases:
 	  || { echo "MISSED the pending utilization row on tests/cases/slice_place"; status=1; }; \
 	grep -q '^FAIL hnb_slice place-slvt-hnb_slice' $(BUILD)/case.log \
 	  || { echo "MISSED the unlisted SLVT miss beside the pending list"; status=1; }; \
+	for report in negative short; do \
+	  if checks/flat_slack.sh tests/cases/flat_timing/$$report.rpt > $(BUILD)/case.log 2>&1; then \
+	    echo "MISSED flat timing on tests/cases/flat_timing/$$report.rpt"; status=1; \
+	  elif ! grep -q "^flat timing: " $(BUILD)/case.log; then \
+	    echo "BROKEN flat timing on tests/cases/flat_timing/$$report.rpt"; tail -3 $(BUILD)/case.log; status=1; \
+	  else \
+	    echo "failed as expected: flat timing on tests/cases/flat_timing/$$report.rpt"; grep "^flat timing: " $(BUILD)/case.log; \
+	  fi; \
+	done; \
 	cases=tests/cases; \
 	for spec in broadcast:stages:$$cases/top_broadcast/hanover_bin.v,$$cases/top_broadcast/hnb_split.v,$$cases/top_broadcast/hnb_slice.v \
 	            gating:clocks:hnb_slice,$$cases/slice_gating/hnb_slice.v; do \
@@ -241,12 +250,7 @@ flat-timing: $(foreach level,hnb_split hnb_slice hanover_bin,$(BUILD)/$(level)/f
 	@mkdir -p $(BUILD)/flat
 	PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(BUILD) REPORT=$(BUILD)/flat/flat_timing.rpt \
 	  timeout 1800 $(PNR) -exit -no_splash -threads 8 -log $(BUILD)/flat/flat_timing.log checks/flat_timing.tcl
-	@grep -c '^scene .* wns_ns' $(BUILD)/flat/flat_timing.rpt | grep -qx 12 \
-	  || { echo "flat timing: twelve scene lines expected"; exit 1; }
-	@grep '^scene' $(BUILD)/flat/flat_timing.rpt
-	@awk '$$1 == "scene" && $$4 == "wns_ns" && $$5 + 0 < 0 {n++} \
-	  END {if (n) {print "flat timing: " n " of 12 scenes have negative slack"; exit 1}}' \
-	  $(BUILD)/flat/flat_timing.rpt
+	checks/flat_slack.sh $(BUILD)/flat/flat_timing.rpt
 
 # TOP IR DROP WITH SPREAD PARTITION POWER
 # The sign-off run draws each partition's power at one node in its middle. This check spreads
