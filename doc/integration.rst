@@ -447,6 +447,8 @@ Sign-off state
 
 Release 1.0 rests on the ``make signoff`` run on run 36 for the partitions and
 on the top's whole run on run 38 (``runs/closure.rst``, ``doc/release.rst``).
+The ``make signoff`` run on run 39 (commit a91dbc6, the top with one output
+net routed again) gives the same verdicts.
 
 - The split and the slice say SIGNOFF PASS: timing in every mode at both
   corners, slew, LVS, DRC, IR drop (0.77% and 0.87% at most against 1%),
@@ -457,11 +459,11 @@ on the top's whole run on run 38 (``runs/closure.rst``, ``doc/release.rst``).
   on one node and reads 17.6%. Our own check, with that power spread over
   each partition's supply vias, reads 0.86% on both rails against the top's 2%.
   Its hold slack at the fast corner is +1.0 ps by the sign-off run.
-- Flat timing across the levels (run 38) meets hold in every scene and setup
-  at every end but ``scan_out[62]`` in the functional and BIST modes, 1.6 ps
-  short
-  because flat timing counts that port's budget from a clock arrival 21 ps
-  earlier than the block's own port registers.
+- Flat timing across the levels meets setup and hold in every scene on run 39
+  (+0.0032 and +0.0041 ns). On run 38 ``scan_out[62]`` was 1.6 ps short in the
+  functional and BIST modes, because flat timing counts the output budgets
+  from a clock arrival 21 ps earlier than the block's own registers; from
+  run 39 on the top's ECO gives its output paths 25 ps of margin.
 - MBIST passes on all 70 macros in the four-state simulation of the assembled
   chip's routed netlists, and injected faults are reported on their own bits.
 - The SRAM macros have typical views and empty layouts only, so every macro

@@ -40,12 +40,23 @@ against 2%, on run 36 and on run 38 alike. ``make check-ir-top`` reads 0.86%
 on both rails on run 38 with that power spread over each partition's supply
 vias, and stands in.
 
+After the release
+-----------------
+
+Run 39 (commit a91dbc6) changes only the top: its ECO stage gives the output
+paths 25 ps of setup margin, and on this layout routed one net of
+``scan_out[62]``'s path again, with no cell changed. ``make signoff`` from a
+fresh clone of that commit with an empty build folder gives the same verdicts
+as the release: split and slice SIGNOFF PASS, the top SIGNOFF OPEN with ir
+alone open under its ``tool:`` row (``runs/closure.rst``). No release run was
+made on run 39.
+
 Open items
 ----------
 
 - Top IR drop by the sign-off command, 17.6% and 14.8% (``tool:`` row).
 - Flat timing, ``scan_out[62]`` 1.6 ps short in the functional and BIST modes
-  (the project's own row).
+  (the project's own row). Closed after the release by run 39, below.
 - Slice mutant survivors 24 and 28, with no proof and no test that catches
   them (both mutant bars pass, 28 of 30). A further search for a sequence that
   shows either one found none (``runs/slice_mutants.rst``).

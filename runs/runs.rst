@@ -461,6 +461,16 @@ netlist, and runs 7 on use the outlines of the floorplan sizes record.
      - 6,833
      - 38,828
      - padding out, crossings kept
+   * - 39
+     - ``hanover_bin``
+     - GDS
+     - +0.003
+     - 0
+     - +0.004
+     - 2 edges
+     - 6,833
+     - 38,828
+     - port margin
 
 Runs 16 to 18 are the CI steps run by hand in a fresh clone of commit
 2ec3234 (the lane fix and the split's output bypass in), with every step
@@ -520,6 +530,14 @@ longer needs (``runs/closure.rst``, The top's cells). Its whole run failed on
 hold at the fast corner (-5.7 ps on 8 paths from ``lite_clk`` to ``core_clk``),
 so run 38 keeps the hold buffers of the paths between the two clocks. The
 partitions of runs 37 and 38 are run 36's.
+
+Run 39 is the top of commit a91dbc6, built from an empty build folder on a new
+machine with the partitions of run 36 (the same stages, built again). Its ECO
+stage also repairs the output paths that keep under 25 ps of setup slack to
+that margin, so that flat timing, which counts the output budgets from a mean
+clock arrival about 21 ps earlier, meets them too (``runs/closure.rst``, Flat
+timing at the output ports). It routed one net again and changed no cell;
+the figures of its row equal run 38's to the digits shown.
 
 The hand-off views of run 35, each loaded once by the open tools, are
 recorded in ``runs/handoff_views.rst``.
