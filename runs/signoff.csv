@@ -16,10 +16,10 @@ hanover_bin,exceptions,6
 hanover_bin,hold_slack_ns,0.001002
 hanover_bin,period_ns,0.952
 hanover_bin,power_mw,528.641
-hanover_bin,setup_slack_ns,0.01025
+hanover_bin,setup_slack_ns,0.010262
 hanover_bin,synth_cells,20860
 hanover_bin,timed_endpoints,73978
-hanover_bin,wire_length_um,881953
+hanover_bin,wire_length_um,881922
 hnb_slice,bench_appends_per_kcycle,3999
 hnb_slice,bench_cycles,5951
 hnb_slice,bench_descriptors_per_kcycle,1001
