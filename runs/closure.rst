@@ -2,8 +2,9 @@ Closure on the final outline
 ============================
 
 The RTL was frozen at runs 28 to 30. This record covers run 36, which lays
-every level out again in the outline that the locked limits give, and the
-``make signoff`` run on it. Each section gives the cause, the fix, report
+every level out again in the outline that the locked limits give, the
+``make signoff`` run on it, the top's runs 37 to 39, and the ``make signoff``
+run on run 39. Each section gives the cause, the fix, report
 lines and the figures before and after.
 
 Outline
@@ -137,8 +138,8 @@ hold misses where the final report had none. The router then says that the
 timer sees no wires until the SPEF is written and read back, so the stage
 now does that.
 
-The make signoff run
---------------------
+The make signoff run on run 36
+------------------------------
 
 ``make signoff`` ran from a fresh clone of commit 42736d4, started at 06:51
 UTC. Its build folder was a copy of the main checkout's, in which run 36 had
@@ -435,6 +436,75 @@ the chain and macro table checks, ``make top-cells`` and
 ``make check-m6-tracks`` all passed, and on run 38 also ``make equiv-ci``,
 ``make handoff`` (34 views loaded, 34 passed) and ``make clock-report``.
 
+Flat timing at the output ports
+-------------------------------
+
+Until this run, ``make flat-timing`` failed only when it could not run, so its
+one miss on runs 36 and 38 (``scan_out[62]``, -0.0016 ns) did not fail it. It
+now fails when any of its twelve scenes has negative slack (commit f5093d6),
+and it was seen to fail on a report line of -0.0016 ns and to pass on one of
++0.0100 ns.
+
+The cause of the miss is the reference of the output budgets. The top's SDC
+counts them from the mean clock arrival at the registers. At the top alone
+those are the top's own registers (498.9 ps at the slow corner on run 36);
+flat, the slices' registers join the mean and pull it to 477.7 ps, so every
+``core_clk`` output has about 21 ps less flat than at the top. On run 38 the
+top gave ``scan_out[62]`` +0.0194 ns and flat timing -0.0016 ns on the same
+arrival (1,080.7 ps).
+
+Run 39 is the top with a port margin step in its ECO (commit a91dbc6): the
+output paths with under 25 ps of setup slack in some scene, with every other
+cell and net set dont_touch, go to the router's own repair on extracted wires
+with a setup aim of 25 ps, no hold repair, no repair of limits and no move of
+late nets to other layers. On the layout of run 38 it found three outputs
+under 25 ps (``scan_out[62]``, ``scan_out[53]`` and ``scan_out[58]``, 14
+cells and 14 nets on their paths). Its two rounds of sizing and buffering were
+undone for too little gain, and its last step routed one net of
+``scan_out[62]``'s path again on a shorter way; no cell was added, resized or
+removed. From ``build/hanover_bin/10_eco.rpt``:
+
+::
+
+  port    short        3 outputs under 25 ps in some scene, 14 cells and 14 nets on their paths: {scan_out[62]} {scan_out[53]} {scan_out[58]}
+  port    changes      added 0 resized 0 removed 0
+  port    after        2 outputs under 25 ps in some scene after the repair: {scan_out[53]} {scan_out[58]}
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 38
+     - Run 39
+   * - ``scan_out[62]``, arrival at the slow corner, flat
+     - 1,080.7 ps
+     - 1,046.1 ps
+   * - ``scan_out[62]``, flat slack at the slow corner
+     - -0.0016 ns
+     - +0.0328 ns
+   * - ``scan_out[53]`` and ``scan_out[58]``, flat slack at the slow corner
+     - not noted
+     - +0.0035 and +0.0048 ns
+   * - Flat timing, setup at the slow corner, every mode
+     - -0.0016 ns (``scan_out[62]``)
+     - +0.0032 ns (inside ``u_axi``)
+   * - Flat timing, hold at the fast corner, every mode
+     - +0.0041 ns
+     - +0.0041 ns
+   * - Top's final report, setup and hold
+     - +0.0032 and +0.0042 ns
+     - +0.0032 and +0.0043 ns
+   * - Top's cells
+     - 38,828
+     - 38,828
+
+The figures of run 39 come from the top built in our checkout on the
+partitions and top stages of the ``make signoff`` clone below, with
+``make flat-timing`` and a flat query of the three ports on four threads.
+``scan_out[53]`` and ``scan_out[58]`` stay under the 25 ps aim at the top and
+meet flat timing by under 5 ps; the repair found no change on their paths
+that it could keep.
+
 Clocks
 ------
 
@@ -586,3 +656,132 @@ Hand-off views
 ``make handoff`` on run 36, with the whole runs' sign-off SPEFs of the top,
 loaded 37 views in fresh sessions of the open tools, 37 passed, in about
 21 minutes (``runs/handoff_views.rst`` for the method).
+
+The make signoff run on run 39
+------------------------------
+
+``make signoff`` ran from a fresh clone of commit a91dbc6 with an empty build
+folder on a new machine, started at 22:51 UTC. It built every level from
+synthesis to GDS, ran the whole runs of both partitions side by side on five
+threads each and then the top's on eight, all with ``--record``, and then the
+project's own checks. The partitions' stages are those of run 36 and gave the
+same figures; the top is run 39.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - Synthesis, flow of the partitions (side by side) and of the top
+     - 47 s, 12 min 53 s, 23 min 5 s
+     - pass
+   * - ``hnb_split`` whole run, ``--record``
+     - 1 h 49 min
+     - SIGNOFF PASS, 28 checks passed
+   * - ``hnb_slice`` whole run, ``--record``
+     - 1 h 18 min
+     - SIGNOFF PASS, 28 checks passed
+   * - ``hanover_bin`` whole run, ``--record``
+     - 1 h 59 min
+     - SIGNOFF OPEN, 28 checks passed, ir open under its ``tool:`` row
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off command)
+     - Split
+     - Slice
+     - Top
+   * - Setup slack (ns)
+     - +0.0195
+     - +0.0212
+     - +0.0103
+   * - Hold slack (ns)
+     - +0.0065
+     - +0.0008
+     - +0.0010
+   * - IR drop, VDD and VSS
+     - 0.77%, 0.79% (limit 1%)
+     - 0.87%, 0.84% (limit 1%)
+     - 17.63%, 14.78% (limit 2%, ``tool:`` row)
+   * - Power at the workload (mW, macros as estimated)
+     - 63.73
+     - 114.16
+     - 528.64
+   * - Mutants, full and control draw
+     - 28 of 30, 17 of 20
+     - 28 of 30, 19 of 20
+     - 26 of 30, 17 of 20
+
+The split spent most of its run in its single-threaded timing audits of the
+BIST and shift modes (00:16 to 01:17), which ran side by side here.
+
+The top's IR check was tried again with the sign-off command's version 1.6d,
+as the row that blames it asks. It still draws each partition's whole power at
+one node in the partition's middle and reads the same 17.626% on VDD and
+14.78% on VSS at ``u_slice1`` (366.768, 86.48), so the row stays, with
+``make check-ir-top`` standing in (0.855% on VDD and 0.857% on VSS at the
+slices' pins in the run's own-check phase). A run of the power and IR checks
+alone on the top of run 39 in our checkout, with no partition run under
+``build/signoff`` and so with the partitions' power left out, read 0.375% on
+VDD and 0.289% on VSS at the top's own cells.
+
+The own-check phase then passed, in the run's summary: scan shift through all
+64 chains (27 s), the four-state reset check (8 s), flat timing (160 s, setup
++0.0032 ns and hold +0.0041 ns in every scene), ``check-ir-top`` (29 s), the
+layout targets of ``make check-flow`` (336 s), the BIST procedure on the
+assembled chip (132 s) and the chain and macro tables (19 s). Its last step,
+the clock report, started at 03:28 and had not ended when this record was
+written; ``make clock-report`` on the same layout of run 39 in our checkout
+passed (about 24 minutes on two threads) with the figures of the Clocks
+section above (slow corner flat: ``core_clk`` mean 540.2 ps, skew 88.2 ps), so
+the run's last lines, its verdict summary, are not in
+``runs/signoff/make_signoff.txt``, which holds the summary as it stood.
+
+The excerpts are in ``runs/signoff/hnb_split.txt``,
+``runs/signoff/hnb_slice.txt`` and ``runs/signoff/hanover_bin.txt``, the
+summary in ``runs/signoff/make_signoff.txt`` and the figures in
+``runs/signoff.csv``.
+
+Extraction in the flow and in sign-off
+--------------------------------------
+
+The top's hold margin at sign-off (+1.0 ps) is thin, and on run 37 the flow
+and the sign-off run priced the ``lite_clk`` tree apart. We compared the
+flow's final SPEF of run 39 with the SPEF that the sign-off run's parasitics
+step wrote for the same routed top (the run of the power and IR checks
+above), net by net over the 41,219 nets that both hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets
+     - Count
+     - Flow (pF)
+     - Sign-off (pF)
+     - Median ratio a net
+   * - Clock nets
+     - 940
+     - 7.65
+     - 7.03
+     - 1.104
+   * - Other nets
+     - 40,279
+     - 179.90
+     - 158.74
+     - 1.088
+   * - ``clknet_0_lite_clk``
+     - 1
+     - 0.0232
+     - 0.0157
+     - 1.48
+
+The flow's extraction, the router's own, prices nets about 9% above the
+sign-off run's with the same rules file, and the spread is wide: some clock
+leaves of ``core_clk`` come out up to 4 fF lower in the flow, and some signal
+nets twice as high. So the flow is pessimistic for setup on the whole, but a
+clock net can move either way, which is what shifted the hold of the paths
+between ``lite_clk`` and ``core_clk`` on run 37. We did not change the flow's
+extraction in this session; doing so moves every level's repair and needs
+every level laid out and signed off again.
