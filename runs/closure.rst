@@ -781,7 +781,9 @@ The flow's extraction, the router's own, prices nets about 9% above the
 sign-off run's with the same rules file, and the spread is wide: some clock
 leaves of ``core_clk`` come out up to 4 fF lower in the flow, and some signal
 nets twice as high. So the flow is pessimistic for setup on the whole, but a
-clock net can move either way, which is what shifted the hold of the paths
-between ``lite_clk`` and ``core_clk`` on run 37. We did not change the flow's
+clock net can move either way. The root net of ``lite_clk`` is one such net,
+which fits the 18 ps by which the flow and the sign-off run disagreed on the
+hold of the paths between ``lite_clk`` and ``core_clk`` on run 37; we did not
+time those paths on the two SPEF files side by side, so the link is not shown. We did not change the flow's
 extraction in this session; doing so moves every level's repair and needs
 every level laid out and signed off again.
