@@ -499,9 +499,10 @@ top-cells-case:
 	echo "failed as expected: one hold buffer renamed"; grep '^FAIL' $$log
 
 # LANE SURVIVOR MITERS
-# The lane survivors that the equivalence check left undecided, each on a miter of lane 6 and its mutated
-# copy, proved by the open model checker. The bad case changes an output and has to end with a difference.
-MITER_CASES ?= victim_install clear_slot15
+# The lane survivors that the equivalence check left undecided, each on a miter of its lane (6, or 1 for the
+# tail table survivor) and its mutated copy, proved by the open model checker. An undecided miter fails the
+# target. The bad case changes an output and has to end with a difference.
+MITER_CASES ?= victim_install clear_slot15 table_write
 MITER_BAD_CASE ?= lane_append
 MITER_BUDGET ?= 900
 MITER_DIR := $(BUILD)/miter

@@ -21,7 +21,10 @@ files=()
 for file in hnb_pkg hnb_slice_pkg hnb_cg hnb_sram_sp hnb_sram_rf hnb_lane; do
   files+=("$root/rtl/$file.sv")
 done
-files+=("$work/hnb_lane_mutant.sv" "$shared/models.sv" "$case_dir/miter.sv")
+# A case may bring macro models of its own in place of the shared ones.
+models=$shared/models.sv
+[ -f "$case_dir/models.sv" ] && models=$case_dir/models.sv
+files+=("$work/hnb_lane_mutant.sv" "$models" "$case_dir/miter.sv")
 
 # Arrays stay registers, since memories that the reader infers lose words on the way to the model checker.
 yosys -q -l "$work/read.log" -p "read_slang --compat vcs --ignore-assertions --no-implicit-memories -I $shared ${files[*]} \
