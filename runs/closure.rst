@@ -632,23 +632,25 @@ proved or tried (``runs/mutant_proofs.rst``):
      - proved by the equivalence check (2 to 3 s)
    * - slice 24
      - lane 1 with a model of its tail macro, BIST off
-     - undecided (equivalence check, 532 to 560 s)
+     - undecided (equivalence check, 532 to 560 s; miter with 19 lemmas, 3,600 s)
    * - slice 28
      - lane 6, no constraint
-     - undecided (equivalence check 660 s, miter up to 1,800 s)
+     - proved on the miter by the model checker, with eight lemmas (50 s)
    * - slice 100
      - lane 6, resets of 16 cycles or more, frame starts only when idle or done
      - proved on the miter by the model checker (25 s)
 
 Each constraint is checked on every cycle of every bench run by the proof
 assumptions in the testbench, and each proof fails with its constraint taken
-off. ``make prove-survivors`` fails while 24 and 28 stay undecided, and
+off. Survivor 28 was proved after the miter's lemmas were rebuilt from the
+counterexamples of k-induction (commit bd8ef2a); a scratch copy that reads the
+bit as 1, which changes the eviction, is told apart by bounded model checking
+at frame 289. Survivor 24 got a miter of its own (commit 077ae64), in which
+each copy keeps one tail word at an address that the model checker picks; it
+ended undecided after 3,600 s, so slice survivor 24 stays open with no proof
+and no test that catches it, and ``make prove-survivors`` still fails on it.
 ``make prove-survivors-case`` passes, since both of its output-changing
-mutants are told apart. Slice survivors 24 and 28 stay open, with no proof and
-no test that catches them. A later search on a scratch copy of the RTL, with
-an output hash over every cycle of the twelve runs and two added sequences,
-found no sequence that shows either one, and found that survivor 28 sits in
-slot 5, not slot 10 (``runs/slice_mutants.rst``).
+mutants are told apart (``runs/mutant_proofs.rst``).
 
 Hand-off views
 --------------
@@ -725,7 +727,11 @@ one node in the partition's middle and reads the same 17.626% on VDD and
 slices' pins in the run's own-check phase). A run of the power and IR checks
 alone on the top of run 39 in our checkout, with no partition run under
 ``build/signoff`` and so with the partitions' power left out, read 0.375% on
-VDD and 0.289% on VSS at the top's own cells.
+VDD and 0.289% on VSS at the top's own cells. In a later session the power and IR checks
+were run once more (``--only power,ir -j 4``, 16 min) in the fresh clone of
+a91dbc6, beside the partitions' whole runs of the make signoff run, with the
+same version: power 528.64 mW with each partition's own figure counted, and
+ir open again at 17.626% on VDD and 14.78% on VSS at ``u_slice1``.
 
 The own-check phase then passed, in the run's summary: scan shift through all
 64 chains (27 s), the four-state reset check (8 s), flat timing (160 s, setup

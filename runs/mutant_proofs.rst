@@ -7,9 +7,9 @@ and 3, slice 24, 28 and 100; see the record of the slice mutant survivors).
 We wrote each one as a mutated copy of its module and tried to prove it equal
 to the original, on the smallest unit whose inputs the argument constrains,
 with exactly the constraints that the argument uses. Split 2 and 3 are
-proved by the equivalence check, and slice 100 by the open model checker on a
-miter after the equivalence check ended undecided. Slice 24 and 28 stay
-unproved: no tool gave an answer.
+proved by the equivalence check, and slice 28 and 100 by the open model
+checker on miters after the equivalence check ended undecided. Slice 24 stays
+unproved: its equivalence check and its miter both ended undecided.
 
 Method
 ------
@@ -39,12 +39,13 @@ proved a design equal to a copy that held a different bit in one register
 while that register fed the output directly, and ended undecided once a
 second register stood between them. It needs registers that it can pair, so
 it ends undecided wherever the mutant would part from the original in a state
-that no run reaches. That is the case for all three lane survivors. For 28
-and 100 we built a second proof with open tools (``make
+that no run reaches. That is the case for all three lane survivors. For each
+of them we built a second proof with open tools (``make
 prove-lane-survivors``, ``checks/mutant_miter.sh``):
 
-- A miter holds lane 6 and its mutated copy. Both read the macros' words from
-  the miter's inputs, and the miter compares their outputs and macro pins.
+- A miter holds lane 6 (lane 1 for survivor 24) and its mutated copy. Both
+  read the macros' words from the miter's inputs, and the miter compares their
+  outputs and macro pins. A case may bring macro models of its own.
 - Registers behind a clock gate become registers with the gate's enable.
 - The copy's registers are replaced by the original's, and any next state of
   the copy that differs from the original's is flagged. A register that the
@@ -79,11 +80,11 @@ Results
    * - slice 24
      - ``table_write``
      - lane 1 with a model of its tail macro; BIST off
-     - undecided (exit 2) after 560 s
+     - undecided (exit 2) after 560 s; miter undecided after 3,600 s
    * - slice 28
      - ``victim_install``
      - lane 6; none
-     - undecided (exit 2) after 660 s; miter undecided after 1,800 s
+     - undecided (exit 2) after 660 s; miter proved, 50 s
    * - slice 100
      - ``clear_slot15``
      - lane 6; resets of 16 cycles or more, frame starts only while idle or done
@@ -124,9 +125,12 @@ figures come from these runs:
    * - slice 28, equivalence check
      - ``make prove-survivors PROOF_CASES=victim_install``
      - 0da1829
-   * - slice 28, miter
-     - ``make prove-lane-survivors MITER_CASES=victim_install MITER_BUDGET=1800``
-     - ed4211d
+   * - slice 28 and 100, miters
+     - ``make prove-lane-survivors MITER_BUDGET=900`` (before slice 24's miter joined the list)
+     - bd8ef2a
+   * - slice 24, miter
+     - ``checks/mutant_miter.sh tests/cases/mutants/table_write`` with a budget of 3,600 s
+     - 077ae64
    * - slice 100, miter
      - ``make prove-lane-survivors MITER_CASES=clear_slot15 MITER_BUDGET=1800``
      - 8610693
@@ -199,10 +203,34 @@ and the next frame's initialisation writes all 256 words before any read.
 The unit is lane 1 with a behavioural model of its tail macro (the cache macro
 a box) and BIST off. The mutated design then holds other words in its model
 until the next initialisation, so no pairing of registers can hold and the
-check ends undecided (exit 2 after 560 s). We did not build a miter: with two
-256-word models the model checker would have to learn one relation for each
-word. The testbench checks the argument's fact instead: in every lane, a tail
-word that the table step read is written before any other read of it.
+check ends undecided (exit 2 after 560 s). The testbench checks the argument's
+fact: in every lane, a tail word that the table step read is written before
+any other read of it.
+
+The miter (commit 077ae64) avoids two 256-word models. Each copy keeps only
+the word at one address that the model checker picks in the first cycle and
+holds, returns the old word on a write as the macro does, and a read of any
+other address returns the miter's input word to both copies. If the copies
+parted at some cycle, they would first have to read different words at one
+address, and the run with that address picked shows it, since up to then
+both copies read the same words everywhere else. The copy keeps its own
+tracked word, its own read register and its own command write bit; the tail
+macro's write pins are left out of the comparison, so what a write changes
+shows only where it is read. Nineteen lemmas go with the claim: where the
+tracked words differ, the lane is idle, done, initialising up to that address,
+past it in its table step, or in its first run cycle with the
+initialisation's last write due there; where the read registers differ, no
+step takes the word; and facts of the table step, the initialisation, the
+read-out and the slots that k-induction at depth 1 asked for, found the same
+way as for survivor 28 in a scratch copy.
+
+With a budget of 3,600 s the model checker ended undecided. In a scratch run
+on the same miter that solved each output on its own, it had proved 14 of the
+19 lemmas after 1,094 s and found none false; the claim, the two lemmas on
+differing words and read registers, and three lemmas on tiles and matches were
+still open when it stopped. An earlier version of the miter with no lemmas,
+whose copy shared the original's command write bit, found the difference at
+frame 278 in 21 s, in the table step, so the miter reaches the mutated write.
 
 Slice 28
 --------
@@ -235,6 +263,46 @@ puts it in slot 5 (see the third pass in the record of the slice mutant
 survivors). The case and its miter now name slot 5. The miter with slot 5
 ran once, for 120 s, and was undecided. None of the longer runs above was
 repeated with it.
+
+The proof
+~~~~~~~~~
+
+With the copy running from the original's registers, the claim says that the
+mutated expression gives the original's value in every state that the
+original lane reaches. To find the facts that this needs, we ran the same
+miter (slot 5) through k-induction at depth 1 in a scratch copy, read each
+counterexample to induction, and added the fact that it broke. The committed
+miter (commit bd8ef2a) now carries eight lemmas, each on a bit of its own:
+
+- an open filling slot 5 never counts below its install position, and when
+  its count equals a nonzero install position it is the append stage's match
+  (the argument's two facts);
+- a miss in flight has a valid append stage with no match, and the slot that
+  it installs into is one free slot;
+- the slots that the read-out holds are being read, and they differ;
+- the choices made a cycle ahead (free slot, read-out, victim, eviction slot)
+  hold one slot at most;
+- no early install is taken in the cycle of a miss install;
+- while the first reset holds, what the reset clears is clear.
+
+The earlier lemmas on the append stage (one-hot match, current count copy) and
+three more on tiles (the match holds the append stage's tile, no two filling
+slots hold one tile, a miss has no filling slot of its tile) are left out. In
+a scratch run that proved each output on its own, the model checker had not
+proved those six after 20 minutes, while the claim and the eight kept lemmas
+together proved in 138 s in another. ``make
+prove-lane-survivors MITER_BUDGET=900`` then proved the claim and all eight
+lemmas of survivor 28 in 50 s, and slice 100 in 24 s (``prove-lane-survivors:
+0 of 2 miters failed``).
+
+To see that this miter can still fail, a scratch copy of the case read bit 0
+of slot 5's install position as 1 instead of 0, which makes a slot whose count
+is one above an even install position look empty. The model checker was
+undecided on it after 900 s; bounded model checking of the same miter found
+the difference at frame 289 in 419 s, after the 16 reset cycles and the 256
+cycles of the table initialisation. A second scratch run in which every register of
+the miter but its start counter begins at any value, instead of zero, also
+proved survivor 28 (85 s).
 
 Slice 100
 ---------
@@ -307,16 +375,23 @@ reads, 2,950 descriptors, 2,126 pool states, 672 victims, 64 frame starts and
 Not checked
 -----------
 
-- Slice 24 and 28 have no proof. Their equivalence checks ended undecided
-  (exit 2), and so did each miter of survivor 28 that we ran; an undecided
-  result is no proof. The make target ``prove-survivors`` fails for this
-  reason. Slice 24 has no miter.
+- Slice 24 has no proof. Its equivalence check and its miter ended undecided
+  (exit 2); an undecided result is no proof. The make targets
+  ``prove-survivors`` and ``prove-lane-survivors`` fail for this reason.
+- The miter of slice 24 rests on the tracked-address argument above, which is
+  reasoned here and not proved by a tool.
 - The proof of split 2 covers functional words only. That a BIST read sees
   only BIST words rests on the mbist run's check of the March order, and that
   the registers between the buffer and the slice input copy the word rests on
   our reading of the RTL.
 - The miters start both copies and all registers at zero and hold the reset
-  for 16 cycles. They cover one power-up state, not every one.
+  for 16 cycles. They cover one power-up state, not every one. The reader's
+  optimisation runs before the zero start is set, so a register with a
+  constant input and no reset may start at that constant instead (the copy's
+  command write bit in lane 1). Survivor 28 was also proved with every
+  register but the start counter starting at any value; slice 100's miter then
+  shows a difference in its first cycle, where its copy's own slot 15 starts
+  apart from the original's, and was not run so further.
 - The miters take the kit's clock gate as an enable of the registers behind
   it, with its test enable held low. That reading of the gate is not proved
   here, and a gate whose test enable is not tied low stops the run.
