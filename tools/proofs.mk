@@ -6,7 +6,7 @@ PROOF_DIR := $(BUILD)/proofs
 
 .PHONY: prove-survivors prove-survivors-case
 
-# The lane survivors that stay undecided here are proved on miters by the open model checker, which runs too.
+# The lane survivors that stay undecided here are tried on miters by the open model checker, which runs too.
 prove-survivors:
 	@mkdir -p $(PROOF_DIR); [ -n "$(strip $(PROOF_CASES))" ] || { echo "prove-survivors: no cases are listed"; exit 1; }; failed=0; \
 	$(MAKE) --no-print-directory prove-lane-survivors || failed=$$((failed + 1)); \
