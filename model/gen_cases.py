@@ -311,7 +311,7 @@ def case_idleframe():
     last = mesh_stream(70, 2, 0x130000, rng)
     base = 0x0D20_0000
     config0 = model.Config(4, 0x0D00_0000, 0x0D10_0000, base, 0)
-    config0.pool_limit = base + model.BLOCK_BYTES * (blocks_needed(config0, first) + HELD_BLOCKS)
+    config0.pool_limit = model.pool_first(config0) + model.BLOCK_BYTES * (blocks_needed(config0, first) + HELD_BLOCKS)
     config1 = model.Config(4, 0x0D00_0000, 0x0D10_0000, base, config0.pool_limit)
     config2 = model.Config(4, 0x0D00_0000, 0x0D10_0000, base, config0.pool_limit)
     return [(config0, first, 0), (config1, quiet, 0), (config2, last, 0)]
@@ -358,9 +358,9 @@ def case_twoframe():
     third = mesh_stream(100, 2, 0x0A0000, rng)
     base = 0x0800_0000
     config0 = model.Config(4, 0x0700_0000, 0x0710_0000, base, 0)
-    config0.pool_limit = base + model.BLOCK_BYTES * (blocks_needed(config0, first) + HELD_BLOCKS)
+    config0.pool_limit = model.pool_first(config0) + model.BLOCK_BYTES * (blocks_needed(config0, first) + HELD_BLOCKS)
     config1 = model.Config(4, 0x0700_0000, 0x0710_0000, base, 0)
-    config1.pool_limit = base + model.BLOCK_BYTES * (blocks_needed(config1, second) + HELD_BLOCKS)
+    config1.pool_limit = model.pool_first(config1) + model.BLOCK_BYTES * (blocks_needed(config1, second) + HELD_BLOCKS)
     assert config1.pool_limit > config0.pool_limit
     config2 = model.Config(4, 0x0700_0000, 0x0710_0000, config1.pool_limit, config1.pool_limit + 0x10_0000)
     return [(config0, first, 0), (config1, second, 0), (config2, third, 0)]
@@ -383,7 +383,7 @@ def case_exactpool():
     patches = mesh_stream(50, 3, 0x140000, rng)
     base = 0x0E20_0000
     config = model.Config(4, 0x0E00_0000, 0x0E10_0000, base, 0)
-    config.pool_limit = base + model.BLOCK_BYTES * blocks_needed(config, patches)
+    config.pool_limit = model.pool_first(config) + model.BLOCK_BYTES * blocks_needed(config, patches)
     return [(config, patches, FLAG_MARGIN)]
 
 
@@ -501,6 +501,54 @@ def case_edges():
 EDGE_PATCHES = 120
 FLAT_PATCHES = 48
 
+
+def case_poolzero():
+    """One-tile patches on the first tile of every lane, with the pool at address 0."""
+    rng = random.Random(1616)
+    patches = []
+    for _ in range(24):
+        for slice_number in range(model.SLICES):
+            for lane in range(model.LANES):
+                tx = 2 * (lane % 4) + slice_number % 2
+                ty = 2 * (lane // 4) + slice_number // 2
+                x0 = model.TILE * tx + rng.uniform(4, 12)
+                y0 = model.TILE * ty + rng.uniform(4, 12)
+                patch = random_net(rng, x0, y0, rng.uniform(2, 14), 0x1A0000 + len(patches))
+                items = model.subdivide(patch, 4).descriptors
+                assert len(items) == 1 and model.hit_tiles(items[0].bound) == [(tx, ty)]
+                assert model.tile_home(tx, ty) == (slice_number, lane, 0)
+                patches.append(patch)
+    config = model.Config(split_tiles=4, list_base=0x0100_0000, tail_base=0x0200_0000,
+                          pool_base=0x0000_0000, pool_limit=0x0000_6400)
+    return [(config, patches, 0)]
+
+
+def case_shuffled(seed=1717, columns=24, rounds=95):
+    """Flat 1 x 4 tile rows on two even tile rows, every position once a round in a new order."""
+    rng = random.Random(seed)
+    first_row = 10
+    positions = [(column, row) for row in (first_row, first_row + 1) for column in range(columns)]
+    lane_tiles = {}
+    patches = []
+    for _ in range(rounds):
+        rng.shuffle(positions)
+        for column, row in positions:
+            patch = grid_patch(128 * column + 8, 64 * row + 8, 112, 16, 0x1B0000 + len(patches))
+            items = model.subdivide(patch, 4).descriptors
+            tiles = model.hit_tiles(items[0].bound)
+            assert len(items) == 1 and tiles == [(4 * column + k, 2 * row) for k in range(4)]
+            homes = [model.tile_home(tx, ty) for tx, ty in tiles]
+            assert sorted(home[0] for home in homes) == [0, 0, 1, 1]
+            for slice_number, lane, local in homes:
+                lane_tiles.setdefault((slice_number, lane), set()).add(local)
+            patches.append(patch)
+    assert len(lane_tiles) == 2 * model.LANES
+    assert all(len(tiles) == columns // 2 for tiles in lane_tiles.values())
+    config = model.Config(split_tiles=4, list_base=0x1400_0000, tail_base=0x1410_0000,
+                          pool_base=0x1420_0000, pool_limit=0x1440_0000)
+    return [(config, patches, 0)]
+
+
 CASES = {
     "workload": case_workload,
     "small": case_small,
@@ -520,6 +568,8 @@ CASES = {
     "tworow": case_tworow,
     "mixdeep": case_mixdeep,
     "edges": case_edges,
+    "poolzero": case_poolzero,
+    "shuffled": case_shuffled,
 }
 
 
@@ -534,7 +584,7 @@ def write_words(path, values, digits):
 
 def check_pool(name, number, frame, flags):
     blocks = frame.summary()["blocks"]
-    pool = (frame.config.pool_limit - frame.config.pool_base) // model.BLOCK_BYTES
+    pool = model.pool_blocks(frame.config)
     if flags & FLAG_EXHAUSTED:
         if blocks <= pool:
             sys.exit(f"{name} frame {number}: pool of {pool} blocks is not exhausted by {blocks}")

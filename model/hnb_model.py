@@ -335,6 +335,19 @@ class Config:
     pool_limit: int = 0
 
 
+def pool_first(config):
+    """First block that the allocator grants.
+
+    A link of zero ends a list, so a pool that starts at address 0 starts one
+    block higher and holds one block fewer.
+    """
+    return config.pool_base if config.pool_base else BLOCK_BYTES
+
+
+def pool_blocks(config):
+    return max(0, (config.pool_limit - pool_first(config)) // BLOCK_BYTES)
+
+
 @dataclass
 class Frame:
     config: Config

@@ -227,5 +227,25 @@ class Encoding(unittest.TestCase):
         self.assertEqual(model.expected_tail(0x1000, 2, 16), 0)
 
 
+class Pool(unittest.TestCase):
+
+    def test_pool_at_zero_starts_at_the_next_block(self):
+        config = model.Config(pool_base=0, pool_limit=0x6400)
+        self.assertEqual(model.pool_first(config), 0x40)
+        self.assertEqual(model.pool_blocks(config), 399)
+
+    def test_pool_elsewhere_starts_at_its_base(self):
+        config = model.Config(pool_base=0x40, pool_limit=0x6400)
+        self.assertEqual(model.pool_first(config), 0x40)
+        self.assertEqual(model.pool_blocks(config), 399)
+        self.assertEqual(model.pool_blocks(model.Config(pool_base=0x1000, pool_limit=0x2000)), 64)
+
+    def test_empty_pools(self):
+        self.assertEqual(model.pool_blocks(model.Config(pool_base=0, pool_limit=0)), 0)
+        self.assertEqual(model.pool_blocks(model.Config(pool_base=0, pool_limit=0x40)), 0)
+        self.assertEqual(model.pool_blocks(model.Config(pool_base=0x80, pool_limit=0x80)), 0)
+        self.assertEqual(model.pool_blocks(model.Config(pool_base=0x80, pool_limit=0x40)), 0)
+
+
 if __name__ == "__main__":
     unittest.main()

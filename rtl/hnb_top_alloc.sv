@@ -44,6 +44,7 @@ module hnb_top_alloc
   logic [BLOCK_ADDR_W-1:0] next_block;
   logic [BLOCK_ADDR_W-1:0] last_block;
   logic                    exhausted;
+  logic [BLOCK_ADDR_W-1:0] first_block;
 
   // CREDITS
   for (genvar s = 0; s < SLICES; s++) begin : g_credit
@@ -103,6 +104,10 @@ module hnb_top_alloc
   );
 
   // BUMP POINTER
+  // A link of zero ends a list, so the block at address 0 is never granted: a pool that starts
+  // there starts at the next block.
+  assign first_block = (pool_base == '0) ? BLOCK_ADDR_W'(1) : pool_base;
+
   // The pool is exhausted when the pointer has passed the last block, which is
   // kept as limit - 1 so that each grant needs only an equality test.
   hnb_top_creg #(.WIDTH(BLOCK_ADDR_W + 1), .RESET({{BLOCK_ADDR_W{1'b0}}, 1'b1})) u_pointer (
@@ -110,7 +115,7 @@ module hnb_top_alloc
     .rst_n  (rst_n),
     .scan_en(scan_en),
     .load   (frame_start | (grant & ~exhausted)),
-    .d      (frame_start ? {pool_base, pool_base >= pool_limit}
+    .d      (frame_start ? {first_block, first_block >= pool_limit}
                          : {next_block + 1'b1, next_block == last_block}),
     .q      ({next_block, exhausted})
   );

@@ -73,7 +73,6 @@ module hnb_top_axi_master
   logic [BEAT_ADDR_W-1:0] aw_addr;
   logic                   aw_two;
   logic [5:0]             outstanding;
-  logic                   aw_fire;
   logic                   b_fire;
 
   logic [3:0]             order [ORDER_DEPTH];   // slice, two beats, marker
@@ -84,11 +83,9 @@ module hnb_top_axi_master
   logic                   order_two;
   logic                   order_eof;
   logic                   second_beat;
-  logic [ORDER_COUNT_W-1:0] aw_ahead;             // addresses accepted, data not started
   logic                   w_in_ready;
   logic                   w_move;
   logic                   w_last;
-  logic                   w_first;
   logic [SLICES-1:0]      drained;
 
   // ROUND-ROBIN BURST ARBITER
@@ -182,9 +179,9 @@ module hnb_top_axi_master
   assign {order_slice, order_two, order_eof} = order[order_read];
 
   // DATA CHANNEL
-  // A burst's first beat waits until its address has been accepted.
-  assign w_first = ~second_beat & ~order_eof;
-  assign w_move = (order_count != '0) & w_in_ready & (~w_first | (aw_ahead != '0));
+  // Beats follow the bursts' order on the address channel and wait for neither AWREADY nor the
+  // address handshake, so a burst's data may lead its address.
+  assign w_move = (order_count != '0) & w_in_ready;
   assign w_last = order_eof | (second_beat == order_two);
 
   always_comb begin
@@ -210,7 +207,6 @@ module hnb_top_axi_master
       order_read <= '0;
       order_count <= '0;
       second_beat <= 1'b0;
-      aw_ahead <= '0;
     end else begin
       if (commit_any)
         order_write <= order_write + 1'b1;
@@ -219,7 +215,6 @@ module hnb_top_axi_master
       order_count <= order_count + ORDER_COUNT_W'(commit_any) - ORDER_COUNT_W'(w_move & w_last);
       if (w_move)
         second_beat <= ~w_last;
-      aw_ahead <= aw_ahead + ORDER_COUNT_W'(aw_fire) - ORDER_COUNT_W'(w_move & w_first);
     end
   end
 
@@ -227,13 +222,11 @@ module hnb_top_axi_master
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       axi_bready <= 1'b0;
-      aw_fire <= 1'b0;
       b_fire <= 1'b0;
       axi_error <= 1'b0;
       outstanding <= '0;
     end else begin
       axi_bready <= 1'b1;
-      aw_fire <= axi_awvalid & axi_awready;
       b_fire <= axi_bvalid & axi_bready;
       axi_error <= axi_bvalid & axi_bready & (axi_bresp != 2'b00);
       outstanding <= outstanding + {5'd0, commit_burst} - {5'd0, b_fire};
@@ -259,8 +252,6 @@ module hnb_top_axi_master
     else $error("more than 32 bursts outstanding");
   a_order_fifo: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) order_count <= ORDER_COUNT_W'(ORDER_DEPTH))
     else $error("burst order queue overflow");
-  a_address_ahead: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) aw_ahead <= order_count)
-    else $error("more addresses accepted ahead of their data than bursts in the order queue");
   a_no_stray_response: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) b_fire |-> (outstanding != 6'd0))
     else $error("write response without an outstanding burst");
 

@@ -72,6 +72,10 @@ module hnb_top_lite (
   logic        answer;
   logic [1:0]  resp;
   logic        take_addr;
+  logic        write_open;
+  logic        write_both;
+  logic        write_cut;
+  logic        cut_answer;
 
   // The core side answers one cycle of core_clk after it samples a change, and
   // core_held, ack and ack_rdata stay steady for at least two core cycles, so
@@ -81,6 +85,13 @@ module hnb_top_lite (
   assign w_fire = lite_wvalid & lite_wready;
   assign ar_fire = lite_arvalid & lite_arready;
   assign answer = (state == WAIT) & (ack | core_held);
+
+  // A write is open from its first handshake. If the core logic is held in reset at any edge
+  // while it is open, the write is answered with SLVERR and never reaches the register file, so
+  // that nothing written before a core reset acts after it.
+  assign write_open = (state == WRITE) & (have_addr | have_data | aw_fire | w_fire);
+  assign write_both = (have_addr | aw_fire) & (have_data | w_fire);
+  assign cut_answer = (state == WRITE) & write_both & (write_cut | core_held);
 
   // The pin resets this slave directly, so it accepts nothing at an edge where
   // lite_rst_n is sampled low.
@@ -92,6 +103,7 @@ module hnb_top_lite (
       lite_arready <= 1'b0;
       have_addr <= 1'b0;
       have_data <= 1'b0;
+      write_cut <= 1'b0;
       request <= 1'b0;
       request_write <= 1'b0;
       lite_bvalid <= 1'b0;
@@ -101,6 +113,7 @@ module hnb_top_lite (
         IDLE: begin
           have_addr <= 1'b0;
           have_data <= 1'b0;
+          write_cut <= 1'b0;
           if (!core_held && !ack) begin
             if (lite_awvalid || lite_wvalid) begin
               state <= WRITE;
@@ -119,7 +132,13 @@ module hnb_top_lite (
             have_data <= 1'b1;
           lite_awready <= ~have_addr & ~aw_fire & ~core_held;
           lite_wready <= ~have_data & ~w_fire;
-          if ((have_addr || aw_fire) && (have_data || w_fire)) begin
+          if (write_open && core_held)
+            write_cut <= 1'b1;
+          if (cut_answer) begin
+            state <= RESPOND;
+            request_write <= 1'b1;
+            lite_bvalid <= 1'b1;
+          end else if (write_both) begin
             state <= WAIT;
             request <= 1'b1;
             request_write <= 1'b1;
@@ -172,15 +191,15 @@ module hnb_top_lite (
   );
 
   // RESPONSE
-  // A transfer that is still waiting when the core side goes into reset is
-  // answered with SLVERR and zero data.
+  // A transfer that is still waiting when the core side goes into reset, and a write cut by a
+  // core reset while it was open, are answered with SLVERR and zero data.
   assign resp = (ack && !core_held && !ack_error) ? OKAY : SLVERR;
 
   hnb_top_dreg #(.WIDTH(34)) u_response (
     .clk    (lite_clk),
     .scan_en(scan_en),
-    .load   (answer),
-    .d      ({resp, (ack && !core_held) ? ack_rdata : 32'd0}),
+    .load   (answer | cut_answer),
+    .d      (cut_answer ? {SLVERR, 32'd0} : {resp, (ack && !core_held) ? ack_rdata : 32'd0}),
     .q      ({lite_rresp, lite_rdata})
   );
 

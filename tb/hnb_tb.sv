@@ -60,7 +60,7 @@ module hnb_tb;
   logic stat_mbist_fail;
 
   // RUN STATE
-  typedef enum int {ACT_NONE, ACT_ENTRIES, ACT_DESCRIPTORS, ACT_SPLITS, ACT_PROBES, ACT_LITE_RESET} action_t;
+  typedef enum int {ACT_NONE, ACT_ENTRIES, ACT_DESCRIPTORS, ACT_SPLITS, ACT_APPENDS, ACT_PROBES, ACT_LITE_RESET} action_t;
 
   string test_name = "";
   string cases_folder = "tests/cases";
@@ -83,6 +83,8 @@ module hnb_tb;
   logic [6:0] sticky = '0;                       // error bits that STATUS should hold
   bit measure_ok = 1'b0;
   real measured_rate = 0.0;
+  int window_from = 0;                           // ACT_APPENDS window, in accepted patches
+  int window_to = 0;
   bit busy_probes_done = 1'b0;
   int run_frames = 0;                            // frames finished in this run
   logic [31:0] start_ctrl = FRAME_START;         // CTRL value that starts the next frame
@@ -527,7 +529,7 @@ module hnb_tb;
     int closed;
     longint pool_blocks;
 
-    pool_blocks = (pool_limit - pool_base) / 64;
+    pool_blocks = pool_size(pool_base, pool_limit);
     if (case_exhaust)
       sticky[S_POOL_EXHAUSTED] = 1'b1;
     if (error_responses > 0)
@@ -853,6 +855,42 @@ module hnb_tb;
     $display("window: edges %0d to %0d, counter %h from %0d to %0d", edge0, u_lite.accept_edge, addr, value0, value);
   endtask
 
+  // APPENDS per 1,000 cycles from the acceptance of patch window_from to that of patch window_to, polled over
+  // AXI4-Lite and timed by each read's address handshake.
+  task automatic measure_appends();
+    logic [31:0] value0;
+    logic [31:0] value;
+    longint edge0;
+    checks++;
+    if (window_to > case_patch_count || window_from >= window_to) begin
+      fail($sformatf("the APPENDS window from patch %0d to %0d does not fit the case's %0d patches", window_from,
+                     window_to, case_patch_count));
+      return;
+    end
+    while (patches_accepted < window_from && frame_running())
+      @(posedge core_clk);
+    reg_read(R_APPENDS, value0);
+    edge0 = u_lite.accept_edge;
+`ifdef HNB_BENCH_PROBES
+    open_window();
+`endif
+    while (patches_accepted < window_to && frame_running())
+      @(posedge core_clk);
+    reg_read(R_APPENDS, value);
+`ifdef HNB_BENCH_PROBES
+    close_window();
+`endif
+    checks++;
+    if (u_lite.accept_edge - edge0 < 200 || !frame_running()) begin
+      fail($sformatf("the APPENDS window is %0d cycles, too short to measure", u_lite.accept_edge - edge0));
+      return;
+    end
+    measured_rate = real'(value - value0) * 1000.0 / real'(u_lite.accept_edge - edge0);
+    measure_ok = 1'b1;
+    $display("window: patches %0d to %0d, edges %0d to %0d, APPENDS from %0d to %0d", window_from, window_to, edge0,
+             u_lite.accept_edge, value0, value);
+  endtask
+
   // Lite reset alone in the middle of a frame: a read in flight is dropped, and a read offered at the first lite edge
   // that samples lite_rst_n high is accepted at the next one and answered with the register unchanged.
   task automatic lite_reset_in_frame();
@@ -893,6 +931,7 @@ module hnb_tb;
         ACT_ENTRIES: measure_entries();
         ACT_DESCRIPTORS: measure_counter(R_DESCRIPTORS, case_summary[1]);
         ACT_SPLITS: measure_counter(R_SPLITS, case_summary[3]);
+        ACT_APPENDS: measure_appends();
         ACT_PROBES: probe_busy_frame();
         ACT_LITE_RESET: lite_reset_in_frame();
         default: ;
@@ -1651,6 +1690,315 @@ module hnb_tb;
     test_done = 1'b1;
   endtask
 
+  // AWREADY AFTER WVALID
+  // Ten patches of a few pixels, each bound covering at most SPLIT_TILES tiles, so that every patch gives one
+  // descriptor at depth 0 with path 0 and its entries follow from the bound and the tile test alone.
+  function automatic bit spans_meet(longint low, longint high, longint bound_low, longint bound_high);
+    return low <= bound_high && bound_low <= high;
+  endfunction
+
+  task automatic small_patch_case(output bit ok);
+    longint raw_x;
+    longint raw_y;
+    longint low [4];                             // x, y, x + y and x - y in 16.8
+    longint high [4];
+    longint bound_low [4];
+    longint bound_high [4];
+    longint tx0;
+    longint tx1;
+    longint ty0;
+    longint ty1;
+    longint tiles;
+    longint x;
+    longint y;
+    longint point [4];
+    logic [671:0] word;
+    int hit_tile [$];
+    logic [63:0] hit_entry [$];
+    int count;
+    int appends;
+    int blocks;
+    logic [31:0] tail_word;
+
+    ok = 1'b1;
+    case_name = "ten small patches";
+    foreach (case_config[k])
+      case_config[k] = '0;
+    case_config[0] = 32'd4;
+    case_config[1] = 32'h0000_0000;
+    case_config[2] = 32'h0010_0000;
+    case_config[3] = 32'h0020_0000;
+    case_config[4] = 32'h0040_0000;
+    case_config[5] = 32'd10;
+    case_patch_count = 10;
+    case_exhaust = 1'b0;
+    case_margin = 1'b0;
+    case_one_burst = 1'b0;
+
+    for (int p = 0; p < 10; p++) begin
+      word = '0;
+      foreach (low[k]) begin
+        low[k] = 64'sh7fff_ffff_ffff_ffff;
+        high[k] = -64'sh7fff_ffff_ffff_ffff;
+      end
+      for (int k = 0; k < 16; k++) begin
+        // control points in 16.4: a streak along x - y = 66 over a tile corner, one patch partly left of the
+        // screen, and the rest inside tile (5, 3)
+        if (p == 9) begin
+          raw_x = 188 * 16 + 176 * (k % 4 + 3 * (k / 4)) / 12;
+          raw_y = 122 * 16 + 176 * (k % 4 + 3 * (k / 4)) / 12;
+        end else if (p == 4) begin
+          raw_x = -2 * 16 + 16 * (k % 4);
+          raw_y = 500 * 16 + 16 * (k / 4);
+        end else begin
+          raw_x = (165 + 2 * p) * 16 + 12 * (k % 4);
+          raw_y = (100 + 3 * (p % 3)) * 16 + 12 * (k / 4) + 3 * (k % 4);
+        end
+        word[40*k +: 20] = 20'(raw_x);
+        word[40*k+20 +: 20] = 20'(raw_y);
+        x = raw_x * 16;
+        y = raw_y * 16;
+        point = '{x, y, x + y, x - y};
+        foreach (point[j]) begin
+          if (point[j] < low[j])
+            low[j] = point[j];
+          if (point[j] > high[j])
+            high[j] = point[j];
+        end
+      end
+      word[663:640] = 24'h5a_0000 + 24'(p * 257);
+      word[664] = p == 9;
+      case_patches[p] = word;
+
+      // octagon bound and clamped tile count
+      foreach (low[j]) begin
+        bound_low[j] = (low[j] >>> 8) - 1;
+        bound_high[j] = ((high[j] + 255) >>> 8) + 1;
+      end
+      tiles = 0;
+      if (!(bound_high[0] < 0 || bound_low[0] > 4095 || bound_high[1] < 0 || bound_low[1] > 2047)) begin
+        tx0 = (bound_low[0] < 0 ? 0 : bound_low[0]) >> 5;
+        tx1 = (bound_high[0] > 4095 ? 4095 : bound_high[0]) >> 5;
+        ty0 = (bound_low[1] < 0 ? 0 : bound_low[1]) >> 5;
+        ty1 = (bound_high[1] > 2047 ? 2047 : bound_high[1]) >> 5;
+        tiles = (tx1 - tx0 + 1) * (ty1 - ty0 + 1);
+      end
+      checks++;
+      if (tiles > c_split_tiles()) begin
+        fail($sformatf("small-patch case: patch %0d covers %0d tiles, more than SPLIT_TILES", p, tiles));
+        ok = 1'b0;
+        return;
+      end
+
+      // tile test
+      for (longint ty = ty0; tiles > 0 && ty <= ty1; ty++) begin
+        for (longint tx = tx0; tx <= tx1; tx++) begin
+          if (spans_meet(32 * tx, 32 * tx + 31, bound_low[0], bound_high[0])
+              && spans_meet(32 * ty, 32 * ty + 31, bound_low[1], bound_high[1])
+              && spans_meet(32 * (tx + ty), 32 * (tx + ty) + 62, bound_low[2], bound_high[2])
+              && spans_meet(32 * (tx - ty) - 31, 32 * (tx - ty) + 31, bound_low[3], bound_high[3])) begin
+            hit_tile.push_back(int'(128 * ty + tx));
+            hit_entry.push_back({40'd0, word[663:640]});
+          end
+        end
+      end
+    end
+
+    // lists, tile after tile, with their tail words
+    appends = 0;
+    blocks = 0;
+    for (int t = 0; t < TILES; t++) begin
+      count = 0;
+      foreach (hit_tile[k]) begin
+        if (hit_tile[k] == t) begin
+          case_entries[appends + count] = hit_entry[k];
+          count++;
+        end
+      end
+      case_index[t] = {20'(appends), 12'(count)};
+      tail_word = count < 8 ? c_list_base() + 64 * t + count : 32'(count % 8);
+      case_tail[t] = {tail_address(t) - tail_base, tail_word};
+      appends += count;
+      blocks += count / 8;
+    end
+    foreach (case_summary[k])
+      case_summary[k] = '0;
+    case_summary[0] = 10;
+    case_summary[1] = 10;
+    case_summary[2] = appends;
+    case_summary[3] = 0;
+    case_summary[4] = blocks;
+    $display("case %s: %0d patches, %0d entries, %0d blocks linked", case_name, case_patch_count, appends, blocks);
+  endtask
+
+  task automatic test_awready_after_wvalid();
+    bit ok;
+    small_patch_case(ok);
+    if (!ok)
+      return;
+
+    // bvalid is seen one edge after its response falls due, so delays of 1 to 11 put it 2 to 12 cycles after the
+    // last beat
+    axi_profile(100, 100, 1, 11);
+    aw_after_data = 1'b1;
+    run_frame(ACT_NONE, ok);
+    checks++;
+    if (ok && u_l2.early_beats == 0)
+      fail("no write beat came ahead of its address, so the frame shows nothing about the order of the channels");
+    $display("write beats accepted ahead of their address: %0d", u_l2.early_beats);
+    test_done = ok;
+  endtask
+
+  // AXI4-LITE WRITES CUT BY A CORE RESET
+  // A write of TAIL_BASE that is open across the reset is answered with SLVERR, and the register reads its reset
+  // value afterwards. n is the first edge that samples core_rst_n low and m the first that samples it high again.
+  typedef enum int {CUT_DATA_AFTER, CUT_DATA_OFFERED, CUT_DATA_FIRST, CUT_DATA_DURING} cut_t;
+
+  localparam logic [31:0] CUT_VALUE = 32'h1234_5600;
+
+  task automatic open_cut_write();
+    reg_write(R_TAIL_BASE, 32'h0abc_0000, OKAY, "TAIL_BASE before the reset");
+    @(posedge lite_clk);
+    u_lite.open_write(R_TAIL_BASE, CUT_VALUE);
+  endtask
+
+  logic [1:0] cut_resp;
+  bit cut_done;
+
+  task automatic wait_cut_write(input string what);
+    logic [31:0] data;
+    u_lite.finish_wait(cut_resp, data, cut_done);
+    out_of_reset();
+    $display("%s: m = n + %0d, AW at %s, W at %s, answered at %s with response %0d", what,
+             reset_high_edge - reset_low_edge, from_n(u_lite.accept_edge), from_n(u_lite.data_edge),
+             from_n(u_lite.response_edge), cut_resp);
+  endtask
+
+  task automatic check_cut_write(input string what, input bit planned);
+    checks += 2;
+    if (!planned)
+      fail($sformatf("%s: the handshakes did not fall at the planned edges", what));
+    if (!cut_done)
+      fail($sformatf("%s: the write was dropped", what));
+    else if (cut_resp != SLVERR)
+      fail($sformatf("%s: the write got response %0d, not SLVERR", what, cut_resp));
+    reg_expect(R_TAIL_BASE, 32'h0, 32'hffff_ffc0, {what, ": TAIL_BASE after the reset"});
+  endtask
+
+  // Address at n - 2, data 20 to 30 lite cycles later, after m + 4
+  task automatic cut_data_after(input int length, input int lag);
+    longint address_edge;
+    open_cut_write();
+    u_lite.offer_address();
+    wait (u_lite.address_done);
+    address_edge = u_lite.accept_edge;
+    wait_edge(address_edge + 1);
+    core_reset(length);
+    wait_edge(address_edge + 2 * lag - 2);
+    u_lite.offer_data();
+    wait_cut_write($sformatf("address first, data %0d lite cycles later", lag));
+    check_cut_write($sformatf("address first, data %0d lite cycles later", lag),
+                    u_lite.accept_edge == reset_low_edge - 2 && u_lite.data_edge > reset_high_edge + 4);
+  endtask
+
+  // Data offered inside the reset, address after m + 4. Data taken inside the reset opens the write there, so it is
+  // cut like the others, and data taken after m + 4 starts an ordinary write.
+  task automatic cut_data_offered(input int length);
+    string what;
+    longint start;
+    open_cut_write();
+    start = core_edge;
+    fork
+      core_reset(length);
+      begin
+        wait_edge(start + 8);
+        u_lite.offer_data();
+        wait (u_lite.data_done);
+        @(posedge lite_clk);
+        u_lite.offer_address();
+      end
+    join
+    what = "data offered inside the reset, address after it";
+    wait_cut_write(what);
+    if (u_lite.data_edge <= reset_high_edge + 4) begin
+      check_cut_write(what, u_lite.data_edge >= reset_low_edge + 5 && u_lite.accept_edge > reset_high_edge + 4);
+    end else begin
+      checks++;
+      if (!cut_done || cut_resp != OKAY)
+        fail($sformatf("%s: the write opened at %s, after the reset, got response %0d", what,
+                       from_n(u_lite.data_edge), cut_resp));
+      reg_expect(R_TAIL_BASE, CUT_VALUE, 32'hffff_ffc0, {what, ": TAIL_BASE written after the reset"});
+    end
+  endtask
+
+  // Data at n + 3, address offered inside the reset and taken after m + 4
+  task automatic cut_data_first(input int length);
+    longint start;
+    open_cut_write();
+    start = core_edge;
+    u_lite.offer_data();
+    fork
+      core_reset(length);
+      begin
+        wait_edge(start + 10);
+        u_lite.offer_address();
+      end
+    join
+    wait_cut_write("data at n + 3, address after the reset");
+    check_cut_write("data at n + 3, address after the reset",
+                    u_lite.data_edge == reset_low_edge + 3 && u_lite.accept_edge > reset_high_edge + 4);
+  endtask
+
+  // Address at n - 3, data taken inside the reset
+  task automatic cut_data_during(input int length, input int offset);
+    longint address_edge;
+    open_cut_write();
+    u_lite.offer_address();
+    wait (u_lite.address_done);
+    address_edge = u_lite.accept_edge;
+    wait_edge(address_edge + 2);
+    fork
+      core_reset(length);
+      begin
+        wait_edge(address_edge + 3 + offset - 2);
+        u_lite.offer_data();
+      end
+    join
+    wait_cut_write($sformatf("address at n - 3, data at n + %0d", offset));
+    check_cut_write($sformatf("address at n - 3, data at n + %0d", offset),
+                    u_lite.accept_edge == reset_low_edge - 3 && u_lite.data_edge == reset_low_edge + offset);
+  endtask
+
+  task automatic test_lite_cut(input cut_t variant);
+    case (variant)
+      CUT_DATA_AFTER: begin
+        cut_data_after(16, 20);
+        cut_data_after(18, 25);
+        cut_data_after(20, 30);
+      end
+      CUT_DATA_OFFERED: begin
+        cut_data_offered(18);
+        cut_data_offered(16);
+        cut_data_offered(20);
+      end
+      CUT_DATA_FIRST: begin
+        cut_data_first(18);
+        cut_data_first(16);
+        cut_data_first(20);
+      end
+      default: begin
+        cut_data_during(16, 13);
+        cut_data_during(16, 17);
+        cut_data_during(20, 17);
+      end
+    endcase
+
+    // the slave serves an ordinary write afterwards
+    reg_write(R_TAIL_BASE, 32'h0fed_c000, OKAY, "TAIL_BASE after the cut writes");
+    reg_expect(R_TAIL_BASE, 32'h0fed_c000, 32'hffff_ffc0, "TAIL_BASE after the cut writes");
+    test_done = 1'b1;
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1725,6 +2073,14 @@ module hnb_tb;
         action = ACT_ENTRIES;
         figure = "lowlocal_appends_per_kcycle";
       end
+      "poolzero": axi_profile(90, 90, 2, 12);
+      "shuffled": begin
+        axi_profile(100, 100, 2, 12);
+        action = ACT_APPENDS;
+        window_from = 800;
+        window_to = 3800;
+        figure = "shuffled_appends_per_kcycle";
+      end
       "twoframe": begin
         axi_profile(90, 90, 2, 10);
         action = ACT_PROBES;
@@ -1749,6 +2105,16 @@ module hnb_tb;
       "mbist_fault": begin
         frame_test = 1'b0;
         test_mbist_fault();
+      end
+      "awready_after_wvalid": begin
+        frame_test = 1'b0;
+        test_awready_after_wvalid();
+      end
+      "lite_cut_data_after", "lite_data_offered_in_reset", "lite_cut_data_first", "lite_cut_data_during": begin
+        frame_test = 1'b0;
+        test_lite_cut(test_name == "lite_cut_data_after" ? CUT_DATA_AFTER :
+                      test_name == "lite_data_offered_in_reset" ? CUT_DATA_OFFERED :
+                      test_name == "lite_cut_data_first" ? CUT_DATA_FIRST : CUT_DATA_DURING);
       end
       default: begin
         frame_test = 1'b0;

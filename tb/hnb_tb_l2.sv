@@ -30,13 +30,25 @@ module hnb_tb_l2
   } burst_t;
 
   typedef struct {
+    logic [255:0] data;
+    logic [31:0]  strobe;
+    logic         last;
+    longint       edge_number;
+  } beat_t;
+
+  typedef struct {
     longint     due;
     logic [1:0] id;
     logic [1:0] resp;
   } response_t;
 
   burst_t bursts [$];                            // addresses accepted, data still due
+  beat_t early [$];                              // beats accepted ahead of their burst's address
   response_t responses [$];
+  int stream_beat = 0;                           // position of the next beat in its burst, counted on the W channel
+  int address_wait = 0;                          // cycles that an address has waited for data with none offered
+  bit address_wait_told = 1'b0;
+  int early_beats = 0;                           // beats that came ahead of their address, over the run
   int outstanding = 0;
   int burst_count = 0;
   int stall_left = 0;
@@ -63,9 +75,11 @@ module hnb_tb_l2
     axi_bresp = 2'd0;
   end
 
+  // In the address-after-data mode awready follows the wvalid of the same cycle, which the block drives from a
+  // flop and which is therefore settled here.
   always @(posedge core_clk) begin
     #(drive_delay());
-    axi_awready = awready_next;
+    axi_awready = awready_next && (!aw_after_data || axi_wvalid || early.size() > 0);
     axi_wready = wready_next;
     axi_bvalid = bvalid_next;
     axi_bid = bid_next;
@@ -132,10 +146,16 @@ module hnb_tb_l2
     burst.done = 0;
     burst.id = axi_awid;
     bursts.push_back(burst);
+
+    // beats that came ahead of this address belong to it, in the order of the address channel
+    while (early.size() > 0 && bursts.size() > 0)
+      store_beat(early.pop_front());
   endtask
 
   // DATA CHANNEL
-  task automatic accept_data();
+  // Writes one beat into the oldest burst whose data is still due, and queues its response once both its address
+  // and its last beat are in.
+  task automatic store_beat(input beat_t beat);
     burst_t burst;
     logic [31:0] beat_addr;
     int unsigned key;
@@ -144,23 +164,20 @@ module hnb_tb_l2
     int entries;
     response_t response;
 
-    checks++;
-    if (bursts.size() == 0) begin
-      fail("AXI write beat accepted before its address");
-      return;
-    end
     burst = bursts[0];
     beat_addr = burst.addr + 32 * burst.done;
-    if (axi_wlast != (burst.done == burst.beats - 1))
-      fail($sformatf("AXI beat %0d of a %0d-beat burst at %h has wlast %0d", burst.done, burst.beats, burst.addr, axi_wlast));
+    checks++;
+    if (beat.last != (burst.done == burst.beats - 1))
+      fail($sformatf("AXI beat %0d of a %0d-beat burst at %h has wlast %0d (beat taken at edge %0d)", burst.done,
+                     burst.beats, burst.addr, beat.last, beat.edge_number));
 
     entries = 0;
     for (int e = 0; e < 4; e++) begin
-      group = axi_wstrb[8*e +: 8];
+      group = beat.strobe[8*e +: 8];
       if (group == 8'hff) begin
         key = (beat_addr >> 3) + e;
         block = beat_addr >> 6;
-        l2_data[key] = axi_wdata[64*e +: 64];
+        l2_data[key] = beat.data[64*e +: 64];
         l2_frame[key] = frame_number;
         if (!l2_block_frame.exists(block) || l2_block_frame[block] != frame_number) begin
           l2_block_frame[block] = frame_number;
@@ -169,15 +186,12 @@ module hnb_tb_l2
         l2_block_ids[block][burst.id] = 1'b1;
         entries++;
       end else if (group != 8'h00) begin
-        fail($sformatf("AXI beat at %h strobes part of entry %0d (wstrb %h)", beat_addr, e, axi_wstrb));
+        fail($sformatf("AXI beat at %h strobes part of entry %0d (wstrb %h)", beat_addr, e, beat.strobe));
       end
     end
     checks++;
     w_entries += entries;
-    w_beats++;
     w_beats_by_id[burst.id]++;
-    if (burst.beats == 2 && burst.done == 0)
-      first_beat_edge = core_edge;
 
     burst.done++;
     if (burst.done == burst.beats) begin
@@ -198,6 +212,37 @@ module hnb_tb_l2
     end
   endtask
 
+  // A burst counts as outstanding from its address or its first beat, whichever comes first.
+  task automatic early_bursts_check();
+    int waiting;
+    waiting = 0;
+    foreach (early[k])
+      if (early[k].last || k == early.size() - 1)
+        waiting++;
+    checks++;
+    if (outstanding + waiting > 32)
+      fail($sformatf("%0d AXI bursts outstanding, %0d of them with data and no address yet", outstanding + waiting, waiting));
+  endtask
+
+  task automatic accept_data();
+    beat_t beat;
+    beat.data = axi_wdata;
+    beat.strobe = axi_wstrb;
+    beat.last = axi_wlast;
+    beat.edge_number = core_edge;
+    w_beats++;
+    if (stream_beat == 0 && !axi_wlast)
+      first_beat_edge = core_edge;
+    stream_beat = axi_wlast ? 0 : stream_beat + 1;
+    if (bursts.size() > 0)
+      store_beat(beat);
+    else begin
+      early.push_back(beat);
+      early_beats++;
+      early_bursts_check();
+    end
+  endtask
+
   // SLAVE
   always @(posedge sample_clk) begin
     logic stalled;
@@ -205,8 +250,11 @@ module hnb_tb_l2
     if (!core_rst_n) begin
       // L2 shares the block's reset, so it drops every burst in progress
       bursts.delete();
+      early.delete();
       responses.delete();
       outstanding = 0;
+      stream_beat = 0;
+      address_wait = 0;
       aw_held = 1'b0;
       w_held = 1'b0;
       awready_next = 1'b0;
@@ -232,10 +280,27 @@ module hnb_tb_l2
       w_held = axi_wvalid && !axi_wready;
       w_held_value = {axi_wdata, axi_wstrb, axi_wlast};
 
-      if (axi_awvalid && axi_awready)
-        accept_address();
       if (axi_wvalid && axi_wready)
         accept_data();
+      if (axi_awvalid && axi_awready)
+        accept_address();
+
+      // data left over once the frame is closed has no address to go to
+      if (!frame_open && early.size() > 0 && core_checks_on(core_edge) && !core_reset_pending(core_edge)) begin
+        fail($sformatf("%0d AXI write beats were accepted that no burst address claimed", early.size()));
+        early.delete();
+      end
+
+      // A master that holds its address until awready before it offers data never gets awready in this mode.
+      if (aw_after_data && axi_awvalid && !axi_awready && !axi_wvalid && early.size() == 0)
+        address_wait++;
+      else
+        address_wait = 0;
+      if (address_wait == 1000 && !address_wait_told) begin
+        fail($sformatf("axi_awvalid has waited 1,000 cycles at %h with axi_wvalid low, and this L2 takes no address before its data",
+                       axi_awaddr));
+        address_wait_told = 1'b1;
+      end
 
       // write responses in order
       if (!axi_bvalid || axi_bready) begin

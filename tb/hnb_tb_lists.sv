@@ -102,6 +102,7 @@ module hnb_tb_lists
 
   // Walks every tile's list in L2 and checks it against the case. blocks is the BLOCKS counter.
   task automatic check_frame(input logic [31:0] blocks, output longint kept, output int closed_tiles);
+    logic [31:0] grant_first;
     logic [31:0] grant_end;
     logic [31:0] tail_addr;
     logic [63:0] tail_entry;
@@ -125,10 +126,11 @@ module hnb_tb_lists
     kept = 0;
     closed_tiles = 0;
     used = 0;
-    grant_end = pool_base + 64 * blocks;
+    grant_first = pool_first(pool_base);
+    grant_end = grant_first + 64 * blocks;
     checks++;
-    if (longint'(pool_base) + 64 * longint'(blocks) > longint'(pool_limit))
-      fail($sformatf("BLOCKS is %0d, more than the pool holds", blocks));
+    if (longint'(blocks) > pool_size(pool_base, pool_limit))
+      fail($sformatf("BLOCKS is %0d, more than the pool's %0d blocks", blocks, pool_size(pool_base, pool_limit)));
 
     for (int tile = 0; tile < TILES; tile++) begin
       slice = tile_slice(tile);
@@ -180,14 +182,16 @@ module hnb_tb_lists
           if (k < 7 && (entry & LINK_MASK) != 0)
             fail($sformatf("tile %0d: entry %0d of block %h has link bits set", tile, k, block));
         end
+        // A zero link ends the list here, whatever the tail word says, and the entries after it are lost.
         link = {entry[63:38], 6'd0};
         checks += 2;
         if (link == 0) begin
-          fail($sformatf("tile %0d: block %h has no link but is not the tile's tail block %h", tile, block, tail_block));
+          fail($sformatf("tile %0d: full block %h links to nothing, so the list ends after %0d of the model's %0d entries, but the tail word points on to block %h",
+                         tile, block, got.size(), case_index[tile][11:0], tail_block));
           break;
         end
-        if (link < pool_base || link >= grant_end) begin
-          fail($sformatf("tile %0d: link %h is outside the blocks granted in this frame [%h, %h)", tile, link, pool_base, grant_end));
+        if (link < grant_first || link >= grant_end) begin
+          fail($sformatf("tile %0d: link %h is outside the blocks granted in this frame [%h, %h)", tile, link, grant_first, grant_end));
           break;
         end
         pool_key = link >> 6;

@@ -37,12 +37,13 @@ module hnb_tb_lite
   int age = 0;
   bit address_done = 1'b0;
   bit data_done = 1'b0;
-  bit data_in_core_reset = 1'b0;
   bit finished = 1'b0;
   bit dropped = 1'b0;
   logic [1:0] result_resp = '0;
   logic [31:0] result_data = '0;
   longint accept_edge = -1;                      // core edge of the AW or AR handshake
+  longint data_edge = -1;                        // core edge of the W handshake
+  longint first_edge = -1;                       // core edge of the first handshake of the transfer
   longint offer_edge = -1;                       // first core edge that samples the valid
   longint response_edge = -1;
   bit low_before = 1'b0;
@@ -100,12 +101,13 @@ module hnb_tb_lite
     age = 0;
     address_done = 1'b0;
     data_done = !write_request;
-    data_in_core_reset = 1'b0;
     finished = 1'b0;
     dropped = 1'b0;
     result_resp = 2'b11;
     result_data = '0;
     accept_edge = -1;
+    data_edge = -1;
+    first_edge = -1;
     offer_edge = -1;
     response_edge = -1;
     if (write_request) begin
@@ -119,6 +121,22 @@ module hnb_tb_lite
       arvalid_next = 1'b1;
       araddr_next = addr;
     end
+  endtask
+
+  // A write whose channels the caller offers one at a time, at edges of its choosing.
+  task automatic open_write(input logic [11:0] addr, input logic [31:0] data);
+    start(1'b1, addr, data);
+    awvalid_next = 1'b0;
+    wvalid_next = 1'b0;
+    lag_left = 0;
+  endtask
+
+  task automatic offer_address();
+    awvalid_next = !address_done;
+  endtask
+
+  task automatic offer_data();
+    wvalid_next = !data_done;
   endtask
 
   task automatic finish_wait(output logic [1:0] resp, output logic [31:0] data, output bit done);
@@ -259,7 +277,7 @@ module hnb_tb_lite
         address_before = address_done;
         data_before = data_done;
         age++;
-        if (offer_edge < 0 && (lite_awvalid || lite_arvalid))
+        if (offer_edge < 0 && (lite_awvalid || lite_wvalid || lite_arvalid))
           offer_edge = core_edge;
         if (is_write) begin
           // the channel held back by data_lag is offered once its lag has passed
@@ -277,18 +295,23 @@ module hnb_tb_lite
           end
           if (lite_wvalid && lite_wready && !data_done) begin
             data_done = 1'b1;
-            data_in_core_reset = core_in_reset(core_edge);
+            data_edge = core_edge;
             wvalid_next = 1'b0;
           end
+          if (first_edge < 0 && (address_done || data_done))
+            first_edge = core_edge;
+
+          // A write that is open at any edge from n + 5 to m + 4 gets SLVERR, whichever channel came first.
           if (lite_bvalid && lite_bready && address_before && data_before) begin
             result_resp = lite_bresp;
             response_edge = core_edge;
             finished = 1'b1;
-            if (core_in_reset(core_edge) || data_in_core_reset) begin
+            if (core_edge >= reset_low_edge + 5 && first_edge <= reset_high_edge + 4) begin
               lite_slverr_under_reset++;
               checks++;
               if (lite_bresp != SLVERR)
-                fail("a write answered while the core was in reset did not get SLVERR");
+                fail($sformatf("a write open from edge %0d to %0d, across the core reset sampled from %0d to %0d, got response %0d",
+                               first_edge, core_edge, reset_low_edge, reset_high_edge - 1, lite_bresp));
             end
           end
         end else begin

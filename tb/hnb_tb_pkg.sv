@@ -118,6 +118,7 @@ package hnb_tb_pkg;
   int b_delay_max = 2;
   int b_error_every = 0;                         // every Nth burst answered with SLVERR, 0 for none
   int b_error_count = 0;                         // the next bursts answered with SLVERR
+  bit aw_after_data = 1'b0;                      // awready only with wvalid high or data held ahead of its address
 
   // PATCH SOURCE
   bit patch_run = 1'b0;
@@ -193,6 +194,18 @@ package hnb_tb_pkg;
 
   function automatic logic [31:0] c_pool_limit();
     return {case_config[4][31:6], 6'd0};
+  endfunction
+
+  // A link of zero ends a list, so the block at address 0 is never granted, and a pool that starts there starts at
+  // the next block.
+  function automatic logic [31:0] pool_first(logic [31:0] base);
+    return base == '0 ? 32'h40 : base;
+  endfunction
+
+  function automatic longint pool_size(logic [31:0] base, logic [31:0] limit);
+    longint blocks;
+    blocks = (longint'(limit) - longint'(pool_first(base))) / 64;
+    return blocks < 0 ? 0 : blocks;
   endfunction
 
   function automatic bit ranges_meet(longint a0, longint a1, longint b0, longint b1);
@@ -303,11 +316,11 @@ package hnb_tb_pkg;
       fail($sformatf("case %s: list, tail and pool regions overlap or are out of range", folder));
       ok = 1'b0;
     end
-    if (!case_exhaust && (c_pool_limit() - c_pool_base()) / 64 < case_summary[4]) begin
+    if (!case_exhaust && pool_size(c_pool_base(), c_pool_limit()) < case_summary[4]) begin
       fail($sformatf("case %s: the pool is smaller than the blocks used, but the case does not expect exhaustion", folder));
       ok = 1'b0;
     end
-    if (!case_exhaust && !case_margin && (c_pool_limit() - c_pool_base()) / 64 < case_summary[4] + 96) begin
+    if (!case_exhaust && !case_margin && pool_size(c_pool_base(), c_pool_limit()) < case_summary[4] + 96) begin
       fail($sformatf("case %s: the pool has fewer than 96 blocks to spare, but the case does not say so", folder));
       ok = 1'b0;
     end
@@ -317,7 +330,7 @@ package hnb_tb_pkg;
     else if (case_margin)
       note = ", closing is free";
     $display("case %s: %0d patches, %0d entries, %0d blocks, pool of %0d blocks%s", folder, case_patch_count, sum_counts,
-             sum_blocks, (c_pool_limit() - c_pool_base()) / 64, note);
+             sum_blocks, pool_size(c_pool_base(), c_pool_limit()), note);
   endtask
 
   // TILE ARITHMETIC
