@@ -10,9 +10,6 @@ foreach {check delay} {setup max hold min} {
   set ends {}
   foreach scene [sta::scenes] {
     set name [$scene name]
-    if {$name eq "enable_free_slow"} {
-      continue
-    }
     foreach path [find_timing_paths -scenes $name -path_delay $delay -group_path_count 5 -endpoint_path_count 1] {
       lappend ends [list [expr {[get_property $path slack] / 1000.0}] $name \
         [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]

@@ -7,9 +7,9 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE PINS
-# BIST is off in functional mode.
-set_case_analysis 0 [get_ports mbist_mode]
-# Scan shift is off, which also opens no clock gate by its test enable.
+# mbist_mode is timed as an input with the port budget below (0.48 ns) to its register. scan_en is
+# held at 0: the clock gates' test enables are clocked about 180 ps ahead of the registers, so
+# the pin's at-speed budget cannot be met, and scan_en is timed in the shift mode instead.
 set_case_analysis 0 [get_ports scan_en]
 
 set mode func

@@ -8,8 +8,8 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # MODE PINS
 # BIST stays off while the chains shift.
 set_case_analysis 0 [get_ports mbist_mode]
-# Every scan flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is timed as an input with the scan ports' budget, to every scan flop's select and every
+# clock gate's test enable, so no case analysis holds it here.
 
 set mode shift
 source [file join [file dirname [info script]] hanover_bin_io.sdc]

@@ -5,7 +5,7 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE PINS
-# Every scan flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is timed as an input with the partition pins' budget, to every scan flop's select and
+# every clock gate's test enable, so no case analysis holds it here.
 
 source [file join [file dirname [info script]] partition_pins.sdc]

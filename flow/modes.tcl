@@ -23,18 +23,6 @@ proc read_modes {} {
     }
   }
 
-  # SCAN ENABLE TREE
-  # Case analysis holds scan_en in every mode, so the timer gives its buffer tree no slew, but
-  # sign-off judges that slew. A mode of the flow's own times the shift constraints with scan_en
-  # free at the slow corner, so that repair sees the tree. Its paths from scan_en are not timed,
-  # since sign-off's modes never let it switch.
-  read_sdc -mode enable_free $constraints/${level}_shift.sdc
-  set_mode enable_free
-  unset_case_analysis [get_ports scan_en]
-  set_false_path -from [get_ports scan_en]
-  set_propagated_clock [all_clocks]
-  define_scene enable_free_slow -mode enable_free -liberty [corner_libraries slow]
-
   set_mode func
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
