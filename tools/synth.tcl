@@ -63,11 +63,8 @@ read_sdc -read_dir /opt/signoff constraints/${level}_func.sdc
 set_clock_latency 0 [all_clocks]
 # Synthesis aims 5% beyond the sign-off derate, to leave room for placement.
 set_timing_derate -late 1.10
-if {$level eq "hanover_bin"} {
-  # The top is built for both functional and BIST paths at the core clock,
-  # which the two modes time apart.
-  unset_case_analysis [get_ports mbist_mode]
-}
+# The functional constraints leave the mode pins free, so the top is built for both functional
+# and BIST paths at the core clock, which the sign-off modes time apart.
 
 # SYNTHESIS
 set_thread_count 4
