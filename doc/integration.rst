@@ -64,8 +64,10 @@ high while ARESETn is low. L2 is in reset then and ignores them. An AXI4
 protocol checker on this port should apply its reset rules from four cycles
 after ARESETn falls. This is listed as R22 in the design review.
 
-A core reset while the AXI4-Lite slave has a transfer open is answered with
-SLVERR, so the host never waits for a response that will not come. A lite reset
+A transfer open on the AXI4-Lite slave during a core reset is answered with
+SLVERR, so the host never waits for a response that will not come. A write
+begun before the core reset and still open then, or begun while the core logic
+is held in reset, does not act (interface description, Lite reset). A lite reset
 drops an open transfer without a response, so the host's AXI4-Lite port must be
 reset with ``lite_rst_n``.
 
@@ -92,8 +94,19 @@ Modes
      - 1
      - 100 MHz on both pins
 
-Both mode pins are static and are timed with the patch input's budget of
-0.48 ns. ``mbist_mode`` may change only while ``stat_busy`` is low.
+Both mode pins are static in use. The functional mode times ``mbist_mode``
+with the patch input's budget of 0.48 ns, setup and hold, to its register, and
+the BIST mode holds it at 1. ``scan_en`` is timed in the shift mode only, with
+the scan ports' budget of 4 ns at the 100 MHz shift clock, to the scan enable
+of every scan flop and the test enable of every clock gate, setup and hold.
+The functional and BIST modes hold it at 0, so it is not timed at speed and
+does not meet 0.48 ns there: run 40, a trial layout of the partitions with it
+free in the functional mode missed setup by 73 ps in the slice and 46 ps in
+the split, at the clock gates' test enables, which are clocked about 180 ps
+ahead of the registers. ``scan_en`` must therefore be settled for at least one
+shift clock period (10 ns) before the core clock runs at speed, and must not
+change while it does. ``mbist_mode`` may change only while ``stat_busy`` is
+low.
 
 A BIST run goes as follows:
 

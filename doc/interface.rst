@@ -76,6 +76,14 @@ either way may or may not have acted before edge *n* + 4, and every register
 holds its reset value after that edge. After the core reset ends at edge
 *m* + 4, the slave can accept a transfer at the next ``lite_clk`` edge.
 
+A write is open from its first handshake, on AW or W, until both have been
+taken. The slave sees the core logic held in reset at every ``lite_clk`` edge
+from edge *n* + 2 to edge *m* + 2. A write that is open at any of those edges
+is answered with SLVERR and never reaches the register file, even when its
+other half is taken after the core reset has ended. A write begun before a
+core reset and still open then, or begun while the core logic is held in
+reset, therefore does not act.
+
 Modes
 -----
 
@@ -132,7 +140,8 @@ A patch is transferred in every cycle in which ``patch_valid`` and
 ``patch_ready`` are both high. ``patch_ready`` is low outside a frame, after
 the last patch of a frame has been accepted, in reset and in BIST mode. It may
 also drop at any time for back-pressure, and does not depend on
-``patch_valid`` in the same cycle.
+``patch_valid`` in the same cycle. ``patch_valid`` may fall, and
+``patch_data`` change, in a cycle without a transfer.
 
 .. list-table:: Patch word
    :header-rows: 1
@@ -215,8 +224,9 @@ Control point k = 4 v + u holds row v (0 to 3) and column u (0 to 3) of the
 
 The master writes only. A burst never crosses a 64-byte block, and a two-beat
 burst starts at the block's first byte. At most 32 bursts are outstanding
-(address issued, response not yet received). Write data follows the order of
-the addresses, and no data beat is sent before the address of its burst.
+(address or data issued, response not yet received). Write data follows the
+order of the addresses. The data channel waits for neither ``axi_awready`` nor
+the address handshake, so a burst's data may lead its address.
 ``axi_bready`` is high whenever the block is out of reset. An error response
 sets STATUS.AXI_ERROR, and the frame still completes. Bursts of one slice
 leave in the order in which the slice made them. The order between slices is
@@ -244,7 +254,9 @@ free.
      - 1, 1, 32, 2
      - out, in, out, out
 
-The slave serves one transfer at a time. Addresses are word aligned, the low
+The slave serves one transfer at a time. It accepts no address or data of
+another transfer until the response of the current one has been taken.
+Addresses are word aligned, the low
 two address bits are ignored, and ``lite_wstrb`` is ignored (every write
 writes the whole register). When a read and a write are both waiting, the
 write is served first. An address outside the map reads zero with SLVERR, and
@@ -294,7 +306,9 @@ Registers
 ---------
 
 Registers are 32 bits wide, on ``core_clk`` behind the AXI4-Lite slave. Every
-register is cleared by a core reset, and none by a lite reset.
+register is cleared by a core reset, and none by a lite reset. Bits outside a
+register's fields read zero and are ignored when written, and setting them
+gets no SLVERR (CTRL bits 31:3, for example).
 
 .. list-table::
    :header-rows: 1
@@ -333,7 +347,7 @@ register is cleared by a core reset, and none by a lite reset.
      - POOL_BASE
      - RW
      - 0
-     - bits 31:6, first block of the pool
+     - bits 31:6, first block of the pool (a pool at 0 starts at 0x40, see Tile test and lists)
    * - 0x018
      - POOL_LIMIT
      - RW
@@ -368,12 +382,12 @@ register is cleared by a core reset, and none by a lite reset.
      - CYCLES
      - R
      - 0
-     - Core cycles since FRAME_START, frozen when FRAME_DONE rises
+     - Core cycles of the frame in which BUSY is high
    * - 0x038
      - SPLITS
      - R
      - 0
-     - Split passes of the split loop in this frame
+     - Splits of a patch or half into two in this frame. The bound pass of a new patch is not counted, so SPLITS equals DESCRIPTORS less PATCHES once the frame is done.
    * - 0x040
      - MBIST_FAIL0
      - R
@@ -401,9 +415,9 @@ Control and status
 ~~~~~~~~~~~~~~~~~~
 
 - FRAME_START starts a frame when BUSY is low and ``mbist_mode`` is low. The
-  counters and FRAME_DONE are cleared, the block pool restarts at POOL_BASE,
-  and every lane sets each of its tiles to an empty list at the tile's first
-  block (256 cycles). Patches are accepted from then on. Written while BUSY is
+  counters and FRAME_DONE are cleared, the block pool restarts at its first
+  block, and every lane sets each of its tiles to an empty list at the tile's
+  first block (256 cycles). Patches are accepted from then on. Written while BUSY is
   high or in BIST mode, FRAME_START is ignored and the write gets SLVERR.
 - BUSY is high from FRAME_START until FRAME_DONE rises, and during a BIST run.
 - FRAME_DONE rises once the end-of-frame descriptor has passed every lane,
@@ -423,6 +437,11 @@ Control and status
   and is otherwise ignored with SLVERR. A run also starts by itself in the
   first cycle that ``mbist_mode`` is seen high after being low or after a core
   reset.
+- STATUS and the ``stat_`` pins follow an error response on the AXI4 write
+  port, ``mbist_mode`` sampled high and a CLEAR_ERROR write within two core
+  cycles. FRAME_START and MBIST_START raise BUSY three core cycles after the
+  write's handshake, and FRAME_DONE rises three core cycles after the frame's
+  last write response. A CTRL write has acted when its response is given.
 
 Binning
 -------
@@ -486,7 +505,7 @@ one, and the order inside a patch is free.
    * - 26:24
      - Depth
    * - 32:27
-     - Path
+     - Path, with the bits at and above the depth zero
    * - 37:33
      - Zero
    * - 63:38
@@ -496,14 +515,17 @@ A list is a chain of 64-byte blocks of eight entries, entry i at byte 8 i.
 Tile t = 128 ty + tx starts at its first block, LIST_BASE + 64 t. When a
 block's eighth entry is written, the list goes on in a block taken from the
 pool, whose address that entry carries. Blocks come from the pool in 64-byte
-steps from POOL_BASE up to, but not including, POOL_LIMIT. Only the entries
+steps from POOL_BASE up to, but not including, POOL_LIMIT. A link of zero ends
+a list, so the block at address 0 is never granted. A pool whose POOL_BASE is
+0 starts at the next block (0x40) and holds one block fewer. Only the entries
 written are stored: bytes of a block beyond the tile's count are not written.
 
 When the pool is exhausted, a list whose block fills is closed. Its eighth
 entry carries zero in bits 63:38, later hits on the tile are dropped and
-counted in DROPS. POOL_EXHAUSTED is set when the allocator first answers a
-request with no block, which can happen before any list is closed because
-blocks are granted ahead of need. Which tiles are closed depends on the order in which the lanes reach the end of
+counted in DROPS. Every answer of the allocator with no block sets
+POOL_EXHAUSTED, which can happen before any list is closed because blocks are
+granted ahead of need. After a CLEAR_ERROR in a frame whose pool is exhausted,
+the next such answer sets it again. Which tiles are closed depends on the order in which the lanes reach the end of
 their blocks, which is free.
 
 Blocks are granted ahead of need. Up to 96 granted blocks (8 waiting for each
@@ -527,7 +549,9 @@ tile (tx, ty) stands at TAIL_BASE + 1024 (8 s + l) + 4 i, where:
 - l = (lx mod 4) + 4 (ly mod 2) is the lane
 - i = (lx >> 2) + 16 (ly >> 1) is the lane-local tile
 
-The tables fill 32 KB, written as 64-byte two-beat bursts.
+The tables fill 32 KB, written as 64-byte two-beat bursts. Their layout and
+addresses do not depend on ``LANES``. At ``LANES`` = 4 each lane writes the
+tables of the two eight-lane lanes whose tiles it holds.
 
 Frames
 ~~~~~~
@@ -547,7 +571,8 @@ up; read 1 and write 0 going up; read 0 and write 1 going down; read 1 and
 write 0 going down; read 0) on all 70 macros at once, with every data bit
 alike. The address runs 0 to 255, and a macro takes part while the address is
 below its depth. MBIST_DONE rises at the end of the run, and MBIST_FAIL is the
-OR of the fail bits. A run takes at most 10,000 cycles.
+OR of the fail bits. Both fall in the cycle in which BUSY rises for a new run.
+A run takes at most 10,000 cycles.
 
 .. list-table:: Macro numbers
    :header-rows: 1

@@ -82,7 +82,7 @@ them (see the interface description, Tile test and lists).
    * - 170:168
      - Depth
    * - 176:171
-     - Path
+     - Path, with the bits at and above the depth zero
    * - 177
      - Last descriptor of its patch, read by the top's PATCHES count
    * - 178
@@ -134,16 +134,16 @@ Flush stream
 
 Each slice sends 256-bit beats (``flush_addr`` holds address bits 31:5,
 ``flush_strb`` whole 8-byte entries) through one top register beside its east
-pins into a 4-entry queue per slice at the top. The slice starts with 4
-credits, and the top pulses ``flush_credit`` from a register when it pops an
-entry. An entry is popped when its beat moves into the W output register, two
-cycles after its burst's address handshake, so the loop (slice counter, slice
-output, top pin register, queue, address handshake, pop, top credit, slice
-credit input) is about 9 cycles. One slice alone can
-therefore send 4 beats in 9 cycles, and three slices with beats keep the AXI4
-write port busy. Eight
-entries per slice would cost about 5,000 more flops at the top, more than its
-scan chains and its east strip can take. A burst is one beat, or two beats of one 64-byte block sent one after
+pins into a 6-entry queue per slice at the top. The slice starts with 6
+credits, so with no credit returned it sends exactly six beats, and the top
+pulses ``flush_credit`` from a register when it pops an entry. An entry is
+popped when its beat moves into the W channel's output stage, at the earliest
+in the cycle after its burst commits, and the pop waits for neither
+``axi_awready`` nor the address handshake. The loop (slice counter, slice
+output, top pin register, queue, pop, top credit, slice credit input) is 6
+cycles from a beat to its credit and 7 for a two-beat burst. One slice alone
+can therefore send 6 beats in 7 cycles, and two slices with beats keep the
+AXI4 write port busy. A burst is one beat, or two beats of one 64-byte block sent one after
 the other, starting at the block's first byte; ``flush_last`` marks its last
 beat. After its lanes have written every cached block and every tail table of
 the frame, the slice sends one marker with ``flush_eof`` set and no strobes,
@@ -155,7 +155,10 @@ Status
 
 The slices report ``stat_appends`` and ``stat_drops`` (entries this cycle) and
 the split ``stat_split`` (one split pass) from registers. The top adds them
-into the counters. ``stat_idle`` is high when a partition holds no work.
+into the counters. ``stat_idle`` comes from a register and is high one cycle
+after the partition's input, pipeline and output stages are all empty (in a
+slice, its input register and queue, every lane and the flush path). The top
+does not read it.
 
 MBIST
 -----

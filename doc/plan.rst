@@ -586,9 +586,9 @@ and each receiving queue covers its loop.
      - 8 in each slice, 8 credits a slice at the top
      - one grant a cycle, shared by the slices
    * - Flush, slice to top
-     - 10 for a two-beat burst
-     - 4 a slice at the top, 4 credits in each slice
-     - 0.4 beat a cycle a slice
+     - 7 for a two-beat burst
+     - 6 a slice at the top, 6 credits in each slice
+     - 6 beats in 7 cycles a slice
 
 The descriptor loop counts the split's credit counter, its output register, T1,
 T2, the slice input register, the pop, the slice's credit register, the top's
@@ -598,22 +598,27 @@ cycles, and the queue holds the loop plus two.
 The flush loop of a two-beat burst runs from the flush arbiter's pick to the
 pick that reuses its second credit. It counts the slice's output register, the
 top's pin register, the queue, which commits the burst when its second beat is
-at the input, the AXI4 arbiter's address stage, the address output register,
-the register of the accepted address and the count of accepted addresses, after
-which the first beat pops and the second a cycle later. The top's credit
-register and the slice's credit input register follow, and the arbiter counts a
-credit in the cycle it leaves that register. That is 10 cycles, so with 4 credits a slice keeps two bursts in
-flight and sends 4 beats in 10 cycles.
+at the input, and the AXI4 arbiter's burst order, from which the first beat
+pops in the next cycle and the second a cycle later (with ``axi_wready`` high
+and no other slice's beats ahead). A beat pops as it moves into the W output
+stage, and waits for neither ``axi_awready`` nor its burst's address
+handshake. The top's credit register and the slice's credit input register
+follow, and the arbiter counts a credit in the cycle it leaves that register.
+Each beat's credit is back 6 cycles after the beat was sent, and the loop of a
+two-beat burst is 7 cycles. A two-beat pick needs both its credits at once, so
+with 6 credits a slice keeps three bursts in flight and sends 6 beats in 7
+cycles, and one-beat bursts at one a cycle.
 
 At four appends a cycle the lanes need at most half a block a cycle in all, so
 one grant a cycle leaves a factor of two. Sustained appends of four entries a
-cycle make one write beat a cycle, which is the AXI4 port's rate. Three slices
-or more with beats keep the port busy, but two slices alone carry 0.8 beat a
-cycle. Appends of four entries a cycle from two slices need 6 entries a slice,
-or 5 with the commit taken from the top's pin register (R32).
+cycle make one write beat a cycle, which is the AXI4 port's rate. Two slices
+with beats keep the port busy. Appends of four entries a cycle from two slices
+alone need half a beat a cycle from each (R32), within the loop's 6 beats in 7
+cycles.
 
 The top's flush queues do not fit the top's scan chains at 8 entries. The
-design review's finding R20 gives the count and a fix.
+design review's finding R20 gives the count, and R32 and R36 the 6 entries a
+slice that the design has.
 
 Broadcast
 ~~~~~~~~~
@@ -669,16 +674,17 @@ them.
    * - Top
      - 7 on ``core_clk`` (0 to 6), 1 on ``lite_clk`` (7)
      - 11,200 and 1,600
-     - see R20
-     - see R20
+     - see below
+     - see below
 
 - The split's figure is close to its limit. Its loop carries about 800 bits in
   each of eight stages (6,400 flops), and the queue of second descriptors of
   R18 adds about 8 x 192 = 1,536. The first synthesis of the split must confirm
   the margin before its chains are fixed.
-- The top's flush queues alone hold 4 x 8 x 317 = 10,144 flops at 8 entries.
-  With 4 entries (R20) the top comes to about 9,500 core flops (estimate), 1,360
-  a chain.
+- The top's flush queues alone would hold 4 x 8 x 317 = 10,144 flops at 8
+  entries. The design has 6 entries a slice, with one strobe bit for each
+  64-bit entry (R32, R36), and the routed top of run 34 holds 11,169 scan flops
+  in its 8 chains, the longest 1,583.
 - A chain of 1,600 flops shifts in 16 us at 100 MHz.
 
 Power and IR drop

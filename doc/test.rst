@@ -149,8 +149,8 @@ SLVERR. They are cleared as follows.
 
 - A core reset clears all of them. A lite reset clears none.
 - A new run clears STATUS.MBIST_DONE and STATUS.MBIST_FAIL and restarts
-  MBIST_CYCLES from zero when it starts, and clears the wrappers' fail flops
-  before its first read. MBIST_FAIL0 to MBIST_FAIL2 keep the previous run's bits
+  MBIST_CYCLES from zero in the cycle in which BUSY rises, and clears the
+  wrappers' fail flops before its first read. MBIST_FAIL0 to MBIST_FAIL2 keep the previous run's bits
   until the new run ends, and then take the new run's bits.
 - CLEAR_ERROR does not touch them. It clears only POOL_EXHAUSTED and
   AXI_ERROR.
