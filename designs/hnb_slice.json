@@ -76,16 +76,9 @@
       "+test=lowlocal",
       "+test=twoframe",
       "+test=exhaust",
-      "+test=poolzero",
-      "+test=shuffled",
       "+test=resets",
       "+test=mbist",
-      "+test=mbist_fault",
-      "+test=awready_after_wvalid",
-      "+test=lite_cut_data_after",
-      "+test=lite_data_offered_in_reset",
-      "+test=lite_cut_data_first",
-      "+test=lite_cut_data_during"
+      "+test=mbist_fault"
     ],
     "instance": "dut.u_slice0"
   },

@@ -956,6 +956,14 @@ module hnb_tb;
         plan_action = ACT_DESCRIPTORS;
         plan_figure = "mixed_descriptors_per_kcycle";
       end
+      // always ready, and bvalid seen one edge after its response falls due, so 2 to 12 cycles after the last beat
+      "shuffled": begin
+        axi_profile(100, 100, 1, 11);
+        window_from = 800;
+        window_to = 3800;
+        plan_action = ACT_APPENDS;
+        plan_figure = "shuffled_appends_per_kcycle";
+      end
       default: ;
     endcase
   endtask
@@ -2019,8 +2027,14 @@ module hnb_tb;
         case_list.push_back("resident");
       end
       "twoframe": case_list.push_back("idleframe");
-      "lowlocal": case_list.push_back("tworow");
-      "exhaust": case_list.push_back("exactpool");
+      "lowlocal": begin
+        case_list.push_back("tworow");
+        case_list.push_back("shuffled");
+      end
+      "exhaust": begin
+        case_list.push_back("exactpool");
+        case_list.push_back("poolzero");
+      end
       default: ;
     endcase
     if ($value$plusargs("case=%s", case_folder))
@@ -2075,7 +2089,7 @@ module hnb_tb;
       end
       "poolzero": axi_profile(90, 90, 2, 12);
       "shuffled": begin
-        axi_profile(100, 100, 2, 12);
+        axi_profile(100, 100, 1, 11);
         action = ACT_APPENDS;
         window_from = 800;
         window_to = 3800;
@@ -2133,6 +2147,20 @@ module hnb_tb;
           break;
       end
       test_done = ok;
+    end
+
+    // PORT CASES AFTER THE FRAMES
+    // The sign-off bench takes at most twelve runs, so the AXI4 order case follows the small run and the
+    // AXI4-Lite writes cut by a core reset follow the resets run.
+    if (test_done && test_name == "small") begin
+      test_done = 1'b0;
+      test_awready_after_wvalid();
+    end
+    if (test_done && test_name == "resets") begin
+      test_lite_cut(CUT_DATA_AFTER);
+      test_lite_cut(CUT_DATA_OFFERED);
+      test_lite_cut(CUT_DATA_FIRST);
+      test_lite_cut(CUT_DATA_DURING);
     end
     verdict();
   end
