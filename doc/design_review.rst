@@ -61,8 +61,8 @@ table.
      - Two depth-6 patches over the same 64 x 32 tiles give each lane 64 live tiles for 16 slots. Every append evicts a one-entry block, and each write beat carries one entry.
      - serious
      - The four appends a cycle are stated for lanes whose tiles take their appends a block at a time (tworow) or that cycle over at most a few live tiles. A full block keeps its slot until it has been read out, so a lane whose live tiles fill close together needs slots for its new blocks and for those on their way out, and with 10 or more live tiles it evicts part-filled blocks. The victim choice prefers whole beats. Part-filled beats and tail tables count in the bandwidth budget.
-     - The workload run measures appends a cycle on a mesh-ordered stream. The lowlocal run reports a low-locality stream with 32 live tiles a lane, and the shuffled run one with 12, within the 16 slots.
-     - closed: workload run, 3,999 entries per 1,000 cycles; lowlocal reports 1,200. Open as a miss: the shuffled run gives 1,833 against 3,900 (commit edb387b; 1,806 to 1,912 over six seeds of its case in scratch runs, 3,227 to 3,270 with 10 tiles a lane and 3,861 to 3,873 with 4)
+     - The workload run measures appends a cycle on a mesh-ordered stream. The lowlocal run reports a low-locality stream with 32 live tiles a lane, and its shuffled case one with 12, within the 16 slots.
+     - closed: workload run, 3,999 entries per 1,000 cycles; lowlocal reports 1,200. Open as a miss: the lowlocal run's shuffled case gives 1,873 against 3,900 (commit 9725c79; 1,806 to 1,912 over six seeds of the case, each alone in a scratch run, 3,227 to 3,270 with 10 tiles a lane and 3,861 to 3,873 with 4)
    * - R7. A spare block kept across frames is granted twice.
      - A lane holds spare S at the end of frame N. The allocator restarts at POOL_BASE and grants S again in frame N + 1 while the lane links tile T to S.
      - serious
