@@ -313,6 +313,76 @@ if {[llength $short_ends]} {
   close $out
 }
 
+# INPUT HOLD MARGIN
+# Flat timing counts an input's budget from the same earlier mean arrival, so an input path keeps
+# less hold slack flat than at the top (run 41: scan_in[1] +18.6 ps at the top and -2.6 ps flat,
+# axi_bresp[1] +2.3 and -1.0 ps). The input paths that keep less than port_margin of hold slack in
+# some scene are repaired to that margin, with the port buffers and every cell and net off those
+# paths dont_touch.
+proc short_input_paths {margin} {
+  set cells {}
+  set nets {}
+  set starts {}
+  foreach scene [sta::scenes] {
+    foreach path [find_timing_paths -scenes [$scene name] -path_delay min -from [all_inputs -no_clocks] \
+      -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+      dict set starts [get_full_name [get_property $path startpoint]] 1
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} {
+          continue
+        }
+        set cell [get_cells -of_objects $pin]
+        set name [get_full_name $cell]
+        if {![[[[ord::get_db_block] findInst $name] getMaster] isCore]} {
+          continue
+        }
+        if {![string match input_buffer* $name]} {
+          dict set cells $name 1
+        }
+        if {[get_property $pin direction] eq "output"} {
+          dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+        }
+      }
+    }
+  }
+  return [list [dict keys $starts] [dict keys $cells] [dict keys $nets]]
+}
+
+lassign [short_input_paths $port_margin] short_starts path_cells path_nets
+set out [open $report a]
+puts $out [format "%-7s %-12s %d inputs under %d ps of hold in some scene, %d cells and %d nets on their paths" \
+  input short [llength $short_starts] $port_margin [llength $path_cells] [llength $path_nets]]
+close $out
+if {[llength $short_starts]} {
+  set input_before [masters]
+  remove_fillers
+  set_dont_touch [get_cells *]
+  set_dont_touch [get_nets *]
+  if {[llength $path_cells]} {
+    unset_dont_touch [get_cells $path_cells]
+  }
+  unset_dont_touch [get_nets $path_nets]
+  source $flow_dir/../tools/port_hold_repair.tcl
+  unset_dont_touch [get_cells *]
+  unset_dont_touch [get_nets *]
+  set_dont_touch [get_cells input_buffer*]
+  set out [open $report a]
+  write_changes $out $input_before input
+  close $out
+  set port_changed 1
+  extract $results/10_eco_input.spef
+  lassign [short_input_paths $port_margin] short_starts
+  set out [open $report a]
+  puts $out [format "%-7s %-12s %d inputs under %d ps of hold in some scene after the repair: %s" \
+    input after [llength $short_starts] $port_margin $short_starts]
+  close $out
+  set padded [eco_misses]
+  set out [open $report a]
+  write_misses $out input $padded
+  close $out
+}
+
 # REPAIR ON EXTRACTED WIRES
 # Whatever misses remain, from the removal or from before, are repaired as the route stage
 # repairs, on extracted wires, with routing and extraction in each round.

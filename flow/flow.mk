@@ -34,7 +34,7 @@ inputs_6_place = flow/place.tcl flow/report.tcl $(BUILD)/$(1)/5_stitch.odb
 inputs_7_cts = flow/cts.tcl flow/scan_reorder.tcl flow/modes.tcl flow/report.tcl $(foreach mode,func mbist shift,$(wildcard constraints/$(1)_$(mode).sdc)) $(BUILD)/$(1)/6_place.odb
 inputs_8_grt = flow/global_route.tcl flow/modes.tcl flow/report.tcl $(BUILD)/$(1)/7_cts.odb
 inputs_9_route = flow/route.tcl tools/routed_repair.tcl flow/modes.tcl flow/report.tcl $(BUILD)/$(1)/8_grt.odb
-inputs_10_eco = $(if $(filter hanover_bin,$(1)),flow/eco_top.tcl flow/eco_common.tcl tools/routed_repair.tcl tools/port_margin_repair.tcl,flow/eco.tcl) \
+inputs_10_eco = $(if $(filter hanover_bin,$(1)),flow/eco_top.tcl flow/eco_common.tcl tools/routed_repair.tcl tools/port_margin_repair.tcl tools/port_hold_repair.tcl,flow/eco.tcl) \
   flow/modes.tcl flow/report.tcl $(BUILD)/$(1)/9_route.odb
 inputs_11_final = flow/final.tcl flow/scan_reorder.tcl flow/modes.tcl $(BUILD)/$(1)/10_eco.odb
 inputs_abstract = flow/abstract.tcl $(BUILD)/$(1)/2_pdn.odb
