@@ -471,6 +471,56 @@ netlist, and runs 7 on use the outlines of the floorplan sizes record.
      - 6,833
      - 38,828
      - port margin
+   * - 40
+     - ``hnb_split``
+     - GDS
+     - -0.046
+     - -
+     - +0.007
+     - -
+     - -
+     - -
+     - port mends
+   * - 40
+     - ``hnb_slice``
+     - GDS
+     - -0.073
+     - -29.09
+     - +0.004
+     - -
+     - 11,365
+     - 63,948
+     - port mends
+   * - 41
+     - ``hnb_split``
+     - GDS
+     - +0.009
+     - 0
+     - +0.007
+     - 5 edges
+     - 11,091
+     - 79,115
+     - port mends
+   * - 41
+     - ``hnb_slice``
+     - GDS
+     - +0.009
+     - 0
+     - +0.006
+     - 5 edges
+     - 11,314
+     - 63,466
+     - port mends
+   * - 41
+     - ``hanover_bin``
+     - GDS
+     - +0.003
+     - 0
+     - +0.008
+     - 1 edge
+     - 6,772
+     - 38,324
+     - port mends
 
 Runs 16 to 18 are the CI steps run by hand in a fresh clone of commit
 2ec3234 (the lane fix and the split's output bypass in), with every step
@@ -545,3 +595,10 @@ recorded in ``runs/handoff_views.rst``.
 The clock insertion delay and skew of every level, the top's use of the M6
 tracks kept over the slices and the top's cells by origin were measured on the
 layouts of run 35 (``runs/clocks_tracks_cells.rst``).
+
+Run 40 lays the partitions out with the port mends and with ``scan_en`` timed
+at speed in the functional mode, which failed setup at the clock gates' test
+enables (``runs/port_mends.rst``). Run 41 lays every level out again from
+synthesis with the port mends, ``mbist_mode`` timed in the functional mode and
+``scan_en`` in the shift mode, and the top's ECO also repairs the input paths
+short of 25 ps of hold. Its sign-off runs are recorded in the same record.
